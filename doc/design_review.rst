@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. Rows R1 to R12 come from that review and
+rows S1 to S4 from a second review of the plan. Each fix is part of the
+specification. The bench runs named are those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill beat waits in the north register while a drain holds the data
+       array, and the next beat of the same line overwrites it. The line is
+       marked valid with a beat missing, and a later lookup returns wrong data
+       as a hit.
+     - high
+     - A waiting fill beat takes the array at each drain boundary and waits
+       at most one cycle. The north register and one skid register hold
+       the beats, and a line is valid only after both beats are written.
+     - ``test=probe_stress``
+   * - R2
+     - Two lookups taken in consecutive cycles both hit. The second one's beat
+       0 read falls on the first one's beat 1 read, and both want the L1 fill
+       port in the same cycle.
+     - high
+     - A two-entry response queue after P2, bypassed when empty, with
+       responses in probe order and ``l1_probe_ready`` from a register.
+     - ``test=probe_stress``
+   * - R3
+     - With one in-flight entry free, two candidates reserve ways in
+       successive cycles while the ID is bound later, at C3. Either both take
+       one ID and one fill lands in the wrong way, or one takes none and its
+       way stays pending until reset.
+     - high
+     - A credit count at C0 that counts the candidates in C1 and C2 as holding
+       entries. C2 binds the entry and reserves the way at the same edge.
+     - ``test=inflight_full``
+   * - R4
+     - A lookup reads a set at the edge at which a reservation writes a tag of
+       that set. The macro returns an undefined word, which can match and give
+       a hit on the wrong way. A stride of 32 lines sends all candidates to
+       one set.
+     - high
+     - The last tag write is kept in a register and replaces that way's word
+       at P2 and C2 when the set matches.
+     - ``test=same_set``
+   * - R5
+     - With the in-flight table full, a stream's candidates are dropped and
+       the stream moves on. Those lines then reach the L1 as misses. With a
+       lookup in each cycle, candidates do not get the tag read port.
+     - high
+     - One candidate per stream in the filter. A stream advances only on
+       issued or present and offers the same line again after a retry. A
+       candidate refused the tag port once gets it at the next edge.
+     - ``test=inflight_full``
+   * - R6
+     - After a core reset alone the L2 returns fills for requests made before
+       it. A reused ID lets an old fill write into a new line, or one old beat
+       completes a line whose other beat was never written.
+     - high
+     - No request for 1,024 cycles after a core reset, and a fill in that
+       time names no live request and is dropped. The L2 must answer within
+       that time. An entry is freed only after both beats are written.
+     - ``test=core_reset``
+   * - R7
+     - The core reset asserts while ``lsu_ready`` and ``l1_probe_ready`` are
+       high. The neighbour completes a transfer that the reset then drops, and
+       a lookup gets no response.
+     - high
+     - The ready outputs and ``l2_req_valid`` are low while the internal reset
+       is high. A transfer completed at the edge at which it rises is dropped
+       by design, and the neighbours abandon outstanding transfers on a core
+       reset.
+     - ``test=core_reset``
+   * - R8
+     - After a core reset alone the core copy of the configuration returns to
+       its defaults while APB still reads the written values. After an APB
+       reset alone the core keeps the old values.
+     - medium
+     - The core copy resets to defaults, and the APB side sends the whole
+       configuration after each write, when the APB reset ends and when it
+       sees the core leave reset.
+     - ``test=apb_reset``, ``test=reset_both``
+   * - R9
+     - A counter read during a core reset holds ``apb_pready`` low for the
+       whole reset, and a snapshot acknowledged just before the reset can be
+       captured at the edge that clears the holding register.
+     - medium
+     - A synchronized core-in-reset flag makes counter reads complete at once
+       with ``apb_pslverr`` and abandons a snapshot in flight. The holding
+       register has no reset.
+     - ``test=apb_reset``, ``test=reset_both``
+   * - R10
+     - The macros need 50 ps of hold at all corners. Their 982 switching
+       inputs at 3 to 5 hold buffers each, with the scan shift paths, add
+       7,000 to 9,000 cells that the sizing did not count. A separate macro
+       clock tree spreads the arrivals further.
+     - medium
+     - Macro clock pins on the register tree, clocked slightly early. Write
+       masks tied high in the wrappers. ``scan_en`` left free in the flow's
+       constraints so that shift paths get hold repair. Sizing stays on the
+       synthesized count and the additions are recorded.
+     - First clock-tree run (hold buffers added, macro clock arrivals), not
+       yet made
+   * - R11
+     - IR drop was judged against 21 mV, not 3% of 0.63 V at SS (18.9 mV), and
+       the data cluster at nearly 3 W/mm2 reaches about 6% with feed points
+       50 um apart.
+     - medium
+     - IR drop judged at SS. Feed points on M9 about 30 um apart, the M8 and
+       M9 mesh not thinned over the macros, and macro straps and vias sized
+       from each macro's current.
+     - Sign-off ir at SS with the feed points, not yet run
+   * - R12
+     - At 10 ns with 5 ns in and 5 ns out, a path from an APB input to an APB
+       output has -33 ps. A ``apb_pready`` or ``apb_prdata`` decoded from
+       ``apb_paddr`` in the access phase misses by 100 to 150 ps.
+     - medium
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers
+       loaded when the response starts.
+     - ``test=apb_reset``
+   * - S1
+     - A candidate waiting in C2 takes a valid way as its victim at the edge
+       at which a lookup in P2 hits that way. The lookup starts a drain of a
+       line that the reservation is about to refill.
+     - high
+     - C2 waits while P2 holds a lookup or invalidate of its set, or a flush.
+       A lookup that finds its line draining answers miss.
+     - ``test=same_set``
+   * - S2
+     - The L1 stores to a line that the buffer holds. A later L1 miss to that
+       line hits the buffer and returns the data from before the store.
+     - high
+     - ``l1_probe_op`` adds invalidate and flush, ordered with lookups. A valid
+       line becomes invalid, a pending line is dropped when its fill
+       completes, and a draining line finishes its drain.
+     - ``test=inval``
+   * - S3
+     - A reset synchronizer that asserts asynchronously lets ``core_rst_n``
+       pull the ready outputs low at any point in the cycle. A neighbour can
+       sample a ready that changes in its setup window, or complete a transfer
+       at an edge at which the logic behind it has already been cleared.
+     - high
+     - The synchronizers synchronize assertion as well as release. One
+       registered level gates the ready outputs and resets the logic, and both
+       change at known edges.
+     - ``test=core_reset``
+   * - S4
+     - The APB master starts a transfer while the APB domain is still in
+       reset. The setup phase passes unseen, no response starts, and the
+       access phase waits for ``apb_pready`` for ever.
+     - high
+     - A response starts at any edge at which ``apb_psel`` is high and the
+       transfer has none started, in the setup or the access phase.
+     - ``test=apb_reset``

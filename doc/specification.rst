@@ -1,0 +1,664 @@
+l1pf specification
+==================
+
+l1pf is the L1 stream prefetcher of a GPU shader core. One instance sits
+beside the L1 data cache in each of the 132 shader cores of the GPU. It watches
+the warp memory instructions that the LSU issues, learns strides per warp and
+across warps, requests lines ahead of demand from the L2 and keeps them in a
+128-line prefetch buffer. An L1 miss probes the buffer, and a hit is returned
+as an L1 fill. The L1 invalidates a buffered line after a store to it and can
+flush the buffer. The block's main job is prediction. The L2 request and fill
+path is a plain ID-tagged request and response.
+
+The block is built flat on ASAP7 as the level ``l1pf`` with top module
+``l1pf``. It holds 14 SRAM macros and about 50,000 cells, runs at 900 MHz on
+``core_clk`` and has an APB3 slave on ``apb_clk`` at 100 MHz. The ports,
+registers, prediction rules and the outcomes that can be seen at the ports
+are given in the interface specification (l1pf interface). This document
+describes the design that carries them out, and its floorplan, clocking, power
+and timing.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Unit
+     - Module
+     - Storage
+     - Cells (estimate)
+   * - intake
+     - ``l1pf_intake``
+     - flops
+     - 1,500
+   * - per-warp trainer
+     - ``l1pf_warp_trainer``
+     - ``fakeregfile_128x64``
+     - 3,000
+   * - inter-warp trainer
+     - ``l1pf_iw_trainer``
+     - ``fakeregfile_64x64``
+     - 3,500
+   * - stream engine
+     - ``l1pf_stream_engine``, ``l1pf_stream``
+     - flops, NUM_STREAMS streams
+     - 18,000
+   * - throttle
+     - ``l1pf_throttle``
+     - flops
+     - 1,500
+   * - candidate filter
+     - ``l1pf_filter``
+     - flops (C1 to C3)
+     - 2,500
+   * - in-flight table
+     - ``l1pf_inflight``
+     - flops, 32 entries
+     - 4,500
+   * - tag array
+     - ``l1pf_tag_array``
+     - four ``fakeregfile_32x46``, line state in flops
+     - 2,500
+   * - data array
+     - ``l1pf_data_array``
+     - eight ``fakeram_256x64``
+     - 3,500
+   * - probe
+     - ``l1pf_probe``
+     - flops
+     - 1,500
+   * - counters
+     - ``l1pf_counters``
+     - flops
+     - 2,500
+   * - APB registers
+     - ``l1pf_apb_regs``
+     - flops
+     - 2,000
+
+The estimates add to about 47,000 cells before scan, clock tree and repair.
+Each macro sits behind a wrapper, ``l1pf_sram_1r1w`` for the three register
+file shapes and ``l1pf_sram_sp`` for the 256x64 shape. Clock gates sit behind
+``l1pf_clock_gate``, synchronizers behind ``l1pf_sync``, the reset
+synchronizers behind ``l1pf_reset_sync`` and the multi-bit crossings behind
+``l1pf_cdc_handshake``.
+
+NUM_STREAMS is the sizing parameter. It is 16 as planned and is set between 12
+and 24 after the first synthesis, to the value whose synthesized cell count
+(the sign-off figure logic_cells, buffers and ties aside) is nearest 50,000.
+Scan, the clock tree and hold repair add several thousand cells. They are
+recorded beside that count and kept down by the clock plan, not by the sizing.
+
+
+Storage
+-------
+
+Macro contents are not reset. Each table entry has a valid bit in flops and
+each buffer line a state in flops, both cleared by a core reset, and nothing
+read from a macro is used before it has been written. The register file write
+masks are tied high in the wrapper. A read of the row written at the same edge
+returns an undefined word in the behavioural models, and no result depends on
+it.
+
+Per-warp entry, ``fakeregfile_128x64``, row = per-warp index:
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+63:51    PC tag (``pc[16:4]``)
+50:18    last address
+17:2     stride, signed, lines
+1:0      confidence
+=======  ======================================
+
+Inter-warp entry, ``fakeregfile_64x64``, row = inter-warp index:
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+63:55    PC tag (``pc[24:16]``)
+54:49    base warp
+48:16    base address
+15:2     stride, signed, lines per warp
+1:0      confidence
+=======  ======================================
+
+Tag word, one ``fakeregfile_32x46`` per way, row = set (address bits 4:0):
+
+=======  ======================================
+Bits     Field
+=======  ======================================
+27:0     tag (address bits 32:5)
+32:28    number of the stream that requested the line
+45:33    zero
+=======  ======================================
+
+The data array is eight ``fakeram_256x64`` that share one address, one chip
+enable and one write enable. The address is {set, way, beat} (bits 7:3, 2:1 and
+0), and macro i holds bits 64i+63 to 64i of a beat. One access reads or writes
+a whole 512-bit beat.
+
+The flops hold the trainer valid bits (128 and 64), the streams, two state
+bits and a discard flag for each of the 128 ways, a two-bit replacement
+pointer per set, the 32 in-flight entries (valid, line, way, beats written),
+the last tag write, the probe stages, the response queue, the north and skid
+registers, the counters and the two configuration copies.
+
+
+Pipelines
+---------
+
+The prediction rules (index hashes, update rules and confidence, stream
+allocation, replacement and score, round robin, the throttle's epoch rule,
+line states and replacement) decide what is requested from the L2 and are
+given once, in the interface specification (Instructions and training, Streams
+and throttle, Candidates and L2 requests, Prefetch buffer). The pipelines below
+carry them out.
+
+Intake and trainers
+~~~~~~~~~~~~~~~~~~~
+
+An instruction taken at edge a moves through these registers:
+
+=====  ========  ==========================================================
+Stage  Edge      Work in the cycle before
+=====  ========  ==========================================================
+I0     a         port registers (warp, PC bits 24:4, mask, addresses)
+I1     a+1       lowest active lane, both indexes and PC tags
+read   a+2       both macros read from the I1 registers
+I2     a+3       operand, the read word or a forwarded result
+I3     a+4       update computed into the result register
+I4     a+5       result written to the macro, event registered by the streams
+=====  ========  ==========================================================
+
+The read at a+2 misses the results written at a+3 and a+4, and gets an
+undefined word for a result written to the same row at a+2. I2 therefore takes
+its operand from the result register or from its one-edge-delayed copy when
+their index matches, the younger first. The result of the instruction just
+ahead is still being computed during I2. Its last address is that instruction's
+own address, and I2 computes the delta against it, and I3 takes the stride and
+confidence straight from the result register. This one-cycle loop (stride
+compare, confidence update and result register) is the trainers' critical
+path. The valid bits are flops, set by the write at I4.
+
+Stream engine and throttle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l1pf_stream_engine`` registers the event of I4 (the per-warp event when both
+trainers have one), then matches its key against all streams and either
+updates the matching stream or allocates one. Allocation compares all pairs of
+streams at once to find the victim within the cycle. Answers from the filter
+and the useful and unused events are registered at its input and routed to
+their stream by number. One adder, shared by all streams, computes the
+answered stream's next line.
+
+Each ``l1pf_stream`` keeps its state in clock-gated flops and reports whether
+it is eligible to offer. The offer comes from a register. The stream on offer
+drives ``cand_addr`` while the next one is chosen round-robin among the other
+eligible streams. An offer is held until the filter takes it.
+
+``l1pf_throttle`` registers ``l1_missq_count``, counts 256-cycle epochs from
+the end of a core reset, keeps the issued and useful counts of each stream and
+registers each stream's effective degree.
+
+Candidate filter and in-flight table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+C0     handshake with the stream engine, gated by credit and the quiet
+       period
+C1     tag read request, compare with the 32 in-flight lines and with
+       the candidate in C2
+C2     compare with the four tag words, answer, victim and binding
+C3     request register and one spare, ``l2_req_*``
+=====  ===============================================================
+
+C0 takes a candidate only when more in-flight entries are free than there are
+candidates in C1 and C2, so the candidate always finds an entry at C2. Entries
+held by requests in C3 are already counted as taken. C0 takes nothing during
+the quiet period.
+
+C1 asks for the tag read port whenever C2 will be free. The read happens at the
+edge at which the candidate moves to C2. The in-flight and C2 comparisons of C1
+are registered with it and count as present at C2.
+
+C2 compares the four tag words in its first cycle and keeps the result while it
+waits, which is safe because only C2 writes tags. It decides at the first edge
+at which the C3 spare is empty, P2 holds no lookup or invalidate of its set and
+no flush, and no hit at the head of the response queue is being kept from the
+data array by a fill beat. At that edge it answers the stream, and an issued
+candidate writes its tag word, marks the way pending, binds the lowest free
+in-flight entry and loads C3, or the spare when C3 is full. C2 waits only on
+registered state, and ``l2_req_ready`` feeds only C3.
+
+An in-flight entry holds its line and way, and is freed at the edge that
+writes the second beat of its line. The north register looks up the entry of
+its beat's ID in the cycle after the beat is taken.
+
+Tag array
+~~~~~~~~~
+
+The four tag macros share a read address, taken by the probe or by the
+candidate. The probe wins the port, except that a candidate that was refused
+at one edge wins at the next. A flush does not use the port.
+
+The tag macros are written only by C2, at the edge of the reservation. The
+same edge loads the last tag write ({set, way, tag, stream}) into a register.
+A read of that set at that edge returns an undefined word from the macro. At
+P2 and C2 the register's word replaces the macro's word of that way whenever
+the set read matches. Line states, discard flags and replacement pointers are
+flops and are updated at the edges given in the interface specification.
+
+Data array
+~~~~~~~~~~
+
+The single port performs one fill write or one drain read per edge. The
+schedule, one slot per edge, is decided in the cycle before the edge. Beat 1
+of a hit goes first, then a waiting fill beat, then the head of the response
+queue. A miss at the head takes its slot without the array, and a fill can be written
+at the same edge. When a fill keeps a hit at the head from the array, C2 makes
+no decision at that edge, so no new request is bound while the hit waits. That
+bounds a hit's wait to the 64 beats of 32 outstanding requests.
+
+Fill beats are taken into the north register at any edge. A beat whose ID
+names a live entry waits there, or in the skid register when the array is busy
+with beat 1 of a hit, and is written with the set and way of its entry. A fill
+waits at most one edge, which makes the north register and one skid register
+enough, and the array moves one line every two cycles in any mix.
+
+The head of the response queue is kept in four copies, one for each
+back-to-back pair of data macros and placed beside it, and each copy drives
+the address of its pair. The stages after the queue are these.
+
+=====  ==========  ==================================================
+Stage  Edge        Work
+=====  ==========  ==================================================
+P3     t           array read of beat 0 (slot t)
+P4     t+1         beat 0 registered beside the macros, beat 1 read
+P5     t+2         beat 0 in the output register on the west edge
+=====  ==========  ==================================================
+
+A miss passes the same three stages without an array read and leaves zeros.
+
+Probe
+~~~~~
+
+=====  ========  ==========================================================
+Stage  Edge      Work
+=====  ========  ==========================================================
+P0     a         port register
+P1     m         tag read, m = a+1 unless a candidate has priority
+P2     m+1       compare, line state update, response into the queue
+=====  ========  ==========================================================
+
+An uncontended lookup taken at edge 0 reads the tags at 1, reaches the queue at
+2, takes slot 3 and is on the port from edge 5, one cycle inside the limit of
+6. ``l1_probe_ready`` is a register, loaded at each edge from the number of
+lookups that P0, P2 and the queue hold after that edge and from the
+candidate's priority at the following edge. P0 therefore does not have to hold two
+operations, and the two-entry queue cannot overflow.
+
+Fill and quiet period
+~~~~~~~~~~~~~~~~~~~~~
+
+A fill beat taken at edge f is in the north register in cycle f, where the
+in-flight entry named by its ID gives the set and way, or shows that no live
+entry has that ID. A stale beat is dropped and counted. A live beat is written
+at f+1, or later behind beat 1 of a hit, from the north register or the skid.
+The write of the second beat of an entry frees the entry and makes the line
+valid, or invalid if it was marked for discard, at the same edge.
+
+After a core reset an 11-bit counter runs for 1,024 cycles, and C0 takes no
+candidate while it runs. No entry is bound in that time, and a fill that
+arrives for a request made before the reset names no live entry and is
+dropped. The L2 must answer within that time, which the integration notes
+require.
+
+Counters and APB registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``l1pf_counters`` registers the twelve event lines and then counts them. A
+counter read loads the selected counter into a core-side holding register,
+which has no reset because the handshake qualifies it.
+
+``l1pf_apb_regs`` holds the configuration registers and the response
+registers. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are loaded at the
+edge at which a response starts, because the 5 ns input and output budgets at a
+10 ns period leave no time for a path from an APB input to an APB output.
+
+Crossings between the two clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Structure
+   * - core internal reset (STATUS bit 0)
+     - core to APB
+     - ``l1pf_sync``, two flops
+   * - configuration, 19 bits
+     - APB to core
+     - ``l1pf_cdc_handshake``, data held in the source until acknowledged
+   * - counter number, 4 bits
+     - APB to core
+     - ``l1pf_cdc_handshake``, second instance
+   * - counter value, 32 bits
+     - core to APB
+     - holding register loaded at the handshake's load, read after the
+       acknowledge
+   * - ``core_rst_n``, ``apb_rst_n``
+     - pin to domain
+     - ``l1pf_reset_sync``
+
+The handshake starts a new request only after it sees the acknowledge low,
+keeps its data register unchanged while the destination can take it, and takes
+a request that is high when the destination leaves reset as a new one. These
+rules keep it safe across a reset of either side.
+
+
+Clocks and modes
+----------------
+
+============  ============================  ==========
+Clock         ``func``                      ``shift``
+============  ============================  ==========
+``core_clk``  1.111 ns (900 MHz)            10 ns
+``apb_clk``   10 ns, asynchronous           10 ns
+``scan_en``   0                             1
+============  ============================  ==========
+
+Both modes use 33 ps of setup and 8 ps of hold uncertainty, 5% derates on
+cells and nets and 10% on the macros, which have a typical view only. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
+
+Scan
+  Each functional flop becomes a mux-D scan flop, and ASAP7 scan flops have
+  no asynchronous clear. Flops are swapped to SDFH after the floorplan and
+  stitched by location after the first global placement into nine chains,
+  ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``core_clk`` and chain 8 on
+  ``apb_clk``, so no chain mixes clocks. Synchronizer and reset synchronizer
+  flops stay off the chains. ``scan_en`` is set by case analysis in the
+  sign-off modes and left free in the flow's constraints, so that shift
+  paths get hold repair.
+
+Clock gates
+  ``l1pf_clock_gate`` instantiates ``ICGx1_ASAP7_75t_L`` with its test enable
+  on ``scan_en``. Gates sit on the state of each stream, each in-flight entry,
+  the north and skid registers, the registers beside the data macros and the
+  output register, and the APB configuration and read data registers.
+
+Macro clocks
+  The 14 macros need 50 ps of hold on all inputs at all corners. Their clock
+  pins hang on the ``core_clk`` register tree, not on a separate tree, and
+  are clocked a little ahead of the flops that launch into them. That gives
+  hold margin at the macro inputs and time on the read paths. The amount is set
+  at the first clock-tree run. Flops and clock buffers are LVT, and SLVT is used
+  only where a path needs it, at most 28% of cells.
+
+
+Resets
+------
+
+Each domain has ``l1pf_reset_sync``, two flops that synchronize assertion and
+release of its reset pin alike, followed by one register that is the domain's
+internal reset. No flop has an asynchronous clear. The domain's ready outputs
+are low exactly while the internal reset is high, so they fall at the edge at
+which it rises and rise at the edge at which it falls. All other flops reset
+synchronously from the internal reset, one edge later, and
+the first transfer after the reset completes one edge after the ready outputs
+rise. No port can therefore take a transfer while the logic behind it is in
+reset. The port behaviour is in the interface specification (Resets).
+
+A core reset alone clears the trainer valid bits, the streams, the throttle,
+the filter stages, the in-flight table, the line states and pointers, the probe
+pipeline and response queue, the counters and the core copy of the
+configuration, and starts the quiet period. Requests outstanding at the L2 are
+forgotten. Their fills are dropped as stale, and the quiet period keeps their
+IDs unused until the L2 has answered them. The APB domain keeps its registers.
+
+An APB reset alone returns the APB registers to their reset values, drops the
+source side of both handshakes and ends a counter read under way without a
+response. The core keeps running on its copy of the configuration until the
+transfer that follows the end of the reset brings the reset values.
+
+The core reset must last until the APB domain has seen it and withdrawn any
+request that it had open to the core. Counter reads then see the error
+response and no stale request reaches the core after its reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Longest time
+   * - pin to internal reset (two flops, the register, one cycle of
+       metastability)
+     - 4 core cycles, 4.4 ns
+   * - internal reset to STATUS bit 0 (capture and two flops)
+     - 3 APB cycles, 30 ns
+   * - APB domain withdraws its snapshot request
+     - 1 APB cycle, 10 ns
+   * - withdrawal reaches the core domain
+     - 3 core cycles, 3.3 ns
+   * - total
+     - 47.8 ns, 43 core cycles
+
+The minimum is 48 core cycles (53.3 ns), which leaves five cycles of margin.
+The APB reset must be sampled low at one edge at least, which two cycles
+guarantee with the synchronizer's extra cycle, then clear the domain in one
+edge. One cycle of margin gives a minimum of 4 APB cycles (40 ns). Both clocks
+must run during either reset, since the synchronizers sample the pins.
+
+
+Memory release
+--------------
+
+The memory release withdraws ``fakeram_256x128``, on which the data array was
+planned as four macros. The array is rebanked onto eight ``fakeram_256x64``
+with the same {set, way, beat} address and the same latency, read data one
+edge after the read, and the pipeline stages keep their timing.
+
+A build script copies the installed ASAP7 platform to the build folder with the
+LEF, Liberty and Verilog of ``fakeram_256x128`` left out and all other files
+unchanged, and records the hash of each file copied. The whole flow reads that
+copy. A release check fails if the shape is in the copy or is an instance in
+any netlist or layout. Its test cases contain the shape, and the check is
+seen to fail on them.
+
+The rebank is shown equal in behaviour by running the sustained workload twice:
+once on the eight-macro array and once on a test-only array built from four
+behavioural models of the withdrawn shape, each holding 128 bits of a beat at
+the same latency. All block outputs are compared in each cycle.
+
+
+Floorplan
+---------
+
+The outline is computed from the first synthesis and fixed at RTL freeze,
+which has not yet happened. The figures below use the cell estimate.
+
+=====================================  ============================
+Item                                   Value
+=====================================  ============================
+macro area                             8 x 702.2 + 280.9 + 234.1
+                                       + 4 x 102.1 = 6,541 um2
+cell area after scan (estimate)        about 7,500 um2
+core area at 56% utilization           (6,541 + 7,500) / 0.56
+                                       = 25,074 um2
+core height, rounded to 2.16 um        sqrt(25,074 / 1.5) = 129.3,
+                                       so 129.6 um
+core width, 3:2, on the site grid      194.4 um
+core margin                            3.24 um east and west,
+                                       2.16 um north and south
+=====================================  ============================
+
+The flow computes the same from the synthesized cell area, counting the growth
+of each flop into its scan flop.
+
+Macro placement
+  Macros are placed by a script that finds them by master name. Positions are
+  the lower-left corners from the core's lower-left corner, with H the core
+  height, snapped to the 0.054 um site and the 2.16 um macro grid. Each macro
+  has a 1.08 um halo, and a channel where cells are placed is 16.2 um wide, so
+  its rows are 14.04 um long and get taps. A gap under 15 um carries a
+  placement blockage and is used for routing only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 24 32
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - data, both rows, columns 0 and 2
+     - R0
+     - 16.2, 65.88
+     - H - 43.2, H - 86.4
+   * - data, both rows, columns 1 and 3
+     - MY
+     - 32.94, 82.62
+     - H - 43.2, H - 86.4
+   * - per-warp trainer
+     - R0
+     - 16.2
+     - 0
+   * - inter-warp trainer
+     - MY
+     - 24.57
+     - 0
+   * - tags, ways 0 and 2
+     - R0
+     - 49.14, 77.544
+     - H - 105.84
+   * - tags, ways 1 and 3
+     - MY
+     - 55.242, 83.646
+     - H - 105.84
+
+The data macros form a cluster of two rows of four in the north-west corner,
+99.3 by 85.2 um with the west channel, because their 512-bit buses go north to
+the L2 fill port and west to the L1 fill port. All their pins are on one edge
+(M4), and each row holds two back-to-back pairs (R0 then MY). The west channel
+between the core edge and column 0 holds the L1 output registers, the middle
+channel between the pairs serves columns 1 and 2, and column 3 faces the open
+core. The north and skid registers and the registers beside the macros sit at
+these three pin faces, and each copy of the queue head sits beside its pair.
+The two rows are 1.2 um apart, a routing-only gap.
+
+The trainers sit in the south-west corner next to the LSU pins, the per-warp
+table facing the west channel and the inter-warp table facing a 16.2 um
+channel toward the tags. The tags sit under the data cluster as two
+back-to-back pairs with a 16.2 um channel between them, between the probe pins
+and the data macros. The stream engine, throttle and filter fill the centre,
+the in-flight table lies under the north edge east of the cluster and the APB
+registers along the south edge.
+
+Pins
+  Pins on the west edge use M4 and M6, on the north and south edges M5 and
+  M7. Signals route on M1 to M7, supplies on M8 and M9.
+
+=====  =========================================  ==========================
+Edge   Ports                                      Span
+=====  =========================================  ==========================
+west   ``l1_fill_*`` (515)                        beside the data cluster
+west   ``l1_probe_*``, ``l1_missq_count`` (43)    from mid-tag height to the
+                                                  cluster
+west   ``lsu_*`` (176)                            below the probe pins
+north  ``l2_fill_*`` (520)                        over the data cluster
+north  ``l2_req_*`` (40)                          east of the cluster
+south  ``scan_*`` (19), clocks and resets (4),    west to east, in that order
+       ``apb_p*`` (81)
+=====  =========================================  ==========================
+
+The densest span, 515 pins over about 88 um beside the cluster, needs one pin
+every 0.17 um against the 0.048 um M4 track pitch.
+
+
+Power grid
+----------
+
+Cell rows are fed by M1 rails with M2 followpins. Straps on M5, M6 and M7 at a
+10.8 um pitch join them to a mesh of M8 and M9 straps, 1.6 um wide at a 5.4 um
+pitch, which covers the whole block at the same density over the macros as
+elsewhere. Each macro gets separate M5 straps at a 2.16 um pitch over its M4
+supply pins, joined to the M6 straps that pass over it. The M6 to M7 and M8 to
+M9 vias use the cut pitches that the kit's rules require. The grid's pins are
+on M9.
+
+The block is fed at points on its M9 straps where the shader core's grid reaches
+it, not along whole straps. The points lie on a 30 um square array starting
+15 um from the core's lower-left corner, each moved to the nearest M9 strap of
+its net, and the integration notes give them to the chip team. Sign-off ir
+drives the block from these points.
+
+Static IR drop is judged at SS (0.63 V, 100 C), where the timing targets stand,
+against 3% per rail, 18.9 mV. The macro power is estimated at 3 mW for each
+``fakeram_256x64`` and 4 mW for each register file, 48 mW for the 14 macros.
+These are estimates, since the macros have no power model. The
+cells' power comes from the workload's activity at sign-off. The eight data
+macros put about 24 mW (38 mA at 0.63 V) into the 99.3 by 85.2 um cluster,
+nearly 3 W/mm2, the densest load in the block. With feed points 50 um apart
+its drop was estimated at about 6%. The drop scales with the square of the
+feed pitch, so 30 um gives about 6% x (30/50)\ :sup:`2` = 2.2%, inside the 3%
+budget. This figure is an estimate until sign-off ir has run at SS with these
+feed points, which has not yet been done.
+
+
+Timing budgets
+--------------
+
+=========================================  ==================================
+Item                                       Budget
+=========================================  ==================================
+core period less setup uncertainty         1,111 - 33 = 1,078 ps
+LSU and probe inputs, 500 ps outside       578 ps to the first register
+L1 fill outputs, 445 ps outside            633 ps from the last register
+L2 request and fill, 610 ps outside        468 ps each way
+APB, 5 ns each way at 10 ns                4,967 ps each side, and no path
+                                           from an APB input to an APB
+                                           output (it would have -33 ps)
+macro read, clock to data                  218 ps typical, 240 ps with the
+                                           10% derate (estimate)
+macro setup and hold                       50 ps each
+=========================================  ==================================
+
+Each port therefore meets a register directly, with at most a few gates
+between (the probe ready register, the C3 valid register). Inputs are driven
+by ``BUFx2_ASAP7_75t_L`` and outputs carry 4 fF.
+
+The paths that set the floorplan and the pipelines are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Path
+     - Logic and wire
+     - Budget
+   * - P2
+     - tag macro read, last-write substitution, 28-bit compare, hit-way encode,
+       wire to the four queue-head copies beside the data macros
+     - 1,078 - 240 = 838 ps, including the copies' setup
+   * - C2
+     - tag macro read, compare, answer, victim choice, tag write enable
+     - 1,078 - 240 - 50 = 788 ps to the tag macro inputs
+   * - trainer loop
+     - stride compare, confidence update, result register
+     - one cycle
+   * - P5
+     - beat 0 from beside the macros to the output register on the west edge,
+       across at most one pair and one channel
+     - one cycle
+   * - fill write
+     - north register, in-flight lookup, address selection, data macro inputs
+     - 1,078 - 50 = 1,028 ps
+
+The macro figures rest on a typical-only model and are estimates.
