@@ -1,0 +1,27 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+
+# apb clock
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable
+if {![info exists ::scan_en_free]} {
+    # held low in functional mode; the layout flow sets scan_en_free to leave
+    # it open, so that repair also sees the shift paths and pads their hold
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] l1pf.sdc]
+
+# scan ports
+# nothing shifts while scan_en is low, so scan data has no setup to meet in
+# this mode; the shift mode times it, and the hold checks stay here
+set_false_path -setup -from [get_ports scan_in*]
+# the last flop of each chain is also functional, but its scan output port
+# is only read by the tester in shift mode
+set_false_path -setup -to [get_ports scan_out*]

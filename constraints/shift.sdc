@@ -1,0 +1,16 @@
+set_units -time ps -capacitance fF
+
+# core clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# apb clock
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan enable
+# held high so that every chain shifts
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] l1pf.sdc]

@@ -1,0 +1,121 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# inputs and outputs
+set platform [setting PLATFORM_DIR $root/build/platform/asap7]
+set netlist [setting NETLIST $root/build/synth/l1pf.v]
+set build [setting PNR_DIR $root/build/pnr]
+set sdc_file $root/constraints/func.sdc
+file mkdir $build
+
+# libraries, slow corner
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64}
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    foreach kind {AO INVBUF OA SIMPLE SEQ} {
+        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_SS_nldm_2*]
+    }
+}
+foreach master $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$master.lib
+}
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.5
+set site_width 0.054
+set row_height 0.27
+set macro_grid 2.16
+set core_margin_y $macro_grid
+set core_margin_x [expr {$core_margin_y * $aspect_ratio}]
+set min_channel 15.0
+set channel 16.2
+set macro_halo 1.08
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set tap_distance 30
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.6
+
+# scan
+set asynchronous_ports {core_rst_n apb_rst_n}
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_clk}
+set scan_band 2.7
+
+proc load_stage {previous} {
+    foreach file $::liberty_files {
+        read_liberty $file
+    }
+    read_db $::build/$previous.odb
+    read_constraints
+    source $::platform/setRC.tcl
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
+}
+
+# the flow reads the functional constraints with scan_en left open, and
+# stops where they name something that is not there
+proc read_constraints {} {
+    set ::scan_en_free 1
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set said [utl::teeStringEnd]
+    if {[regexp {STA-0366|STA-0471|not found} $said]} {
+        error "constraints: $::sdc_file names objects that the design does not have"
+    }
+}
+
+# every endpoint is timed, by a clock or by a delay bound; scan inputs
+# count once they are stitched
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock
+    set said [utl::teeStringEnd]
+    set loose {}
+    foreach line [split $said "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set iterm [[ord::get_db_block] findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
+        set pins [get_pins -quiet $name]
+        if {![llength $pins] || ![llength [find_timing_paths -to $pins]]} {
+            lappend loose $name
+        }
+    }
+    if {[llength $loose]} {
+        error "constraints: [llength $loose] endpoints are not timed, such as [lrange $loose 0 4]"
+    }
+}
+
+# every cell and macro is on the supply
+proc check_supply {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "supply: $open supply pins are not connected"
+    }
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
