@@ -1,0 +1,32 @@
+# synthesis
+SYNTH_THREADS ?= 8
+SYNTH_CMD = gatesyn tools/synth.tcl platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(SYNTH_DIR) \
+	files "$(RTL_FILES)" streams "$(NUM_STREAMS)" threads $(SYNTH_THREADS) \
+	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# layout stages, one router session each, in the order given
+ROUTER_THREADS ?= 8
+define run_flow_stages
+	@mkdir -p $(PNR_DIR)
+	@for stage in $(1); do \
+	  echo "router: flow/$$stage.tcl"; \
+	  laypnr -exit -no_init -no_splash -threads $(ROUTER_THREADS) -log $(PNR_DIR)/$$stage.log flow/$$stage.tcl \
+	    > /dev/null || { tail -20 $(PNR_DIR)/$$stage.log; exit 1; }; \
+	done
+endef
+
+# gate netlist of a layout database, for the equivalence check
+WRITE_NETLIST_CMD = DB_IN=$< VERILOG_OUT=$@ laypnr -exit -no_init -no_splash -log $@.log tools/write_netlist.tcl > /dev/null
+
+EQ_JOB := tools/eqcheck.yaml
+
+# equivalence of the last netlist with the rtl; the checker refuses inputs in its own folder and paths
+# through links, so it runs in the real folder with every input one folder below
+REF_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBS)
+REF_CMD = gatesyn ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) $(if $(NUM_STREAMS),-G NUM_STREAMS=$(NUM_STREAMS)) \
+	--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+EQ_CMD = cd -P $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+
+# testbench in the simulator, four-state
+SIM_CMD = poppy sim --top $(BENCH_TOP) --cache $(BENCH_DIR)/simulator/cache $(RTL_FILES) $(BENCH_FILES)
