@@ -1,7 +1,7 @@
 module l1pf
   import l1pf_pkg::*;
 #(
-  parameter int NUM_STREAMS = 16
+  parameter int NUM_STREAMS = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,160 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
+	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
+
+TOP := l1pf
+BUILD := build
+
+all: release-check synth place equivalence bench
+
+# content stamps
+# a stamp holds the command and the sha256 of each input, and is rewritten only when that text
+# changes; stages depend on their stamp, so they rerun on a change of content, never of a date
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# released platform
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_MANIFEST := $(BUILD)/platform/asap7.sha256
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+platform: $(PLATFORM_MANIFEST)
+
+$(BUILD)/platform/inputs.sha256: FORCE
+	$(call stamp,scripts/make_platform.py $$(find $(PLATFORM_SOURCE) -type f | sort),$(PLATFORM_SOURCE))
+
+$(PLATFORM_MANIFEST): $(BUILD)/platform/inputs.sha256
+	python3 scripts/make_platform.py --source $(PLATFORM_SOURCE) --dest $(PLATFORM_DIR) --manifest $@
+
+# synthesis
+# NUM_STREAMS on the command line is for sizing trials, which go to a folder of their own; the
+# main netlist keeps the rtl's default so that it matches what sign-off simulates
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+FUNC_SDC ?= constraints/func.sdc
+NUM_STREAMS ?=
+SYNTH_DIR := $(BUILD)/synth$(if $(NUM_STREAMS),/streams_$(NUM_STREAMS))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(PLATFORM_MANIFEST) FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(PLATFORM_MANIFEST),$(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_CMD)
+
+# layout
+# each stage is one router session running flow/STAGE.tcl, with the variables below exported; a
+# stage reads $PNR_DIR/PREVIOUS.odb (the first reads $NETLIST) and writes $PNR_DIR/STAGE.odb and
+# STAGE.def; flow/stages.mk may name the stages
+PNR_DIR := $(BUILD)/pnr
+FLOW_STAGES ?= setup floorplan place
+FLOORPLAN_STAGES ?= setup floorplan
+-include flow/stages.mk
+LAST_STAGE = $(lastword $(FLOW_STAGES))
+PLACED_DB = $(PNR_DIR)/$(LAST_STAGE).odb
+PLACED_DEF = $(PNR_DIR)/$(LAST_STAGE).def
+PLACED_NETLIST = $(PNR_DIR)/$(LAST_STAGE).v
+NETLIST := $(SYNTH_NETLIST)
+export PLATFORM_DIR NETLIST PNR_DIR
+
+floorplan: $(SYNTH_NETLIST)
+	$(call run_flow_stages,$(FLOORPLAN_STAGES))
+
+place: $(PLACED_DEF)
+
+$(PNR_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f | sort),$(FLOW_STAGES))
+
+$(PLACED_DB) $(PLACED_DEF) &: $(PNR_DIR)/inputs.sha256
+	$(call run_flow_stages,$(FLOW_STAGES))
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	$(WRITE_NETLIST_CMD)
+
+# floorplan, pin, macro and scan targets on the placed design
+PLACE_CHECK ?= scripts/check_floorplan.py
+place-check: $(PLACED_DEF)
+	python3 $(PLACE_CHECK) $(PLACED_DEF)
+
+# threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
+vt-check: $(PLACED_NETLIST)
+	python3 scripts/check_vt.py $(PLACED_NETLIST)
+
+# release check
+release-check: $(PLATFORM_MANIFEST) $(SYNTH_NETLIST)
+	python3 scripts/check_release.py --platform $(PLATFORM_DIR) $(SYNTH_NETLIST) \
+		$$(find $(PNR_DIR) -maxdepth 1 \( -name '*.v' -o -name '*.def' -o -name '*.gds' \) 2>/dev/null | sort)
+
+# each case holds the withdrawn shape, so the check must fail on it
+release-check-fails:
+	@for case in tests/cases/release/*; do \
+	  if python3 scripts/check_release.py $$case > /dev/null 2>&1; then \
+	    echo "release check passed $$case, which instantiates the withdrawn shape"; exit 1; \
+	  fi; \
+	done
+	@echo "release check failed on every case in tests/cases/release, as it must"
+
+# equivalence of the last netlist of the layout with the rtl, scan held off
+EQ_DIR := $(BUILD)/eq
+EQ_NETLIST ?= $(PLACED_NETLIST)
+
+equivalence: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
+	$(call stamp,$(RTL_FILES) $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_JOB),$(REF_CMD) $(EQ_CMD))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	$(REF_CMD)
+	python3 scripts/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
+	cp $(EQ_JOB) $(EQ_DIR)/job.yaml
+	$(EQ_CMD)
+	cp $(EQ_DIR)/inputs.sha256 $@
+
+# testbench
+BENCH_TOP := $(shell jq -r '.bench.top' design.json)
+BENCH_FILES := $(wildcard $(shell jq -r '.bench.files[]' design.json))
+BENCH_DIR := $(BUILD)/bench
+VERILATED := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+bench: bench-verilator bench-simulator
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP))
+
+$(VERILATED): $(BENCH_DIR)/inputs.sha256
+	verilator --binary --timing -Wno-fatal -j 8 --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) \
+		$(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench-verilator: $(VERILATED)
+	python3 scripts/run_bench.py --logs $(BENCH_DIR)/verilator -- $(VERILATED)
+
+bench-simulator:
+	python3 scripts/run_bench.py --logs $(BENCH_DIR)/simulator -- $(SIM_CMD)
+
+# sign-off
+# mutants join the ci checks once the testbench passes, and coverage at rtl freeze
+SIGNOFF_CONFIG := signoff/l1pf.toml
+CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci: release-check-fails signoff-ci place release-check place-check vt-check equivalence signoff-early
+
+include tools/tools.mk
