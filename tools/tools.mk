@@ -30,3 +30,6 @@ EQ_CMD = cd -P $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status
 
 # testbench in the simulator, four-state
 SIM_CMD = poppy sim --top $(BENCH_TOP) --cache $(BENCH_DIR)/simulator/cache $(RTL_FILES) $(BENCH_FILES)
+
+# one four-state run of the workload printing every output in every cycle: $(1) cache folder, $(2) design files
+trace_workload = poppy sim --top $(BENCH_TOP) --cache $(1) --threads 4 $(2) $(BENCH_FILES) $(WORKLOAD)
