@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.PHONY: withdrawn-compare withdrawn-compare-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
 
@@ -143,6 +144,27 @@ bench-verilator: $(VERILATED)
 
 bench-simulator:
 	python3 scripts/run_bench.py --logs $(BENCH_DIR)/simulator -- $(SIM_CMD)
+
+# requirement 7: the workload with the eight-macro array and with a model of
+# the withdrawn shape gives the same outputs in every cycle
+WITHDRAWN_DIR := $(BUILD)/withdrawn
+WITHDRAWN_RTL := $(filter-out rtl/l1pf_data_array.sv,$(RTL_FILES)) $(WITHDRAWN_DIR)/l1pf_data_array.sv \
+	tests/withdrawn/fakeram_256x128.sv
+WORKLOAD := +test=workload +trace_outputs +period_ns=$(shell jq -r '.clocks[0].period_ns' design.json)
+
+withdrawn-compare: withdrawn-compare-fails
+	@mkdir -p $(WITHDRAWN_DIR)
+	python3 scripts/make_withdrawn_array.py rtl/l1pf_data_array.sv $(WITHDRAWN_DIR)/l1pf_data_array.sv
+	$(call trace_workload,$(WITHDRAWN_DIR)/released,$(RTL_FILES)) > $(WITHDRAWN_DIR)/released.log
+	$(call trace_workload,$(WITHDRAWN_DIR)/withdrawn,$(WITHDRAWN_RTL)) > $(WITHDRAWN_DIR)/withdrawn.log
+	python3 scripts/compare_traces.py $(WITHDRAWN_DIR)/released.log $(WITHDRAWN_DIR)/withdrawn.log
+
+# two traces that differ in one output must fail the comparison
+withdrawn-compare-fails:
+	@if python3 scripts/compare_traces.py tests/cases/withdrawn/released.log tests/cases/withdrawn/withdrawn_differs.log > /dev/null 2>&1; then \
+	  echo "trace comparison passed two traces that differ"; exit 1; \
+	fi
+	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
 
 # sign-off
 # mutants join the ci checks once the testbench passes, and coverage at rtl freeze
