@@ -33,3 +33,8 @@ SIM_CMD = poppy sim --top $(BENCH_TOP) --cache $(BENCH_DIR)/simulator/cache $(RT
 
 # one four-state run of the workload printing every output in every cycle: $(1) cache folder, $(2) design files
 trace_workload = poppy sim --top $(BENCH_TOP) --cache $(1) --threads 4 $(2) $(BENCH_FILES) $(WORKLOAD)
+
+# scan shift and reset runs in the simulator, four-state, cells without timing
+DFT_SIM_OPTIONS = --cache $(BUILD)/dft/cache --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps
+SCAN_SIM_CMD = poppy sim --top scan_shift_tb $(DFT_SIM_OPTIONS)
+RESET_SIM_CMD = poppy sim --top reset_xcheck_tb $(DFT_SIM_OPTIONS)
