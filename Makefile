@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: withdrawn-compare withdrawn-compare-fails
+.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
 
@@ -144,6 +145,49 @@ bench-verilator: $(VERILATED)
 
 bench-simulator:
 	python3 scripts/run_bench.py --logs $(BENCH_DIR)/simulator -- $(SIM_CMD)
+
+# scan shift on the last netlist of the layout: each chain traced against the stitch record, then
+# flushed in shift mode; final.v once routing has run, else the placed netlist
+DFT_DIR := $(BUILD)/dft
+SCAN_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/detail_place.v)
+SCAN_RECORD := $(PNR_DIR)/scan_chains.txt
+SCAN_SWAP := tests/cases/scan/swap_in_chain.txt
+MACRO_MODELS := $(wildcard tb/macros/*.sv)
+GATE_MODELS := --lib-dir $(LIB_DIR) --model tb/cells/ICGx1_ASAP7_75t_L.v $(addprefix --macro ,$(MACRO_MODELS))
+SCAN_INPUTS = --netlist $(SCAN_NETLIST) --record $(SCAN_RECORD) $(GATE_MODELS) --bench tests/scan/scan_shift_tb.sv
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_INPUTS) --out $(DFT_DIR)/scan -- $(SCAN_SIM_CMD)
+
+# two scan inputs swapped in a copy of the netlist; the flush itself must fail, not only the trace
+scan-shift-fails:
+	@mkdir -p $(DFT_DIR)
+	@python3 scripts/scan_shift.py $(SCAN_INPUTS) --swap $(SCAN_SWAP) --out $(DFT_DIR)/scan_swapped \
+	  -- $(SCAN_SIM_CMD) | tee $(DFT_DIR)/scan_swapped.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ] || ! grep -q '^flush FAILED' $(DFT_DIR)/scan_swapped.log; then \
+	  echo "scan shift did not fail on $(SCAN_SWAP) (exit $$status)"; exit 1; \
+	fi
+	@echo "scan shift failed on $(SCAN_SWAP), as it must"
+
+# four-state reset runs of the rtl and the synthesized netlist from an unknown start
+RESET_DIR := $(DFT_DIR)/reset
+RESET_NETLISTS ?= $(SYNTH_NETLIST)
+RESET_BREAK := tests/cases/reset/apb_pready_no_reset.patch
+RESET_INPUTS = --rtl $(RTL_FILES) $(wildcard tb/cells/*.v) $(GATE_MODELS) --bench tests/reset/reset_xcheck_tb.sv
+
+reset-xcheck: $(SYNTH_NETLIST)
+	python3 scripts/reset_xcheck.py $(RESET_INPUTS) $(addprefix --netlist ,$(RESET_NETLISTS)) --out $(RESET_DIR) \
+		-- $(RESET_SIM_CMD)
+
+# the rtl with the reset of apb_pready taken out must leave it unknown
+reset-xcheck-fails:
+	@mkdir -p $(DFT_DIR)
+	@python3 scripts/reset_xcheck.py $(RESET_INPUTS) --patch $(RESET_BREAK) --out $(RESET_DIR)_broken \
+	  -- $(RESET_SIM_CMD) | tee $(DFT_DIR)/reset_broken.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 1 ] || ! grep -q 'apb_pready is x' $(DFT_DIR)/reset_broken.log; then \
+	  echo "reset check did not fail on $(RESET_BREAK) (exit $$status)"; exit 1; \
+	fi
+	@echo "reset check failed on $(RESET_BREAK), as it must"
 
 # requirement 7: the workload with the eight-macro array and with a model of
 # the withdrawn shape gives the same outputs in every cycle
