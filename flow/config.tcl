@@ -119,3 +119,5 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
+
+source $root/tools/flow_hooks.tcl

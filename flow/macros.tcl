@@ -32,11 +32,17 @@ proc put {name x y orientation} {
     place_macro -macro_name $name -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] -orientation $orientation -exact
 }
 
+# back-to-back macros stand the M4 spacing of wide metal apart, off the
+# site grid: the router's checker marks a narrower gap between their
+# obstructions, and a gap that holds a whole site leaves a row piece between
+# their blockages
+set macro_gap 0.072
+
 # data array, north-west
 # pins are on the left edge only, so each row is two back-to-back pairs
 # (R0 facing west, MY facing east) with a pin channel between the pairs
 lassign [size_of fakeram_256x64] data_width data_height
-set data_pitch [snap $data_width $site_width]
+set data_pitch [expr {$data_width + $macro_gap}]
 set core_height [expr {$core_top - $core_y}]
 set data_top_y [expr {floor(($core_height - $data_height) / $macro_grid) * $macro_grid}]
 set data_rows [list $data_top_y [expr {$data_top_y - [snap $data_height $macro_grid]}]]
@@ -57,7 +63,7 @@ set data_bottom [lindex $data_rows end]
 
 # tag array, south of the data array by the west edge
 lassign [size_of fakeregfile_32x46] tag_width tag_height
-set tag_pitch [snap $tag_width $site_width]
+set tag_pitch [expr {$tag_width + $macro_gap}]
 set tag_y [expr {floor(($data_bottom - $macro_halo - $tag_height) / $macro_grid) * $macro_grid}]
 set tag_columns [list \
     $channel \
@@ -77,7 +83,7 @@ set tag_end [expr {2 * $channel + 4 * $tag_pitch}]
 # east of the data array instead
 lassign [size_of fakeregfile_128x64] warp_width warp_height
 lassign [size_of fakeregfile_64x64] iw_width iw_height
-set warp_pitch [snap $warp_width $site_width]
+set warp_pitch [expr {$warp_width + $macro_gap}]
 set trainer_x [expr {$tag_end + $channel}]
 if {max($warp_height, $iw_height) + $macro_halo > $data_bottom} {
     set data_end [expr {2 * $channel + 4 * $data_pitch}]

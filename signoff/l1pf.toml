@@ -1,4 +1,4 @@
-include = "signoff/l1pf.limits.toml"
+include = ["signoff/l1pf.limits.toml", "signoff/l1pf_feeds.toml"]
 design = "design.json"
 
 [files]
