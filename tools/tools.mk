@@ -38,3 +38,7 @@ trace_workload = poppy sim --top $(BENCH_TOP) --cache $(1) --threads 4 $(2) $(BE
 DFT_SIM_OPTIONS = --cache $(BUILD)/dft/cache --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps
 SCAN_SIM_CMD = poppy sim --top scan_shift_tb $(DFT_SIM_OPTIONS)
 RESET_SIM_CMD = poppy sim --top reset_xcheck_tb $(DFT_SIM_OPTIONS)
+
+# the flow's own checks against planted faults, in one router session
+FLOW_CHECKS_CMD = PNR_DIR=$(PNR_DIR) laypnr -exit -no_init -no_splash -threads 4 -log $(PNR_DIR)/check_faults.log \
+	tests/flow/check_faults.tcl > /dev/null || { tail -20 $(PNR_DIR)/check_faults.log; exit 1; }
