@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: withdrawn-compare withdrawn-compare-fails
+.PHONY: withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift
 .PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
@@ -91,6 +91,12 @@ place-check: $(PLACED_DEF)
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
 	python3 scripts/check_vt.py $(PLACED_NETLIST)
+
+# the flow's checks on constraints, endpoints, supplies and macros, each seen
+# to stop on a fault planted in the placed design
+flow-checks-fail: $(PLACED_DEF)
+	$(FLOW_CHECKS_CMD)
+	@grep -E '^(pass|FAIL|flow checks)' $(PNR_DIR)/check_faults.log
 
 # release check
 release-check: $(PLATFORM_MANIFEST) $(SYNTH_NETLIST)
@@ -221,6 +227,20 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: release-check-fails signoff-ci place release-check place-check vt-check equivalence signoff-early
+# every step runs, and the last line counts them
+CI_STEPS := release-check-fails withdrawn-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
+
+ci-scan-shift: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 include tools/tools.mk

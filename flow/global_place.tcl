@@ -3,6 +3,7 @@ load_stage scan_swap
 
 set_dont_use $dont_use
 global_placement -timing_driven -routability_driven -density $place_density
+check_macros
 check_supply
 check_constrained
 
