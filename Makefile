@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift
+.PHONY: vt-check-fails vt-final withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift signoff
 .PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
@@ -91,6 +91,15 @@ place-check: $(PLACED_DEF)
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
 	python3 scripts/check_vt.py $(PLACED_NETLIST)
+
+vt-check-fails:
+	@if python3 scripts/check_vt.py tests/cases/vt/slvt_heavy.v > /dev/null 2>&1; then \
+	  echo "flavour check passed tests/cases/vt/slvt_heavy.v"; exit 1; \
+	fi
+	@echo "flavour check failed on tests/cases/vt/slvt_heavy.v, as it must"
+
+vt-final: $(PNR_DIR)/final.v
+	python3 scripts/check_vt.py $(PNR_DIR)/final.v
 
 # the flow's checks on constraints, endpoints, supplies and macros, each seen
 # to stop on a fault planted in the placed design
@@ -227,8 +236,20 @@ signoff-ci:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# the whole sign-off from a clean checkout: the layout to GDS, the command,
+# then the project's own checks of what it does not measure
+SIGNOFF_STEPS := release-check place-check vt-final scan-shift reset-xcheck withdrawn-compare flow-checks-fail
+
+signoff: route
+	signoff run $(SIGNOFF_CONFIG)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	test $$failed -eq 0
+
 # every step runs, and the last line counts them
-CI_STEPS := release-check-fails withdrawn-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
