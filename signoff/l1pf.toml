@@ -132,3 +132,19 @@ reason = "held words, loaded only while the request or acknowledge that qualifie
 scheme = "synchroniser"
 from = ["core_reset"]
 reason = "the registered core reset level, read in the apb domain through a two-flop synchronizer"
+
+# inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored as APB3 allows"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no configuration field lies at these bits of any writable register; writes to them are ignored and reads return 0"
+
+[[allow]]
+what = "unread_input"
+names = ["lsu_pc[0]", "lsu_pc[1]", "lsu_pc[2]", "lsu_pc[3]", "lsu_pc[25]", "lsu_pc[26]", "lsu_pc[27]", "lsu_pc[28]", "lsu_pc[29]", "lsu_pc[30]", "lsu_pc[31]"]
+reason = "the trainers index and tag their entries with PC bits 4 to 24 only, as the interface specification defines; the other bits are not part of any key"
