@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slacks are
+in picoseconds at SS for setup and at the worst corner for hold. Area is the
+standard-cell area (macros aside). A dash stands for a figure the run did not
+produce. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS / TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-sizing
+     - 96ed0c5
+     - synthesis, 16, 20 and 24 streams
+     - met (synthesis estimate)
+     - -
+     - -
+     - -
+     - -
+     - sizing.rst
+   * - place-16
+     - 7ef941e
+     - detailed placement, 16 streams
+     - +99 / 0
+     - +15 (SS, ideal clocks)
+     - 6 edges over adjusted capacity, none over real capacity
+     - -
+     - 11,744
+     - place-16.rst
+   * - route-24
+     - e6504be
+     - GDS, 24 streams
+     - +19 / 0 (sign-off extraction)
+     - +8.9 (FF)
+     - 0
+     - 0 router markers
+     - 13,002
+     - route-24.rst
+   * - signoff-1
+     - e6504be
+     - whole sign-off run
+     - +19 / 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,366 (sign-off's cell area, fill and taps aside)
+     - signoff-1.rst
