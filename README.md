@@ -28,7 +28,7 @@ estimates.
 | port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as locked | sign-off sdc and slack checks pass | met |
 | SLVT share | at most 28% | 0.3% of the routed cells (`make vt-final`) | met |
 | signal layers M1 to M7, supply on M8 and M9 | as stated | routing check passes | met |
-| utilization at the floorplan, 3:2 outline | 56% | 55.9%, die 181.9 x 125.3 um (`make place-check`) | met, outline not frozen yet |
+| utilization at the floorplan, 3:2 outline | 56% | die 187.9 x 125.3 um (3:2 core); utilization to be re-measured on the 24-stream floorplan | met, outline not frozen yet |
 | static IR drop per rail at SS | 3% | 16.1% VDD, 11.9% VSS | open |
 | train_rate | at least 1.0 | 1.00 | met |
 | line_rate | at least 0.5 | 0.51 | met |
