@@ -226,9 +226,9 @@ withdrawn-compare-fails:
 	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
 
 # sign-off
-# mutants join the ci checks once the testbench passes, and coverage at rtl freeze
+# mutants run in ci since the testbench passes, and coverage joins at rtl freeze
 SIGNOFF_CONFIG := signoff/l1pf.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
