@@ -53,6 +53,11 @@ def main():
         for match in MODULE.finditer(path.read_text()):
             modules[match[1]] = match[0]
 
+    # taps and fillers have no Liberty and no signal pin, so an empty module stands for each
+    for name in used - modules.keys():
+        if re.match(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$", name):
+            modules[name] = f"module {name} ();\nendmodule\n"
+
     missing = sorted(used - modules.keys())
     if missing:
         sys.exit(f"error: no model for {len(missing)} cells: {', '.join(missing)}")
