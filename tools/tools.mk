@@ -42,3 +42,12 @@ RESET_SIM_CMD = poppy sim --top reset_xcheck_tb $(DFT_SIM_OPTIONS)
 # the flow's own checks against planted faults, in one router session
 FLOW_CHECKS_CMD = PNR_DIR=$(PNR_DIR) laypnr -exit -no_init -no_splash -threads 4 -log $(PNR_DIR)/check_faults.log \
 	tests/flow/check_faults.tcl > /dev/null || { tail -20 $(PNR_DIR)/check_faults.log; exit 1; }
+
+# hand-off views, one router session each: $(1) log name, $(2) script, $(3) variables for it
+HANDOFF_THREADS ?= 4
+define handoff_session
+	@echo "router: $(2) $(3)"
+	@$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_WORK)/final.odb \
+	  laypnr -exit -no_init -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_WORK)/$(1).log $(2) \
+	  > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+endef
