@@ -83,6 +83,77 @@ $(PLACED_DB) $(PLACED_DEF) &: $(PNR_DIR)/inputs.sha256
 $(PLACED_NETLIST): $(PLACED_DB)
 	$(WRITE_NETLIST_CMD)
 
+# hand-off views
+# made from a copy of the routed design, so that a layout run in progress
+# never mixes into them; make route is left to the caller, and the copy is
+# refused if the files come from two runs or change while being copied
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_ROUTED := $(addprefix final.,odb def v gds)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _physical.v) $(HANDOFF_LIBS) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
+	--lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_WORK)/final.def $(addprefix --lib ,$(HANDOFF_LIBS))
+.PHONY: handoff handoff-check handoff-check-fails
+
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK)
+
+handoff-check:
+	$(HANDOFF_CHECK)
+
+$(HANDOFF_WORK)/routed.sha256: FORCE
+	@rm -rf $(HANDOFF_WORK)/incoming && mkdir -p $(HANDOFF_WORK)/incoming
+	cp -p $(addprefix $(PNR_DIR)/,$(HANDOFF_ROUTED)) $(HANDOFF_WORK)/incoming/
+	@for file in $(HANDOFF_ROUTED); do \
+	  cmp -s $(PNR_DIR)/$$file $(HANDOFF_WORK)/incoming/$$file || { echo "handoff: $(PNR_DIR)/$$file changed while copied"; exit 1; }; \
+	done
+	@cd $(HANDOFF_WORK)/incoming && if [ final.odb -nt final.def ] || [ final.def -nt final.v ] || [ final.v -nt final.gds ]; then \
+	  echo "handoff: $(PNR_DIR)/final.* are not from one run of the final stage"; exit 1; \
+	fi
+	@mv $(addprefix $(HANDOFF_WORK)/incoming/,$(HANDOFF_ROUTED)) $(HANDOFF_WORK)/ && rmdir $(HANDOFF_WORK)/incoming
+	$(call stamp,$(addprefix $(HANDOFF_WORK)/,$(HANDOFF_ROUTED)),$(PNR_DIR))
+
+# the views' constraints are the committed ones less the input drivers
+$(HANDOFF_WORK)/constraints/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	! grep -n set_driving_cell $(@D)/*.sdc
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/routed.sha256
+	cp $(HANDOFF_WORK)/final.gds $@
+
+# the logical netlist must equal final.v, which shows that both come from the copied database
+$(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v) &: $(HANDOFF_WORK)/routed.sha256 flow/handoff_abstract.tcl \
+		scripts/trim_abstract.py
+	$(call handoff_session,abstract,flow/handoff_abstract.tcl)
+	python3 scripts/trim_abstract.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/$(TOP).lef --layers M1,M2,M3,M4,M5,M6,M7,M8
+	cmp $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_WORK)/final.v
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/routed.sha256 $(HANDOFF_WORK)/constraints/func.sdc \
+		flow/handoff_views.tcl flow/config.tcl
+	$(call handoff_session,views_$*,flow/handoff_views.tcl,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/constraints/func.sdc)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP)_SS.spef $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl
+	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE=$* HANDOFF_SPEF=$<)
+
+# the case holds small views with four planted faults, each of which must be found
+HANDOFF_CASE := tests/cases/handoff
+handoff-check-fails:
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_CASE)/l1pf.v --lef $(HANDOFF_CASE)/l1pf.lef \
+	  --def $(HANDOFF_CASE)/l1pf.def --lib $(HANDOFF_CASE)/l1pf_FF.lib > $(HANDOFF_WORK)/check_fails.log; status=$$?; \
+	cat $(HANDOFF_WORK)/check_fails.log; \
+	if [ $$status -ne 1 ]; then echo "handoff check did not fail on $(HANDOFF_CASE) (exit $$status)"; exit 1; fi; \
+	for fault in 'pin apb_pready is input, the netlist has output' 'no pin l2_req_valid' 'no arc from apb_clk' 'size 187.92 x 125.01'; do \
+	  grep -qF "$$fault" $(HANDOFF_WORK)/check_fails.log || { echo "handoff check missed: $$fault"; exit 1; }; \
+	done
+	@echo "handoff check failed on $(HANDOFF_CASE), as it must"
+
 # floorplan, pin, macro and scan targets on the placed design
 PLACE_CHECK ?= scripts/check_floorplan.py
 place-check: $(PLACED_DEF)
@@ -249,7 +320,7 @@ signoff: route
 	test $$failed -eq 0
 
 # every step runs, and the last line counts them
-CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails handoff-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
 
 ci-scan-shift: $(PLACED_NETLIST)

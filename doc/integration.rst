@@ -122,7 +122,8 @@ four-macro array (specification, Memory release).
 Hand-off views
 --------------
 
-The Makefile is to build the views below. None has been built yet.
+``make handoff`` builds the views below, and the hand-off reference
+(l1pf hand-off views) describes how they are made and checked.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+CLOCKS = ("core_clk", "apb_clk")
+CLOCK_TREE_ARCS = ("min_clock_tree_path", "max_clock_tree_path")
+
+
+class ParseError(Exception):
+    pass
+
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = -1 if msb > lsb else 1
+    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+# netlist: {port bit: direction} of the top module
+def netlist_ports(path, top):
+    text = open(path).read()
+    found = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not found:
+        raise ParseError(f"{path}: no module {top}")
+    listed = {name.strip() for name in found.group(1).split(",")}
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", found.group(2), re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if name not in listed:
+                raise ParseError(f"{path}: {direction} {name} is not in the port list of {top}")
+            for bit in bits(name, int(msb) if msb else None, int(lsb) if lsb else None):
+                ports[bit] = direction
+    declared = {re.sub(r"\[\d+\]$", "", bit) for bit in ports}
+    if listed - declared:
+        raise ParseError(f"{path}: ports without a direction: {sorted(listed - declared)[:5]}")
+    return ports
+
+
+# abstract: size in microns, and {pin: (direction, use)}
+def lef_macro(path, top):
+    words = open(path).read().replace(";", " ; ").split()
+    size = None
+    pins = {}
+    index = 0
+    while index < len(words) and words[index:index + 2] != ["MACRO", top]:
+        index += 1
+    if index == len(words):
+        raise ParseError(f"{path}: no MACRO {top}")
+    index += 2
+    pin = None
+    while index < len(words):
+        word = words[index]
+        if word == "SIZE":
+            if words[index + 2] != "BY":
+                raise ParseError(f"{path}: SIZE of {top} unreadable")
+            size = (float(words[index + 1]), float(words[index + 3]))
+            index += 4
+        elif word == "PIN" and pin is None:
+            pin = words[index + 1]
+            pins[pin] = [None, "SIGNAL"]
+            index += 2
+        elif word == "DIRECTION" and pin is not None:
+            pins[pin][0] = words[index + 1].lower()
+            index += 2
+        elif word == "USE" and pin is not None:
+            pins[pin][1] = words[index + 1]
+            index += 2
+        elif word == "END" and pin is not None and index + 1 < len(words) and words[index + 1] == pin:
+            pin = None
+            index += 2
+        elif word == "END" and pin is None and index + 1 < len(words) and words[index + 1] == top:
+            break
+        else:
+            index += 1
+    else:
+        raise ParseError(f"{path}: MACRO {top} has no END")
+    if size is None:
+        raise ParseError(f"{path}: MACRO {top} has no SIZE")
+    for name, (direction, use) in pins.items():
+        if direction is None:
+            raise ParseError(f"{path}: pin {name} has no DIRECTION")
+    return size, {name: tuple(values) for name, values in pins.items()}
+
+
+# liberty: a tree of (kind, arguments, attributes, groups)
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"\\]+', re.S)
+
+
+def liberty_tree(path):
+    tokens = [token for token in TOKEN.findall(open(path).read()) if not token.startswith("/*") and token != "\\\n"]
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise ParseError(f"{path}: ends early")
+        token = tokens[position]
+        if expected is not None and token != expected:
+            raise ParseError(f"{path}: {expected!r} expected, {token!r} found near token {position}")
+        position += 1
+        return token
+
+    def group_body():
+        attributes = {}
+        groups = []
+        while tokens[position] != "}":
+            name = take()
+            if tokens[position] == ":":
+                take(":")
+                value = []
+                while tokens[position] != ";":
+                    value.append(take())
+                take(";")
+                attributes[name] = " ".join(value).strip('"')
+            elif tokens[position] == "(":
+                take("(")
+                arguments = []
+                while tokens[position] != ")":
+                    token = take()
+                    if token != ",":
+                        arguments.append(token.strip('"'))
+                take(")")
+                if tokens[position] == "{":
+                    take("{")
+                    attrs, children = group_body()
+                    take("}")
+                    groups.append((name, arguments, attrs, children))
+                else:
+                    take(";")
+            else:
+                raise ParseError(f"{path}: statement {name!r} unreadable near token {position}")
+        return attributes, groups
+
+    kind = take()
+    take("(")
+    arguments = [take().strip('"')]
+    take(")")
+    take("{")
+    attributes, groups = group_body()
+    take("}")
+    if position != len(tokens):
+        raise ParseError(f"{path}: text after the library group")
+    return kind, arguments, attributes, groups
+
+
+# {pin: direction} and {clock pin: arc count} of the cell
+def liberty_cell(path, top):
+    kind, _, _, groups = liberty_tree(path)
+    if kind != "library":
+        raise ParseError(f"{path}: no library group")
+    widths = {}
+    for name, arguments, attributes, _ in groups:
+        if name == "type":
+            widths[arguments[0]] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
+    cells = [group for group in groups if group[0] == "cell" and group[1] == [top]]
+    if len(cells) != 1:
+        raise ParseError(f"{path}: {len(cells)} cells named {top}")
+    pins = {}
+    arcs = {}
+
+    def add_pin(name, attributes, children, default=None):
+        direction = attributes.get("direction", default)
+        if direction is None:
+            raise ParseError(f"{path}: pin {name} has no direction")
+        pins[name] = direction
+        for child in children:
+            if child[0] != "timing":
+                continue
+            related = child[2].get("related_pin")
+            if related is None:
+                if child[2].get("timing_type") in CLOCK_TREE_ARCS:
+                    continue
+                raise ParseError(f"{path}: an arc of pin {name} has no related_pin")
+            for source in related.split():
+                if source != name:
+                    arcs[source] = arcs.get(source, 0) + 1
+
+    for name, arguments, attributes, children in cells[0][3]:
+        if name == "pin":
+            add_pin(arguments[0], attributes, children)
+        elif name == "bus":
+            members = [child for child in children if child[0] == "pin"]
+            if members:
+                for _, member, member_attributes, member_children in members:
+                    add_pin(member[0], member_attributes, member_children, attributes.get("direction"))
+            else:
+                bus_type = attributes.get("bus_type")
+                if bus_type not in widths:
+                    raise ParseError(f"{path}: bus {arguments[0]} has no known bus_type")
+                for bit in bits(arguments[0], *widths[bus_type]):
+                    pins[bit] = attributes.get("direction")
+            add_pin(arguments[0], attributes, [child for child in children if child[0] == "timing"])
+            del pins[arguments[0]]
+    return pins, arcs
+
+
+# die size in microns
+def def_die(path):
+    units = None
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+            if line.lstrip().startswith("DIEAREA"):
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                if units is None or len(points) < 2:
+                    raise ParseError(f"{path}: DIEAREA or UNITS unreadable")
+                xs = [x for x, _ in points]
+                ys = [y for _, y in points]
+                return (max(xs) - min(xs)) / units, (max(ys) - min(ys)) / units, 1 / units
+    raise ParseError(f"{path}: no DIEAREA")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hand-off views against each other")
+    parser.add_argument("--top", default="l1pf")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    args = parser.parse_args()
+
+    faults = []
+    try:
+        ports = netlist_ports(args.netlist, args.top)
+        size, lef_pins = lef_macro(args.lef, args.top)
+        width, height, resolution = def_die(args.def_file)
+        libraries = {path: liberty_cell(path, args.top) for path in args.lib}
+    except (ParseError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"handoff check could not read the views: {error}")
+        return 1
+    print(f"{args.netlist}: {len(ports)} port bits")
+
+    # netlist against the abstract
+    for port, direction in sorted(ports.items()):
+        if port not in lef_pins:
+            faults.append(f"{args.lef}: no pin {port}")
+        elif lef_pins[port][0] != direction:
+            faults.append(f"{args.lef}: pin {port} is {lef_pins[port][0]}, the netlist has {direction}")
+    for pin, (direction, use) in sorted(lef_pins.items()):
+        if use not in ("POWER", "GROUND") and pin not in ports:
+            faults.append(f"{args.lef}: signal pin {pin} is not a port of the netlist")
+    supplies = sorted(pin for pin, (_, use) in lef_pins.items() if use in ("POWER", "GROUND"))
+    print(f"{args.lef}: {len(lef_pins) - len(supplies)} signal pins, supplies {supplies}, size {size[0]} x {size[1]}")
+
+    # netlist against each timing model
+    for path, (pins, arcs) in libraries.items():
+        for port, direction in sorted(ports.items()):
+            if port not in pins:
+                faults.append(f"{path}: no pin {port}")
+            elif pins[port] != direction:
+                faults.append(f"{path}: pin {port} is {pins[port]}, the netlist has {direction}")
+        for pin in sorted(set(pins) - set(ports)):
+            faults.append(f"{path}: pin {pin} is not a port of the netlist")
+        for clock in CLOCKS:
+            if not arcs.get(clock):
+                faults.append(f"{path}: no arc from {clock}")
+        print(f"{path}: {len(pins)} pins, arcs " + ", ".join(f"{clock} {arcs.get(clock, 0)}" for clock in CLOCKS))
+
+    # abstract against the layout
+    print(f"{args.def_file}: die {width} x {height}")
+    if abs(size[0] - width) > resolution / 2 or abs(size[1] - height) > resolution / 2:
+        faults.append(f"{args.lef}: size {size[0]} x {size[1]}, the die is {width} x {height}")
+
+    for fault in faults[:40]:
+        print(fault)
+    if len(faults) > 40:
+        print(f"and {len(faults) - 40} more")
+    print(f"handoff check: {'FAILED' if faults else 'passed'}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -56,6 +56,8 @@ link to a folder elsewhere.
 - `make route` builds the routed layout and GDS; `make signoff` builds
   everything from a clean checkout and runs the whole sign-off and the
   project's own checks.
+- `make handoff` writes the hand-off views of the routed layout into
+  `build/handoff` and checks them against each other.
 
 ## Documents
 
@@ -63,4 +65,5 @@ link to a folder elsewhere.
 - `doc/interface.rst`, ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`, the review findings and the runs that cover them
 - `doc/integration.rst`, notes for the chip team
+- `doc/handoff.rst`, the hand-off views and how they are made
 - `runs/`, the table of runs and their records
