@@ -309,7 +309,7 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command,
 # then the project's own checks of what it does not measure
-SIGNOFF_STEPS := release-check place-check vt-final scan-shift reset-xcheck withdrawn-compare flow-checks-fail
+SIGNOFF_STEPS := release-check place-check vt-final scan-shift reset-xcheck withdrawn-compare flow-checks-fail handoff
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG)
