@@ -297,9 +297,9 @@ withdrawn-compare-fails:
 	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
 
 # sign-off
-# mutants run in ci since the testbench passes, and coverage joins at rtl freeze
+# mutants run in ci since the testbench passes, and coverage since rtl freeze
 SIGNOFF_CONFIG := signoff/l1pf.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci

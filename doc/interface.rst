@@ -329,8 +329,7 @@ per-warp event is used and the inter-warp one is dropped.
 Streams and throttle
 --------------------
 
-The block has NUM_STREAMS streams, numbered from 0. NUM_STREAMS is 16 unless
-the build sets another value between 12 and 24. A stream holds a valid bit, a
+The block has NUM_STREAMS streams, numbered from 0. NUM_STREAMS is 24. A stream holds a valid bit, a
 key, a stride S, the next line to offer, the number of lines ahead of demand
 (0 to 7), a degree (0 to 7), a score (0 to 7), the issued and useful counts of
 the current epoch (0 to 255), and whether it has a candidate in the filter.

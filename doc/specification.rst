@@ -11,8 +11,8 @@ flush the buffer. The block's main job is prediction. The L2 request and fill
 path is a plain ID-tagged request and response.
 
 The block is built flat on ASAP7 as the level ``l1pf`` with top module
-``l1pf``. It holds 14 SRAM macros and about 50,000 cells, runs at 900 MHz on
-``core_clk`` and has an APB3 slave on ``apb_clk`` at 100 MHz. The ports,
+``l1pf``. It holds 14 SRAM macros and 35,538 logic cells (44,385 placed),
+runs at 900 MHz on ``core_clk`` and has an APB3 slave on ``apb_clk`` at 100 MHz. The ports,
 registers, prediction rules and the outcomes that can be seen at the ports
 are given in the interface specification (l1pf interface). This document
 describes the design that carries them out, and its floorplan, clocking, power
@@ -86,11 +86,14 @@ file shapes and ``l1pf_sram_sp`` for the 256x64 shape. Clock gates sit behind
 synchronizers behind ``l1pf_reset_sync`` and the multi-bit crossings behind
 ``l1pf_cdc_handshake``.
 
-NUM_STREAMS is the sizing parameter. It is 16 as planned and is set between 12
-and 24 after the first synthesis, to the value whose synthesized cell count
-(the sign-off figure logic_cells, buffers and ties aside) is nearest 50,000.
-Scan, the clock tree and hold repair add several thousand cells. They are
-recorded beside that count and kept down by the clock plan, not by the sizing.
+NUM_STREAMS is the sizing parameter, to be set between 12 and 24 after the
+first synthesis to the value whose synthesized cell count (the sign-off
+figure logic_cells, buffers and ties aside) is nearest 50,000. The first
+synthesis gave 30,953 logic cells at 16 streams, 33,265 at 20 and 35,538 at
+24 (the sizing record in runs/), so NUM_STREAMS is 24 and the block is about
+14,500 cells smaller than planned. No logic was added to make up the
+difference. Scan, the clock tree and hold repair add about 8,800 cells more
+(44,385 placed cells in the first routed layout, taps and fill aside).
 
 
 Storage
@@ -481,26 +484,34 @@ the same latency. All block outputs are compared in each cycle.
 Floorplan
 ---------
 
-The outline is computed from the first synthesis and fixed at RTL freeze,
-which has not yet happened. The figures below use the cell estimate.
+The RTL is frozen at 24 streams, and the outline is fixed from the frozen
+netlist (35,563 cells, 8,163 flops). Later RTL changes need a reason from a
+report, a review or a failing test, and keep this outline.
 
 =====================================  ============================
 Item                                   Value
 =====================================  ============================
 macro area                             8 x 702.2 + 280.9 + 234.1
-                                       + 4 x 102.1 = 6,541 um2
-cell area after scan (estimate)        about 7,500 um2
-core area at 56% utilization           (6,541 + 7,500) / 0.56
-                                       = 25,074 um2
-core height, rounded to 2.16 um        sqrt(25,074 / 1.5) = 129.3,
-                                       so 129.6 um
-core width, 3:2, on the site grid      194.4 um
+                                       + 4 x 102.1 = 6,541.5 um2
+standard cells after synthesis         5,007.5 um2
+growth of the flops into scan flops    595.1 um2
+taps                                   130.6 um2
+core area at 56% utilization           (6,541.5 + 5,007.5 + 595.1
+                                       + 130.6) / 0.56 = 21,919 um2
+core height, on the 0.27 um rows       sqrt(21,919 / 1.5) = 120.9,
+                                       so 120.96 um
+core width, 3:2, on the site grid      181.44 um
+core area                              21,947 um2, 55.9% utilized
 core margin                            3.24 um east and west,
                                        2.16 um north and south
+die                                    187.92 x 125.28 um,
+                                       23,543 um2
 =====================================  ============================
 
-The flow computes the same from the synthesized cell area, counting the growth
-of each flop into its scan flop.
+The floorplan script holds these figures as constants and prints the
+utilization that the netlist gives on them. The clock tree, hold repair and
+timing repair grow into the remaining 44% (59.2% utilization in the routed
+layout of the first whole sign-off run).
 
 Macro placement
   Macros are placed by a script that finds them by master name. Positions are

@@ -26,27 +26,22 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the scan swap comes right after this stage, so its growth is counted in,
-# and so are the taps and end caps, at about three row pieces a row; repair
-# and the clock tree grow into the remaining free area
-set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $scan_allowance + $macro_area) / $target_utilization}]
-foreach pass {1 2} {
-    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-    set core_width [expr {$core_height * $aspect_ratio}]
-    set taps_per_row [expr {2 * 3 + ceil($core_width / (2 * $tap_distance))}]
-    set tap_allowance [expr {$core_height / $row_height * $taps_per_row * $tap_area}]
-    set core_area [expr {($cell_area + $scan_allowance + $tap_allowance + $macro_area) / $target_utilization}]
-}
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+# fixed at RTL freeze from the frozen netlist: the cells, their scan twins,
+# the taps and the macros over 56% of the core, on a 3:2 core; the area that
+# this netlist would need is still printed, to show the margin
+set core_width 181.440
+set core_height 120.960
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set taps_per_row [expr {2 * 3 + ceil($core_width / (2 * $tap_distance))}]
+set tap_allowance [expr {$core_height / $row_height * $taps_per_row * $tap_area}]
+set utilization [expr {($cell_area + $scan_allowance + $tap_allowance + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.1f um2, %d flops adding %.1f um2 of scan, taps %.1f um2, macros %.1f um2" \
     $cell_area $flops $scan_allowance $tap_allowance $macro_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilized after the scan swap" \
+    $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
