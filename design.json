@@ -54,7 +54,8 @@
       "+test=inval",
       "+test=throttle",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=streams"
     ]
   },
   "spec": "doc/specification.rst",
