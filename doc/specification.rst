@@ -597,12 +597,27 @@ Power grid
 ----------
 
 Cell rows are fed by M1 rails with M2 followpins. Straps on M5, M6 and M7 at a
-10.8 um pitch join them to a mesh of M8 and M9 straps, 1.6 um wide at a 5.4 um
+5.4 um pitch join them to a mesh of M8 and M9 straps, 1.6 um wide at a 5.4 um
 pitch, which covers the whole block at the same density over the macros as
-elsewhere. Each macro gets separate M5 straps at a 2.16 um pitch over its M4
-supply pins, joined to the M6 straps that pass over it. The M6 to M7 and M8 to
-M9 vias use the cut pitches that the kit's rules require. The grid's pins are
-on M9.
+elsewhere. Each macro has a grid of its own that carries its current from its
+M4 supply pins up to the M8 straps over it, on M5 straps 0.312 um wide, M6
+straps 0.288 um wide and M7 straps 0.544 um wide. The M5 and M7 straps stand
+in VSS and VDD pairs centred on the macro, because sign-off feeds each supply
+pin of a macro at its middle. The M6 to M7 and M8 to M9 vias use the cut
+pitches that the kit's rules require. The grid's pins are on M9.
+
+Each pitch below, in um, holds one VSS and one VDD strap. The register files draw
+about 9 mW each at sign-off, a data macro 5.6 mW over three times the area.
+The tag macros stand back to back, so their grids keep a narrow halo, which
+leaves each macro the straps beside its neighbour.
+
+=============================================  ====  ====  ====  =======
+Macro                                          M5    M6    M7    Halo
+=============================================  ====  ====  ====  =======
+``fakeregfile_32x46``                          2.16  2.16  2.16  0.3 um
+``fakeregfile_128x64``, ``fakeregfile_64x64``  2.7   2.7   2.7   1.08 um
+``fakeram_256x64``                             4.32  5.4   5.4   1.08 um
+=============================================  ====  ====  ====  =======
 
 The block is fed at points on its M9 straps where the shader core's grid reaches
 it, not along whole straps. The points lie on a 30 um square array starting
@@ -619,8 +634,14 @@ macros put about 24 mW (38 mA at 0.63 V) into the 99.3 by 85.2 um cluster,
 nearly 3 W/mm2, the densest load in the block. With feed points 50 um apart
 its drop was estimated at about 6%. The drop scales with the square of the
 feed pitch, so 30 um gives about 6% x (30/50)\ :sup:`2` = 2.2%, inside the 3%
-budget. This figure is an estimate until sign-off ir has run at SS with these
-feed points, which has not yet been done.
+budget.
+
+Sign-off adds each macro's Liberty power at the workload to these estimates.
+With that load and these feed points the drop at SS is 14.5 mV (2.3%) on VDD
+and 14.7 mV (2.3%) on VSS, both at a tag macro, 6.6 mV at most at a data macro
+and 14.1 mV at most at a standard cell, between the tag pairs. With the M8
+and M9 mesh taken as ideal the tag macros drop about 4 mV, so most of the drop
+lies in the mesh between the feed points.
 
 
 Timing budgets

@@ -8,13 +8,13 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # cell rows, straps and mesh
 # M8 and M9 carry no signals, so the mesh is drawn at full density over the
-# whole block; the cluster and the tags sit under it like everything else
+# whole block; the macros join it through grids of their own
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,13 +26,32 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# each macro's M4 supply pins get M5 straps of their own, joined to the
-# core M6 straps that pass over it
-define_pdn_grid -name macros -voltage_domains Core -macro \
-    -cells [join $macro_masters |] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# each macro carries its own current up to the M8 mesh on M5, M6 and M7
+# straps. Sign-off feeds a macro's supply pins at their middle, so the M5 and
+# M7 straps stand in VSS and VDD pairs astride the macro's centre line; an
+# offset places a strap's centre
+proc macro_grid {master m5_pitch m6_pitch m7_pitch halo} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set middle [expr {[[[ord::get_db] findMaster $master] getWidth] / 2.0 / $dbu}]
+    define_pdn_grid -name $master -voltage_domains Core -macro -cells $master -halo [list $halo $halo $halo $halo]
+    add_pdn_stripe -grid $master -layer M5 -width 0.312 -spacing 0.072 -pitch $m5_pitch \
+        -offset [expr {fmod($middle - (0.312 + 0.072) / 2, $m5_pitch)}]
+    add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.5
+    add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_pitch \
+        -offset [expr {fmod($middle - (0.544 + 0.072) / 2, $m7_pitch)}]
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M6}
+    add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $master -layers {M7 M8}
+}
+
+# a register file draws about 9 mW, a data macro 5.6 mW over three times the
+# area. The tag macros stand back to back, and the full halo would take away
+# the straps next to each one's neighbour
+macro_grid fakeregfile_32x46 2.16 2.16 2.16 0.3
+macro_grid fakeregfile_128x64 2.7 2.7 2.7 $macro_halo
+macro_grid fakeregfile_64x64 2.7 2.7 2.7 $macro_halo
+macro_grid fakeram_256x64 4.32 5.4 5.4 $macro_halo
 
 pdngen
 check_power_grid -net VDD
