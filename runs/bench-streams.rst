@@ -32,5 +32,6 @@ The same work found why Verilator and the four-state simulator diverged on
 the workload: Verilator 5.046 drops a null comparison or-ed with one-bit
 terms in the bench's drain loop, which then ended eight cycles early and
 shifted the bench's own stimulus. No block register differed. The loop now
-tests the handle through a function, and both simulators agree cycle for
-cycle on every run.
+tests the handle through a function, and both simulators then agreed cycle
+for cycle on the eleven runs of that time; test=streams was added later and
+was compared only by its verdict, which passes in both.
