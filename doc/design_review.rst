@@ -107,8 +107,9 @@ specification. The bench runs named are those of the testbench.
        masks tied high in the wrappers. ``scan_en`` left free in the flow's
        constraints so that shift paths get hold repair. Sizing stays on the
        synthesized count and the additions are recorded.
-     - First clock-tree run (hold buffers added, macro clock arrivals), not
-       yet made
+     - Run route-24: 4,478 hold cells added, mostly on shift paths; the
+       macros clocked 12 to 38 ps ahead of their launching registers at SS,
+       but tag way 1 and data macro 0 level with theirs
    * - R11
      - IR drop was judged against 21 mV, not 3% of 0.63 V at SS (18.9 mV), and
        the data cluster at nearly 3 W/mm2 reaches about 6% with feed points
@@ -117,7 +118,8 @@ specification. The bench runs named are those of the testbench.
      - IR drop judged at SS. Feed points on M9 about 30 um apart, the M8 and
        M9 mesh not thinned over the macros, and macro straps and vias sized
        from each macro's current.
-     - Sign-off ir at SS with the feed points, not yet run
+     - Runs signoff-1 (16.1% and 11.9%, failed) and grid-2 (2.30% and
+       2.34%, passed)
    * - R12
      - At 10 ns with 5 ns in and 5 ns out, a path from an APB input to an APB
        output has -33 ps. A ``apb_pready`` or ``apb_prdata`` decoded from
