@@ -54,3 +54,21 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,366 (sign-off's cell area, fill and taps aside)
      - signoff-1.rst
+   * - grid-2
+     - 397bd12
+     - GDS, sign-off grid, power, ir, routing, drc and timing
+     - +72 / 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 6,336
+     - grid-2.rst
+   * - signoff-2
+     - 397bd12
+     - whole sign-off run, recorded
+     - +72 / 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 6,336
+     - signoff-2.rst
