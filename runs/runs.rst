@@ -54,6 +54,15 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,366 (sign-off's cell area, fill and taps aside)
      - signoff-1.rst
+   * - mutants-2
+     - 0c0e7cd
+     - sign-off bench and mutants (29 of 30, 20 of 20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-streams.rst
    * - grid-2
      - 397bd12
      - GDS, sign-off grid, power, ir, routing, drc and timing
