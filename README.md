@@ -5,39 +5,45 @@ memory instructions that the LSU issues, learns strides per warp and across
 warps, requests lines ahead of demand from the L2 and holds them in a
 128-line prefetch buffer, which L1 misses probe. It is built flat on ASAP7
 at 900 MHz (core_clk) with an APB slave at 100 MHz (apb_clk): 24 streams,
-35,538 logic cells after synthesis, and 14 SRAM macros, the data array on
-eight fakeram_256x64 after the memory release withdrew the 256x128 shape.
+35,538 logic cells after synthesis (44,251 placed), and 14 SRAM macros,
+the data array on eight fakeram_256x64 after the memory release withdrew the 256x128 shape.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (record
-`runs/signoff-1.rst`, commit e6504be) ended in SIGNOFF FAIL with 25 checks
-passed. The open items stand in `signoff/pending`.
+**Status: not signed off yet.** The RTL is frozen at 24 streams and the
+outline is fixed (die 187.92 x 125.28 um). The last whole sign-off run,
+signoff-2 on commit 397bd12 (record `runs/signoff-2.rst`), passed 28
+checks and failed only the record check, whose pending row had nothing left
+to hold once the run wrote `runs/signoff.csv`; that row is now removed. No
+run has yet given SIGNOFF PASS. `signoff/pending` keeps one row of the
+project's own: the locked planned size of 100,000 cells against the
+requirements' 50,000.
 
 ## Targets and results
 
-Figures are from the sign-off run signoff-1 on commit e6504be unless the
-row says otherwise. Macro timing and power rest on typical-only macro views
-and the specification's macro power estimates, so those figures are
-estimates.
+Figures are from sign-off run signoff-2 on commit 397bd12 unless the row
+names another run. Macro timing and power rest on typical-only macro views
+and the specification's macro power estimates, so those figures, and the
+IR drop, are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns | +19 ps slack | met |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +15 ps (SS), +8.9 ps (FF) | met |
+| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns | +71.7 ps slack | met |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | +11.7 ps (SS), +1.2 ps (FF) | met |
 | port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as locked | sign-off sdc and slack checks pass | met |
-| SLVT share | at most 28% | 0.3% of the routed cells (`make vt-final`) | met |
+| SLVT share | at most 28% | 2.0% of the routed cells (`make vt-final` on the layout of signoff-2) | met |
 | signal layers M1 to M7, supply on M8 and M9 | as stated | routing check passes | met |
-| utilization at the floorplan, 3:2 outline | 56% | die 187.9 x 125.3 um (3:2 core); utilization to be re-measured on the 24-stream floorplan | met, outline not frozen yet |
-| static IR drop per rail at SS | 3% | 16.1% VDD, 11.9% VSS | open |
+| utilization at the floorplan, 3:2 outline | 56% | 55.9% after the scan swap, core 181.44 x 120.96 um | met |
+| static IR drop per rail at SS | 3% | 2.30% VDD, 2.34% VSS | met (estimate) |
 | train_rate | at least 1.0 | 1.00 | met |
 | line_rate | at least 0.5 | 0.51 | met |
 | probe_to_data_cycles | at most 6 | 5 | met |
 | workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 19,022 cycles identical | met |
 | no withdrawn shape in the platform copy, netlists or layout (`make release-check`) | none | none | met |
 | router markers, DRC, LVS | none | 0, 0, pass | met |
-| mutants caught | 85% and 70% | 60% and 60% | open |
+| mutants caught | 85% and 70% | 96.7% and 100% | met |
 | line and branch coverage | 90% | passes | met |
+| planned size | about 50,000 cells | 35,538 logic cells at 24 streams, the largest accepted | short, see the sizing record |
 
 ## Building
 
