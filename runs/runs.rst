@@ -81,3 +81,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,336
      - signoff-2.rst
+   * - signoff-3
+     - 19dfc02
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +72 / 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 6,336
+     - signoff-3.rst

@@ -10,19 +10,18 @@ the data array on eight fakeram_256x64 after the memory release withdrew the 256
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off yet.** The RTL is frozen at 24 streams and the
-outline is fixed (die 187.92 x 125.28 um). The last whole sign-off run,
-signoff-2 on commit 397bd12 (record `runs/signoff-2.rst`), passed 28
-checks and failed only the record check, whose pending row had nothing left
-to hold once the run wrote `runs/signoff.csv`; that row is now removed. No
-run has yet given SIGNOFF PASS. `signoff/pending` keeps one row of the
-project's own: the locked planned size of 100,000 cells against the
-requirements' 50,000.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+19dfc02 gave SIGNOFF PASS (29 checks passed) and every check of the
+project's own passed (record `runs/signoff-3.rst`). The RTL is frozen at 24
+streams and the outline is fixed (die 187.92 x 125.28 um). `signoff/pending`
+keeps one row of the project's own: the locked planned size of 100,000 cells
+against the requirements' 50,000. Thin margin remains in hold at FF (+1.2 ps
+on a scan-input path).
 
 ## Targets and results
 
-Figures are from sign-off run signoff-2 on commit 397bd12 unless the row
-names another run. Macro timing and power rest on typical-only macro views
+Figures are from sign-off run signoff-3 (make signoff on commit 19dfc02),
+whose layout and figures equal those of run signoff-2. Macro timing and power rest on typical-only macro views
 and the specification's macro power estimates, so those figures, and the
 IR drop, are estimates.
 
