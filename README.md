@@ -21,9 +21,9 @@ on a scan-input path).
 ## Targets and results
 
 Figures are from sign-off run signoff-3 (make signoff on commit 19dfc02),
-whose layout and figures equal those of run signoff-2. Macro timing and power rest on typical-only macro views
-and the specification's macro power estimates, so those figures, and the
-IR drop, are estimates.
+whose layout and figures equal those of run signoff-2. Macro timing and
+power rest on typical-only macro views and the specification's macro power
+estimates, so those figures, and the IR drop, are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
