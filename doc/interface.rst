@@ -231,9 +231,12 @@ are read only at the edge where their transfer completes.
 
 ``l2_req_addr`` and ``l2_req_id`` carry no meaning while ``l2_req_valid`` is
 low. While ``l1_fill_valid`` is low, ``l1_fill_hit``, ``l1_fill_beat`` and
-``l1_fill_data`` keep the values of the last beat sent. A core reset clears
-``l1_fill_hit`` and ``l1_fill_beat`` but leaves ``l1_fill_data`` as it was,
-and ``l1_fill_data`` is undefined after power-up until the first beat.
+``l1_fill_data`` keep the values of the last beat sent, except around a core
+reset. A beat that reaches the output register at the edge k at which the
+reset rises is loaded with ``l1_fill_valid`` low, and the reset clears
+``l1_fill_hit`` and ``l1_fill_beat`` at edge k+1 and leaves ``l1_fill_data``
+as it was. ``l1_fill_data`` is undefined after power-up until the first beat.
+The L1 must read the payload only while ``l1_fill_valid`` is high.
 
 
 Instructions and training
@@ -506,10 +509,12 @@ Timing
 
 Ready
   ``l1_probe_ready`` is high in cycle n when the core domain is out of reset,
-  at most one lookup is in P0, P2 or the response queue in cycle n, and it is
-  not the case that P0 holds an operation in cycle n while a candidate has
+  at most two lookups are in P0, P2 or the response queue in cycle n, and it
+  is not the case that P0 holds an operation in cycle n while a candidate has
   priority at edge n+1. A lookup is in P2 in cycle m, and in the response
-  queue from its P2 edge up to the slot of its last beat (below).
+  queue from its P2 edge up to the slot of its last beat (below). At most
+  three lookups are therefore outstanding. Invalidates and flushes are not
+  counted.
 
 Lookup outcome
   At its P2 edge a lookup hits when a valid line of its set has its tag. The
@@ -531,7 +536,7 @@ Responses
   cannot stall them.
 
 Response slots
-  Responses wait in a two-entry queue from their P2 edge. The data array and
+  Responses wait in a three-entry queue from their P2 edge. The data array and
   the output are scheduled in slots, one per edge, and a beat scheduled in
   slot t is on the port in cycle t+2 (``l1_fill_valid`` rises at edge t+2).
   The slot at edge t is chosen in cycle t-1 from the oldest response that has
@@ -557,9 +562,20 @@ Latency
   C2 makes no decision and no new request is bound. At most 32 requests are
   outstanding with two beats each, and fill contention adds at most 64 edges.
   Beat 0 therefore leaves by edge a+70 when no other lookup is outstanding at
-  edge a, and by edge a+136 in any case, since the ready rule allows at most
-  one other outstanding lookup, which can hold the array for 64 fill beats
-  and its two beats.
+  edge a. Each of the two other lookups that the ready rule allows can hold
+  the array for 64 fill beats and its own two beats, so beat 0 leaves by edge
+  a+202 in any case.
+
+Throughput
+  Lookups that hit, offered in every cycle with no fill beat waiting and no
+  candidate taking the tag port, drain one line every two cycles. In that
+  steady state each hit waits one edge at the head of the queue, so a hit
+  taken at edge a has its last slot at a+5, and the ready register adds one
+  edge before its place can be taken again. Each place therefore serves one
+  lookup in six edges, and the three that the rule allows match the array's
+  rate of one hit every two edges exactly. Beat 0 then leaves at a+6.
+  Starting from an empty pipeline, three lookups taken at consecutive edges
+  give beat 0 after 5, 6 and 7 cycles.
 
 
 L2 fills and the data array
@@ -572,10 +588,14 @@ is not a hit read, older beats first. With the array free it is written at
 edge f+1. A fill beat waits at most one edge behind beat 1 of a drain, and
 the north register and one skid register hold all waiting beats.
 
-A beat of a live request is written even when the same beat was written
-before. The line is complete at the edge at which a beat is written while the
-other beat number has already been written, and the request's ID is then free.
-Beats of one request may come in either order and need not be adjacent.
+The L2 must send each beat of a request exactly once. Beats of one request
+may come in either order and need not be adjacent. The line is complete at the
+edge at which a beat is written while the other beat number has already been
+written, and the request's ID is then free. A repeated beat is outside the
+protocol. While its request is live it is written again and takes an array
+slot, so the latency bounds under Probe operations do not hold for it, and a
+repeat taken in the cycle before its line completes can be written after the
+line has become valid.
 
 The data array moves one line every two cycles in any mix of fills and
 drains, since a line takes two edges either way.
@@ -865,3 +885,38 @@ with the value to two decimals.
   The longest latency among uncontended lookups, from the edge at which the
   lookup is taken to the edge at which ``l1_fill_valid`` rises for its beat 0.
   The design gives 5 against a limit of 6.
+
+``FIGURE drain_rate``
+  Lines sent on the L1 fill port per cycle while a lookup that will hit is
+  offered on the probe port in every cycle and no fill beat arrives. At least
+  24 lookups of valid lines are offered back to back. The window opens at
+  the edge at which beat 1 of the first hit is sent and closes at the edge at
+  which beat 1 of the last hit is sent, and the figure is the number of hits
+  in the window after the first, divided by its cycles. The limit is at least
+  0.50.
+
+``FIGURE fill_rate``
+  Lines completed in the data array per cycle while the L2 offers a beat of a
+  live request in every cycle and no lookup waits. At least 24 requests are
+  answered back to back, two beats each. A line is completed at the edge at
+  which its second beat is written, which with no lookup waiting is the edge
+  after the beat is taken. The window runs from the completion of the first
+  line to that of the last, and the figure is the number of lines completed
+  in the window after the first, divided by its cycles. Because
+  ``l2_fill_ready`` stays high, the L2 sets the pace at the port. Each line is
+  therefore looked up afterwards, and a line counts only if that lookup hits
+  with the data sent, so a beat lost or written to the wrong way lowers the
+  figure and fails the run. The limit is at least 0.50.
+
+``FIGURE request_rate``
+  Requests taken on the L2 request port per cycle over a burst of 32
+  requests, made by eight confident streams of distinct lines, while every
+  request ID is free at the start, ``l2_req_ready`` is high and no probe
+  operation is offered. ``DEGREE.init_degree`` is 4 or more, so the streams
+  hold enough lines ahead, and no set receives more than four lines of the
+  burst, so no candidate is answered retry. The window runs from the edge of
+  the first request of the burst to that of the 32nd, and the figure is 31
+  divided by its cycles. The requirement is one request per cycle, which the
+  testbench holds the figure to. A stream has one candidate in the filter at
+  a time and offers the next one five cycles after the last was taken, so
+  fewer than five offering streams give less than one request per cycle.

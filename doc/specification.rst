@@ -90,10 +90,13 @@ NUM_STREAMS is the sizing parameter, to be set between 12 and 24 after the
 first synthesis to the value whose synthesized cell count (the sign-off
 figure logic_cells, buffers and ties aside) is nearest 50,000. The first
 synthesis gave 30,953 logic cells at 16 streams, 33,265 at 20 and 35,538 at
-24 (the sizing record in runs/), so NUM_STREAMS is 24 and the block is about
-14,500 cells smaller than planned. No logic was added to make up the
-difference. Scan, the clock tree and hold repair add about 8,800 cells more
-(44,385 placed cells in the first routed layout, taps and fill aside).
+24 (the sizing record in runs/), so NUM_STREAMS is 24, the top of the
+accepted range. The planned size of about 50,000 cells was an estimate made
+before synthesis, and the sizing run corrects it to 35,538 logic cells. No
+logic was added to reach the estimate. The sign-off limit on cells (72,000)
+is a ceiling at twice the corrected size. Scan, the clock tree and hold
+repair add about 8,800 cells more (44,385 placed cells in the first routed
+layout, taps and fill aside).
 
 
 Storage
@@ -266,7 +269,8 @@ of a hit goes first, then a waiting fill beat, then the head of the response
 queue. A miss at the head takes its slot without the array, and a fill can be written
 at the same edge. When a fill keeps a hit at the head from the array, C2 makes
 no decision at that edge, so no new request is bound while the hit waits. That
-bounds a hit's wait to the 64 beats of 32 outstanding requests.
+bounds a hit's wait to the 64 beats of 32 outstanding requests, since the L2
+sends each beat once.
 
 Fill beats are taken into the north register at any edge. A beat whose ID
 names a live entry waits there, or in the skid register when the array is busy
@@ -303,8 +307,21 @@ An uncontended lookup taken at edge 0 reads the tags at 1, reaches the queue at
 2, takes slot 3 and is on the port from edge 5, one cycle inside the limit of
 6. ``l1_probe_ready`` is a register, loaded at each edge from the number of
 lookups that P0, P2 and the queue hold after that edge and from the
-candidate's priority at the following edge. P0 therefore does not have to hold two
-operations, and the two-entry queue cannot overflow.
+candidate's priority at the following edge. It stays high while that number
+is two or less, so at most three lookups are outstanding and the three-entry
+queue cannot overflow. P0 never has to hold two operations.
+
+The credit covers the ready loop. With hits offered in every cycle, each hit
+waits one edge at the head, so a hit taken at edge 0 is counted until its
+last slot at 5, and the registered ready makes its place usable again only
+at edge 6. Each place then serves one lookup in six edges, and three places
+match the array's one hit every two edges, so lookups alone drain a line
+every two cycles. The first signed-off layout allowed two outstanding
+lookups, which gave two in five cycles (about 0.4 lines per cycle). The
+queue sits after P2, so the deeper queue and the higher threshold leave the
+uncontended probe-to-data latency at 5 cycles. Under a burst of hits beat 0
+leaves 6 cycles after its lookup is taken, which is contended and outside
+the limit's condition.
 
 Fill and quiet period
 ~~~~~~~~~~~~~~~~~~~~~

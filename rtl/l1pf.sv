@@ -434,6 +434,7 @@ module l1pf
     .clk               (core_clk),
     .reset             (core_reset),
     .reset_next        (core_reset_next),
+    .scan_en           (scan_en),
     .l1_probe_valid    (l1_probe_valid),
     .l1_probe_ready    (l1_probe_ready),
     .l1_probe_op       (l1_probe_op),

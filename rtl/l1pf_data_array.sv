@@ -68,13 +68,15 @@ module l1pf_data_array
   logic                             head_hit;
   logic [PAIRS-1:0][SET_BITS-1:0]   head_set;
   logic [PAIRS-1:0][WAY_BITS-1:0]   head_way;
-  logic                             tail_valid;
-  logic                             tail_hit;
-  logic [SET_BITS-1:0]              tail_set;
-  logic [WAY_BITS-1:0]              tail_way;
+  logic [1:0]                       tail_valid;
+  logic [1:0]                       tail_hit;
+  logic [1:0][SET_BITS-1:0]         tail_set;
+  logic [1:0][WAY_BITS-1:0]         tail_way;
+  logic [1:0]                       tail_load;
+  logic                             tail_shift;
   logic                             head_free;
   logic                             head_valid_next;
-  logic                             tail_valid_next;
+  logic [1:0]                       tail_valid_next;
 
   logic                             second_beat;
   logic                             fill_waiting;
@@ -177,17 +179,34 @@ module l1pf_data_array
     skid_data <= north_data;
   end
 
-  // response queue
+  // Response queue: the head, then two tail entries, oldest first. When the
+  // head leaves, every entry moves up one place and a new response takes the
+  // first place left free.
   assign head_free       = !head_valid || pop;
-  assign head_valid_next = head_free ? (tail_valid || enqueue) : 1'b1;
-  assign tail_valid_next = head_free ? (tail_valid && enqueue) : (tail_valid || enqueue);
+  assign head_valid_next = head_free ? (tail_valid[0] || enqueue) : 1'b1;
 
-  assign queue_count_next = 2'(head_valid_next) + 2'(tail_valid_next);
+  always_comb begin
+    if (head_free) begin
+      tail_valid_next[0] = tail_valid[1] || (tail_valid[0] && enqueue);
+      tail_valid_next[1] = tail_valid[1] && enqueue;
+      tail_shift         = tail_valid[1];
+      tail_load[0]       = !tail_valid[1] && tail_valid[0] && enqueue;
+      tail_load[1]       = tail_valid[1] && enqueue;
+    end else begin
+      tail_valid_next[0] = tail_valid[0] || enqueue;
+      tail_valid_next[1] = tail_valid[1] || (tail_valid[0] && enqueue);
+      tail_shift         = 1'b0;
+      tail_load[0]       = !tail_valid[0] && enqueue;
+      tail_load[1]       = tail_valid[0] && !tail_valid[1] && enqueue;
+    end
+  end
+
+  assign queue_count_next = 2'(head_valid_next) + 2'(tail_valid_next[0]) + 2'(tail_valid_next[1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
+      tail_valid <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
@@ -195,8 +214,8 @@ module l1pf_data_array
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && tail_valid)
-      head_hit <= tail_hit;
+    if (head_free && tail_valid[0])
+      head_hit <= tail_hit[0];
     else if (head_free)
       head_hit <= enqueue_hit;
   end
@@ -210,9 +229,9 @@ module l1pf_data_array
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (head_free && tail_valid) begin
-        copy_set <= tail_set;
-        copy_way <= tail_way;
+      if (head_free && tail_valid[0]) begin
+        copy_set <= tail_set[0];
+        copy_way <= tail_way[0];
       end else if (head_free) begin
         copy_set <= enqueue_set;
         copy_way <= enqueue_way;
@@ -224,10 +243,22 @@ module l1pf_data_array
   end
 
   always_ff @(posedge clk) begin
-    if (enqueue && !(head_free && !tail_valid)) begin
-      tail_hit <= enqueue_hit;
-      tail_set <= enqueue_set;
-      tail_way <= enqueue_way;
+    if (tail_shift) begin
+      tail_hit[0] <= tail_hit[1];
+      tail_set[0] <= tail_set[1];
+      tail_way[0] <= tail_way[1];
+    end else if (tail_load[0]) begin
+      tail_hit[0] <= enqueue_hit;
+      tail_set[0] <= enqueue_set;
+      tail_way[0] <= enqueue_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_load[1]) begin
+      tail_hit[1] <= enqueue_hit;
+      tail_set[1] <= enqueue_set;
+      tail_way[1] <= enqueue_way;
     end
   end
 

@@ -4,6 +4,7 @@ module l1pf_probe
   input  logic                                 clk,
   input  logic                                 reset,
   input  logic                                 reset_next,
+  input  logic                                 scan_en,
 
   // probe port (P0)
   input  logic                                 l1_probe_valid,
@@ -54,9 +55,15 @@ module l1pf_probe
   logic [ADDR_BITS-1:0] p0_addr;
   logic                 p0_advance;
   logic                 p0_valid_next;
-  logic                 p0_lookup_next;
+  logic                 p0_held;
+  logic                 port_clk;
+  logic                 taken_lookup;
+  logic                 held_lookup;
   logic                 p2_lookup_next;
-  logic [2:0]           queued;
+  logic [2:0]           queued_taken;
+  logic [2:0]           queued_held;
+  logic                 ready_taken;
+  logic                 ready_held;
 
   logic                 p2_valid;
   logic [1:0]           p2_op;
@@ -81,11 +88,17 @@ module l1pf_probe
       p0_valid <= p0_valid_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      p0_op   <= l1_probe_op;
-      p0_addr <= l1_probe_addr;
-    end
+  // the gate keeps the port's late valid off the register's data inputs
+  l1pf_clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (accept),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    p0_op   <= l1_probe_op;
+    p0_addr <= l1_probe_addr;
   end
 
   // P1, a flush needs no tag read
@@ -93,23 +106,27 @@ module l1pf_probe
   assign tag_set     = p0_addr[SET_BITS-1:0];
   assign p0_advance  = p0_valid && ((p0_op == OP_FLUSH) || tag_grant);
 
-  assign p0_valid_next = accept || (p0_valid && !p0_advance);
+  assign p0_held       = p0_valid && !p0_advance;
+  assign p0_valid_next = accept || p0_held;
 
   // Ready counts the lookups that could still need a queue entry: those in
-  // P1 and P2 and those queued. It also stays low while the probe in P1
-  // will lose the read port to a candidate, so the port register is free.
-  always_comb begin
-    if (accept)
-      p0_lookup_next = (l1_probe_op != OP_INVALIDATE) && (l1_probe_op != OP_FLUSH);
-    else
-      p0_lookup_next = p0_valid && !p0_advance && (p0_op != OP_INVALIDATE) && (p0_op != OP_FLUSH);
-  end
-
+  // P1 and P2 and those queued. Three places cover the loop of a hit through
+  // the registered ready, so hits alone drain a line every two cycles. Ready
+  // also stays low while the probe in P1 will lose the read port to a
+  // candidate, so the port register is free. Both outcomes are formed ahead
+  // and the late accept only selects one, since an accepted operation always
+  // finds P0 leaving or empty.
+  assign taken_lookup   = (l1_probe_op != OP_INVALIDATE) && (l1_probe_op != OP_FLUSH);
+  assign held_lookup    = p0_held && (p0_op != OP_INVALIDATE) && (p0_op != OP_FLUSH);
   assign p2_lookup_next = p0_advance && (p0_op != OP_INVALIDATE) && (p0_op != OP_FLUSH);
-  assign queued         = 3'(p0_lookup_next) + 3'(p2_lookup_next) + 3'(queue_count_next);
+  assign queued_taken   = 3'(p2_lookup_next) + 3'(queue_count_next);
+  assign queued_held    = 3'(held_lookup) + 3'(p2_lookup_next) + 3'(queue_count_next);
+
+  assign ready_taken = !cand_priority_next && (queued_taken <= (taken_lookup ? 3'd1 : 3'd2));
+  assign ready_held  = !(p0_held && cand_priority_next) && (queued_held <= 3'd2);
 
   always_ff @(posedge clk) begin
-    l1_probe_ready <= !reset_next && (queued <= 3'd1) && !(p0_valid_next && cand_priority_next);
+    l1_probe_ready <= !reset_next && (accept ? ready_taken : ready_held);
   end
 
   // P2, compare
