@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: vt-check-fails vt-final withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift signoff
+.PHONY: pictures vt-check-fails vt-final withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift signoff
 .PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
@@ -295,6 +295,14 @@ withdrawn-compare-fails:
 	  echo "trace comparison passed two traces that differ"; exit 1; \
 	fi
 	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
+
+# floorplan pictures in doc/, drawn from the routed DEF: macros named, registers coloured by unit,
+# pins by interface; the committed pictures are made by this target
+PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_220121a SL_1x_220121a) $(MACROS),--lef $(PLATFORM_DIR)/lef/$(lef).lef)
+
+pictures: $(ROUTED)
+	python3 scripts/draw_floorplan.py $(PNR_DIR)/final.def doc/layout.png $(PICTURE_LEFS) --width 900 --title "l1pf, routed (wires not shown)"
+	python3 scripts/draw_floorplan.py $(PNR_DIR)/final.def doc/floorplan.png $(PICTURE_LEFS) --width 1800 --title "l1pf, routed (wires not shown)"
 
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
