@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. Rows R1 to R12 come from that review and
-rows S1 to S4 from a second review of the plan. Each fix is part of the
-specification. The bench runs named are those of the testbench.
+rows S1 to S4 from a second review of the plan. Rows D1 to D3 come from a
+reading of the first signed-off layout, and rows Q1 to Q6 from the review of
+the probe pipeline as changed for D1. Each fix is part of the specification.
+The bench runs named are those of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,109 @@ specification. The bench runs named are those of the testbench.
      - A response starts at any edge at which ``apb_psel`` is high and the
        transfer has none started, in the setup or the access phase.
      - ``test=apb_reset``
+   * - D1
+     - Lookups that hit are offered in every cycle and no fill arrives.
+       ``l1_probe_ready`` admits a lookup only while P0, P2 and the
+       two-entry response queue hold at most one after the edge, and the
+       registered ready adds an edge to the loop, so two lookups are taken in
+       five cycles and the L1 fill port carries 0.40 lines per cycle against
+       one line every two cycles. No bench figure measured drains alone.
+     - high
+     - This RTL change after freeze is the fix. The queue has three entries
+       and ready stays high while at most two lookups are outstanding, so
+       hits alone drain one line every two cycles. Probe-to-data latency
+       stays at 5 cycles. The bench figures drain_rate and fill_rate join
+       the sign-off limits (at least 0.50 each), and request_rate is
+       reported.
+     - ``test=workload`` (drain_rate, fill_rate, request_rate),
+       ``test=probe_stress``
+   * - D2
+     - The hand-off note gave the IR figures as resting on 48 mW of macro
+       estimates, while sign-off adds each estimate to the macro's Liberty
+       power on the workload (98.6 mW of 107.3 mW in run signoff-2).
+     - low
+     - The hand-off notes state what the released run charged to each macro
+       shape and that the figure is conservative by the Liberty share.
+     - hand-off notes of release 1.0
+   * - D3
+     - The project listed the locked cell limit as a misstatement of the
+       planned size. The limit is a ceiling at twice the size that the
+       sizing run corrected, and sign-off's size check passes.
+     - low
+     - The pending row is removed, and the documents give the planned size
+       as the sizing run corrected it (35,538 logic cells at 24 streams).
+     - ``signoff run --release`` with nothing open
+
+
+Review of the changed probe pipeline
+------------------------------------
+
+The change for D1 was reviewed with only the requirements and the changed
+sections of the specification and the interface specification. The cases
+worked were back-to-back hits, hits mixed with misses, invalidates and
+flushes mixed with lookups, a candidate taking the tag read port, fill beats
+arriving while hits wait, a core reset in mid-burst and the uncontended
+latency. They were worked by hand and in a cycle model of the documented
+rules. The ready rule held in every case: hits alone drain one line every
+two cycles, the queue never holds more than three responses, P0 never has to
+hold two operations, responses stay in order and an uncontended lookup takes
+5 cycles. The faults below are those of the documents, and each is fixed in
+them. The core reset case was worked from the documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The interface allowed the L2 to send a beat of a live request again.
+       Each repeat waits for the array and holds a hit at the head, so 200
+       repeats of one beat delay a lookup's beat 0 to a+205, past the stated
+       bounds of a+70 and a+202.
+     - medium
+     - The L2 must send each beat of a request exactly once. The interface
+       states what a repeat does and that the bounds do not hold for it.
+     - ``test=probe_stress`` (the testbench's L2 never repeats a beat)
+   * - Q2
+     - A repeated beat taken in the cycle before its line completes is
+       written after the line has become valid, and may overwrite a line
+       that a lookup is draining.
+     - low
+     - Outside the protocol by Q1, and the interface says so.
+     - none, the case is not allowed
+   * - Q3
+     - The throughput paragraph counted five edges for each place, which
+       holds only for a lookup with an empty queue. In steady state each hit
+       waits one edge at the head and a place turns over in six edges.
+     - low
+     - The interface and the specification give the six-edge loop, the
+       exact match of three places to the array's rate, and the loaded
+       latency of 6 cycles.
+     - ``test=workload`` (drain_rate 0.50)
+   * - Q4
+     - The fill_rate figure cannot fail at the port, since
+       ``l2_fill_ready`` is always high and the L2 sets the pace.
+     - low
+     - A line counts only if a later lookup hits it with the data sent.
+     - ``test=workload`` (fill_rate)
+   * - Q5
+     - The request_rate conditions allowed eight streams whose lines fall
+       into one set, or a degree too low for 32 requests, either of which
+       stops the burst short of one request per cycle.
+     - low
+     - The figure is defined with an initial degree of 4 or more and no more
+       than four lines of the burst in one set, and the testbench holds it
+       to 1.00.
+     - ``test=workload`` (request_rate)
+   * - Q6
+     - The interface said that the L1 fill payload keeps the last beat while
+       ``l1_fill_valid`` is low, but a beat reaching the output register at
+       the edge at which a core reset rises is loaded with valid low.
+     - low
+     - The interface states that edge's behaviour and that the L1 reads the
+       payload only while ``l1_fill_valid`` is high.
+     - ``test=core_reset``
