@@ -254,10 +254,10 @@ candidate. The probe wins the port, except that a candidate that was refused
 at one edge wins at the next. A flush does not use the port.
 
 The tag macros are written only by C2, at the edge of the reservation. The
-same edge loads the last tag write ({set, way, tag, stream}) into a register.
-A read of that set at that edge returns an undefined word from the macro. At
-P2 and C2 the register's word replaces the macro's word of that way whenever
-the set read matches. Line states, discard flags and replacement pointers are
+same edge loads the written word ({tag, stream}) into a register. A read of
+that set at that edge returns an undefined word from the macro, so the read
+records which way was written, and at P2 and C2 the register's word replaces
+the macro's word of that way. A later read gets the new word from the macro. Line states, discard flags and replacement pointers are
 flops and are updated at the edges given in the interface specification.
 
 Data array
