@@ -90,3 +90,21 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,336
      - signoff-3.rst
+   * - signoff-4
+     - working tree after 33cf65a
+     - whole sign-off run, three-entry queue: timing met, bench edited during the run
+     - +23 / 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 6,150
+     - signoff-5.rst
+   * - signoff-5
+     - 87bca92
+     - whole sign-off run, recorded: SIGNOFF PASS
+     - +57 / 0
+     - +8.5 (FF)
+     - 78 edges at global route, 0 after detailed routing
+     - 0
+     - 6,212
+     - signoff-5.rst
