@@ -57,7 +57,7 @@ def read_def(path):
     components = []
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry, re.S)
-        if match:
+        if match and not match.group(2).startswith(("FILLER", "DECAP")):
             name, master, x, y, orient = match.groups()
             components.append((name.replace("\\", ""), master, float(x) / scale, float(y) / scale, orient))
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
@@ -171,8 +171,9 @@ def main():
             draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} '{prefix} pins, {side}'")
             y0 += 18
     y0 += 8
-    draw.append(f"text {x0},{y0 + 11} '{len(components) - len(macros)} cells, {len(macros)} macros'")
-    draw.append(f"text {x0},{y0 + 27} 'die {die[2]:.2f} x {die[3]:.2f} um'")
+    draw.append(f"text {x0},{y0 + 11} '{len(components) - len(macros)} cells, fill not shown'")
+    draw.append(f"text {x0},{y0 + 27} '{len(macros)} macros'")
+    draw.append(f"text {x0},{y0 + 43} 'die {die[2]:.2f} x {die[3]:.2f} um'")
 
     mvg = pathlib.Path(args.output).with_suffix(".mvg")
     mvg.write_text(f"viewbox 0 0 {args.width} {height}\nfill #ffffff rectangle 0,0 {args.width},{height}\n" + "\n".join(draw) + "\n")
