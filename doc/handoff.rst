@@ -11,11 +11,10 @@ is made from that copy. The copy is refused if a file changes while it is
 read, or if the four files are not from one run of the final stage. Only the
 views that depend on changed files are made again.
 
-Every figure in this document comes from run handoff-1 unless another run is
-named. That run was ``make handoff`` with the scripts described here, on the
-routed database whose ``final.odb`` has the SHA-256 ``eb0aba7dc128...``. It
-took 29 s of wall time with four threads per router session, and a second
-``make handoff`` with nothing changed took 2 s.
+Every figure in this document comes from run release-1.0 unless another run
+is named. That run was ``make signoff`` in a fresh clone of the release
+commit, and its last step was ``make handoff`` with the scripts described
+here (runs/release-1.0.rst).
 
 
 Views
@@ -79,8 +78,8 @@ Abstract
 The router writes the abstract with every layer in use blocked over the whole
 die. ``scripts/trim_abstract.py`` then keeps the obstructions on M1 to M8 and
 drops those on the implant layers and M9, and it stops if a signal pin lies
-outside M1 to M8 (every signal pin is on M4 to M7). The supply pins stay as the power grid leaves them, 33
-VDD and 34 VSS straps on M9, 1.6 um wide.
+outside M1 to M8 (every signal pin is on M4 to M7). The supply pins stay as
+the power grid leaves them, 33 VDD and 34 VSS straps on M9, 1.6 um wide.
 
 .. list-table:: Signal pins of the abstract
    :header-rows: 1
@@ -89,13 +88,13 @@ VDD and 34 VSS straps on M9, 1.6 um wide.
    * - Layer
      - Pins
    * - M4
-     - 424
+     - 442 (west)
    * - M5
-     - 379
+     - 383 (318 north, 65 south)
    * - M6
-     - 310
+     - 292 (west)
    * - M7
-     - 285
+     - 281 (242 north, 39 south)
 
 M8 carries the block's own supply straps under the M9 pins, so M8 is blocked
 over the whole die and the shader core reaches the block's supply on M9
@@ -112,6 +111,35 @@ have one typical view, and it serves every corner. The session extracts the
 routed design, reads the result back and writes the model with
 ``write_timing_model``.
 
+The models are made in the functional mode only, with both clocks
+propagated: ``core_clk`` at 1.111 ns (900 MHz) and ``apb_clk`` at 10 ns
+(100 MHz), asynchronous to each other. The port budgets are those of the
+functional constraints.
+
+.. list-table:: Port budgets of the timing models
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Budget outside the block
+   * - ``lsu_*`` and ``l1_*`` inputs
+     - 500 ps input delay
+   * - ``lsu_ready``, ``l1_probe_ready`` and ``l1_fill_*``
+     - 445 ps output delay
+   * - ``l2_*``
+     - 610 ps each way
+   * - ``apb_p*``
+     - 5 ns each way
+   * - ``scan_*``
+     - none in the functional mode (shift only)
+
+Every input meets a register and every output leaves one, so no arc of the
+models passes through a macro, and no arc rests on the macros' typical-only
+views. The macros do set the block's internal paths, which sign-off times
+with their typical view and a 10% derate at every corner. The slack figures
+of the internal paths that start or end at a macro are therefore estimates,
+and the clock latency that the models carry includes no macro.
+
 The model's constraints are ``constraints/func.sdc`` and the file that it
 sources, copied into ``build/handoff/work/constraints`` with the
 ``set_driving_cell`` lines removed. Those lines name the slow library, and
@@ -127,18 +155,14 @@ warns that a model leaves out exceptions given with ``-to`` or
 ``scan_out`` and the exceptions between the two clocks, and both are in the
 hand-off SDC.
 
-Paths through the macros use their typical view at every corner, so the
-models are estimates there until measured macro views replace it.
-
 
 Parasitics
 ----------
 
 ``extract_parasitics`` runs with the platform's ``rcx_patterns.rules`` in each
 corner's session. ASAP7 has one set of extraction rules, which serves all
-three corners. Each file holds 46,229 nets. The three files give every net the
-same total capacitance. Compared with SS, 12 nets at TT and 13 at FF are
-divided into nodes differently.
+three corners. Each file holds 44,406 nets, and the three files give every
+net the same total capacitance.
 
 
 Constraints
@@ -169,7 +193,7 @@ parse.
 - A timing model has no arc related to ``core_clk`` or to ``apb_clk``.
 - The abstract's size differs from the DEF's die area.
 
-In run handoff-1 it passed with no fault. ``make handoff-check-fails`` runs it
+In run release-1.0 it passed with no fault. ``make handoff-check-fails`` runs it
 on the small views in ``tests/cases/handoff``, which hold four planted faults.
 The target passes only if the check fails and reports each of them.
 
@@ -189,25 +213,121 @@ The target passes only if the check fails and reports each of them.
      - the size is 187.92 by 125.01 um, the die 187.92 by 125.28 um
 
 
-Notes for integration
----------------------
-
 Memory release
-  The data array uses eight ``fakeram_256x64`` in place of the four
-  ``fakeram_256x128`` that the memory release withdrew, with the same address
-  and the same latency (specification, Memory release). ``make
-  withdrawn-compare`` on commit 132adfe ran the sustained workload on the
-  eight-macro array and on a behavioural model of the withdrawn four-macro
-  array, and the block's outputs were identical in all 19,022 cycles.
+--------------
+
+The memory release withdrew ``fakeram_256x128``, on which the data array was
+planned as four macros of 128 bits each. The array is rebanked onto eight
+``fakeram_256x64``. All eight share one address, {set[4:0], way[1:0],
+beat}, so a line of set s and way w lies in rows 8s + 2w (beat 0) and
+8s + 2w + 1 (beat 1) of every bank, and bank m holds bits 64m + 63 to 64m of
+each 512-bit beat. The withdrawn array held bits 128n + 127 to 128n in macro
+n at the same rows. Reads return data one edge after the read edge, as the
+withdrawn shape did, so the pipeline keeps its stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - probe accepted to first data beat, uncontended
+     - 5 cycles, limit 6 (FIGURE probe_to_data_cycles)
+   * - lines drained per cycle, lookups that hit alone
+     - 0.50 (FIGURE drain_rate), at least 0.50
+   * - lines filled per cycle, fills alone
+     - 0.50 (FIGURE fill_rate), at least 0.50
+   * - lines per cycle, fills and hits waiting together
+     - 0.51 (FIGURE line_rate), at least 0.50
+
+The figures are from the workload run of the testbench in run release-1.0.
+``make withdrawn-compare`` ran the sustained workload on the eight-bank array
+and on a test-only array of four behavioural models of the withdrawn shape,
+and compared every block output in every cycle. In run release-1.0 it gave
+20,901 identical cycles. A clean build holds no instance of the
+withdrawn shape: ``make release-check`` fails if the shape is in the
+platform copy, in any netlist or in the layout, and it passed in run
+release-1.0.
 
 Macro layouts
-  The platform has no layout for the macros, so ``l1pf.gds`` holds the 14
-  macro instances as empty cells (``fakeram_256x64``, ``fakeregfile_128x64``,
-  ``fakeregfile_32x46`` and ``fakeregfile_64x64``). Their layouts must be
-  merged at the top.
+-------------
+
+The platform has no layout for the macros, so ``l1pf.gds`` holds the 14
+macro instances as empty cells (``fakeram_256x64``, ``fakeregfile_128x64``,
+``fakeregfile_32x46`` and ``fakeregfile_64x64``). Their layouts must be
+merged at the top.
 
 IR drop
-  The macros have no power model. Sign-off's IR-drop figures therefore rest
-  on estimated macro power, 3 mW for each ``fakeram_256x64`` and 4 mW for each
-  register file, 48 mW for the 14 macros (specification, Power grid). They
-  remain estimates until measured power views replace these figures.
+-------
+
+The macros have no power model of their own beyond the Liberty internal
+power of their typical view. Sign-off charges each macro that Liberty power
+on the workload's activity and adds the specification's estimate to it, 3 mW
+for each ``fakeram_256x64`` and 4 mW for each register file. The figures
+below are from run release-1.0 and are estimates until measured macro power
+views replace them.
+
+.. list-table:: Macro power charged by sign-off on the workload
+   :header-rows: 1
+   :widths: 28 10 20 20 22
+
+   * - Shape
+     - Count
+     - Liberty, each
+     - Estimate added, each
+     - Charged in all
+   * - ``fakeram_256x64``
+     - 8
+     - 2.56 to 2.62 mW
+     - 3 mW
+     - 44.7 mW
+   * - ``fakeregfile_32x46``
+     - 4
+     - 4.98 mW
+     - 4 mW
+     - 35.9 mW
+   * - ``fakeregfile_128x64``
+     - 1
+     - 4.98 mW
+     - 4 mW
+     - 9.0 mW
+   * - ``fakeregfile_64x64``
+     - 1
+     - 4.98 mW
+     - 4 mW
+     - 9.0 mW
+   * - all macros
+     - 14
+     - 50.6 mW
+     - 48 mW
+     - 98.6 mW
+
+The standard cells add 8.3 mW, so the block draws 106.9 mW in all, of which
+the macros are 92%.
+
+The drop is conservative by the Liberty share, since the estimate is meant to
+be the whole macro power and sign-off counts both. Charged the estimates
+alone, the macros would draw 48 mW and the block about 56 mW.
+
+The supply enters at 24 feed points a rail on the M9 straps, on a 30 um
+array starting 15 um from the core's lower-left corner, as
+``signoff/l1pf_feeds.toml`` lists them. With those points sign-off's static
+analysis at SS (0.63 V, 100 C) gave the drops below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - VDD
+     - 14.4 mV, 2.29%
+     - M1 rail at the supply pin of tag way 1, near (28.6, 25.8) um
+   * - VSS
+     - 14.7 mV, 2.34%
+     - M1 rail at the supply pin of tag way 1, near (28.6, 25.1) um
+
+The limit is 3% (18.9 mV) for the block and the shader core's grid
+together, since their drops add. The block takes 2.34% of it, so the shader
+core's grid may add at most 0.66% (4.2 mV) at the block's M9 pins.

@@ -17,11 +17,15 @@ block keeps ``l2_fill_ready`` high outside a core reset, so the L2 needs no
 buffering for fills. The block does not have two requests outstanding for one
 line or for one ID.
 
+The L2 must send each beat of a request exactly once. A repeated beat is
+outside the protocol, and the probe latency bounds do not hold for it.
+
 After a core reset the block forgets its outstanding requests and makes none
-for 1,024 ``core_clk`` cycles. The L2 must return all beats of the requests
-made before the reset within those 1,024 cycles after the reset ends, or be
-reset together with the core domain. A beat that arrives later can match a new
-request with the same ID and write the old line's data into it.
+for 1,024 ``core_clk`` cycles (1.14 us). The L2 must return all beats of the
+requests made before the reset within those 1,024 cycles after the reset
+ends, or be reset together with the core domain. A beat that arrives later
+can match a new request with the same ID and write the old line's data into
+it.
 
 The block can drop ``l2_req_valid`` without a transfer when its core domain
 enters reset. The L2 must then forget that request.
@@ -65,6 +69,30 @@ reset, since the reset pins are sampled by synchronizers.
 may overlap. A reset of the core domain alone is supported, and so is a reset
 of the APB domain alone.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum low
+     - Alone, it
+   * - ``core_rst_n``
+     - 48 ``core_clk`` cycles
+     - clears the trainers, streams, filter, in-flight requests, line states,
+       probe pipeline, response queue, counters and the core copy of the
+       configuration, and starts the 1,024-cycle quiet period. The core runs
+       on the reset values until the APB domain sends the configuration
+       again, which it does once it sees the core leave reset.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - returns the registers to their reset values, abandons a counter read
+       under way and sends the reset values to the core when it ends. The
+       core keeps its copy until that transfer arrives.
+
+The 48 cycles cover the synchronizer, the three-cycle flag into the APB
+domain at 100 MHz and the configuration handshake, so that every pipeline and
+handshake is cleared before the reset ends.
+
 When the core domain is reset, the neighbours must abandon their outstanding
 transfers. An instruction or probe operation taken up to the edge at which the
 internal reset rises is lost, a response under way stops, and a lookup whose
@@ -75,25 +103,30 @@ fourth ``core_clk`` edge after ``core_rst_n`` falls.
 Power
 -----
 
-The block's supply pins are its M9 straps. The shader core's grid must connect
-to them at feed points on a 30 um square array, starting 15 um from the core's
-lower-left corner, each on the nearest M9 strap of its net. Sign-off IR drop
-uses these points.
+The block's supply pins are VDD and VSS straps on M9, 1.6 um wide, running
+north to south over the whole die height. M8 carries the block's own straps
+under them, and the abstract blocks M1 to M8 over the whole die, so the shader
+core reaches the block's supply on M9 only and routes over it on no layer
+below M9. The shader core's grid must connect to the M9 straps at feed points
+on a 30 um square array, starting 15 um from the core's lower-left corner,
+each on the nearest M9 strap of its net. Sign-off IR drop uses these points,
+and the hand-off reference gives the drop and the power it rests on.
 
-The static drop inside the block is held to 3% of the supply per rail,
-18.9 mV at SS (0.63 V, 100 C). That is the block's share of the chip's budget,
-and the drops add, so the chip's grid must keep its drop up to the feed points
-within the rest. The 14 macros are estimated at 48 mW (3 mW for each
-``fakeram_256x64`` and 4 mW for each register file), since they have no power
-model. The eight data macros draw about 24 mW in the north-west corner, nearly
-3 W/mm2.
+The static drop is held to 3% of the supply per rail, 18.9 mV at SS (0.63 V,
+100 C), for the block and the shader core's grid together, since the drops
+add. The block takes 2.34% (14.7 mV on VSS) of it inside, measured from the
+feed points (an estimate, see the hand-off reference). The shader core's grid
+must therefore keep its own drop up to the block's M9 feed points within
+0.66% (4.2 mV).
 
 
 Boundary timing
 ---------------
 
-The block's budgets leave the outside these shares of the 1.111 ns core
-cycle, measured from the mean clock arrival at the block's registers:
+The two clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block, so the integrator needs no constraint
+between them. The block's budgets leave the outside these shares of each
+cycle, measured from the clock arrival at the block's registers:
 
 =============================  ==========================================
 Ports                          Allowed outside the block
@@ -105,7 +138,65 @@ Ports                          Allowed outside the block
 =============================  ==========================================
 
 Each input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and each output to
-carry 4 fF.
+carry 4 fF. The resets are asynchronous pins and carry no budget. In shift
+mode ``scan_in`` and ``scan_out`` have 5 ns each way at 10 ns, and every other
+port keeps its functional budget.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west
+     - ``lsu_*``, ``l1_*``
+     - M4 (442) and M6 (292)
+   * - north
+     - ``l2_*``
+     - M5 (318) and M7 (242)
+   * - south
+     - ``apb_*``, ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``,
+       ``scan_*``
+     - M5 (65) and M7 (39)
+   * - east
+     - none
+     -
+
+The abstract gives the exact shape of each pin.
+
+
+Scan
+----
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` at 1. Each chain
+starts at ``scan_in[n]`` and ends at ``scan_out[n]``. The scan flops have only
+an inverted output, so a chain can invert the data. ``make scan-shift`` flushes
+every chain of the final netlist and gives the inversion of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``core_clk``
+     - 1,009 each
+   * - 7
+     - ``core_clk``
+     - 1,005
+   * - 8
+     - ``apb_clk``
+     - 90
+
+Synchronizer and reset synchronizer flops are not on the chains. In
+functional mode ``scan_en`` must be held at 0.
 
 
 Memory release
@@ -116,7 +207,18 @@ shape that the memory release withdrew. The block is built against a copy of
 the installed platform without that shape, and its release check fails if the
 shape appears in any netlist or layout. The rebank keeps the latency, and its
 outputs are compared cycle for cycle with a behavioural model of the withdrawn
-four-macro array (specification, Memory release).
+four-macro array (hand-off reference, Memory release).
+
+
+Macro layouts
+-------------
+
+The platform has no layout for the four macro shapes, so the block's GDS
+holds its 14 macro instances as empty cells named after the shapes
+(``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64`` and
+``fakeregfile_32x46``). The integrator must merge the macros' layouts into
+the chip's GDS before DRC and LVS of the shader core. Their LEF views are
+those of the released platform copy.
 
 
 Hand-off views
