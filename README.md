@@ -5,44 +5,74 @@ memory instructions that the LSU issues, learns strides per warp and across
 warps, requests lines ahead of demand from the L2 and holds them in a
 128-line prefetch buffer, which L1 misses probe. It is built flat on ASAP7
 at 900 MHz (core_clk) with an APB slave at 100 MHz (apb_clk): 24 streams,
-35,538 logic cells after synthesis (44,251 placed), and 14 SRAM macros,
-the data array on eight fakeram_256x64 after the memory release withdrew the 256x128 shape.
+34,203 logic cells after synthesis (42,546 placed), and 14 SRAM macros, the
+data array on eight fakeram_256x64 after the memory release withdrew the
+256x128 shape.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-19dfc02 gave SIGNOFF PASS (29 checks passed) and every check of the
-project's own passed (record `runs/signoff-3.rst`). The RTL is frozen at 24
-streams and the outline is fixed (die 187.92 x 125.28 um). `signoff/pending`
-keeps one row of the project's own: the locked planned size of 100,000 cells
-against the requirements' 50,000. Thin margin remains in hold at FF (+1.2 ps
-on a scan-input path).
+**Release 1.0.** The figures below come from run release-1.0: `make
+signoff` in a fresh clone of the release commit with an empty build folder,
+which gave SIGNOFF PASS with every check of the project's own passing, and
+then `signoff run signoff/l1pf.toml --release` on that build, which passed.
+The record `runs/release-1.0.rst` names the commit and gives the verdict
+lines. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from sign-off run signoff-3 (make signoff on commit 19dfc02),
-whose layout and figures equal those of run signoff-2. Macro timing and
-power rest on typical-only macro views and the specification's macro power
-estimates, so those figures, and the IR drop, are estimates.
+Macro timing and power rest on typical-only macro views and on the
+specification's macro power estimates, so the IR drop and the slack of paths
+through the macros are estimates.
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (run release-1.0) | Status |
 |---|---|---|---|
-| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns | +71.7 ps slack | met |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +11.7 ps (SS), +1.2 ps (FF) | met |
-| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as locked | sign-off sdc and slack checks pass | met |
-| SLVT share | at most 28% | 2.0% of the routed cells (`make vt-final` on the layout of signoff-2) | met |
-| signal layers M1 to M7, supply on M8 and M9 | as stated | routing check passes | met |
+| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns | +57.0 ps slack, TNS 0 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +25.4 ps (SS), +15.6 ps (TT), +8.5 ps (FF) | met |
+| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | sign-off's constraint and slack checks pass | met |
+| SLVT share | at most 28% | 1.6% of the routed cells (`make vt-final`) | met |
+| signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | met |
 | utilization at the floorplan, 3:2 outline | 56% | 55.9% after the scan swap, core 181.44 x 120.96 um | met |
-| static IR drop per rail at SS | 3% | 2.30% VDD, 2.34% VSS | met (estimate) |
-| train_rate | at least 1.0 | 1.00 | met |
-| line_rate | at least 0.5 | 0.51 | met |
+| die area, outline fixed at RTL freeze | at most 23,543 um2 | 23,543 um2 (187.92 x 125.28 um) | met |
+| static IR drop per rail at SS | 3% | 2.29% VDD, 2.34% VSS | met (estimate) |
+| train_rate | at least 1.00 | 1.00 | met |
+| line_rate, fills and hits waiting | at least 0.50 | 0.51 | met |
+| drain_rate, hits alone | at least 0.50 | 0.50 | met |
+| fill_rate, fills alone | at least 0.50 | 0.50 | met |
+| request_rate, eight streams | one request per cycle | 1.00 (four streams give 0.82) | met |
 | probe_to_data_cycles | at most 6 | 5 | met |
-| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 19,022 cycles identical | met |
+| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 20,901 cycles identical | met |
 | no withdrawn shape in the platform copy, netlists or layout (`make release-check`) | none | none | met |
-| router markers, DRC, LVS | none | 0, 0, pass | met |
-| mutants caught | 85% and 70% | 96.7% and 100% | met |
-| line and branch coverage | 90% | passes | met |
-| planned size | about 50,000 cells | 35,538 logic cells at 24 streams, the largest accepted | short, see the sizing record |
+| router markers, judged DRC markers, LVS | none | 0, 0, pass | met |
+| mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | met |
+| line and branch coverage | 90% | 99.8% and 99.1% | met |
+| logic cells after synthesis | at most 72,000 | 34,203 | met |
+
+The plan's size of about 50,000 cells was an estimate made before synthesis.
+The sizing run corrected it to 35,538 logic cells at 24 streams, the top of
+the accepted range, and no logic was added to reach the estimate. The probe
+change of release 1.0 left 34,203.
+
+## Closed and open
+
+Closed in release 1.0: drains alone now move one line every two cycles
+(design review D1, an RTL change after freeze, reviewed and laid out again),
+the bench measures drain, fill and request rates, the hand-off notes give the
+power that the IR figures rest on (D2), and the pending cell row is gone
+(D3).
+
+Still open, each listed with its figures in `runs/release-1.0.rst`:
+
+- Data macro 0 is clocked 2.7 ps behind its launching registers at FF at the
+  tree stage, so review finding R10 is met for 13 of the 14 macros.
+- The macro power and the typical-only macro views are estimates until
+  measured views replace them.
+- The GDS holds the 14 macros as empty cells, since the platform has no macro
+  layout. The integrator merges them.
+- In the functional mode the scan outputs can stay unknown after reset, since
+  the chains end on data flops without reset. They are not control outputs.
+- Two mutants survive: a throttle count's saturation, which no single stream
+  reaches in an epoch, and the reset value of an invalid stream's count of
+  lines ahead, which no output can show.
 
 ## Building
 
@@ -52,17 +82,21 @@ which is the project's sign-off. `build/` holds every result and may be a
 link to a folder elsewhere.
 
 - `make ci` is the test command, and `.ci/run` calls it: sign-off's lock,
-  design and bench checks, the failing cases of every project check, the
-  layout through detailed placement with its floorplan, flavour and flow
-  checks, equivalence of the placed netlist with the RTL, sign-off's early
-  checks on the placed layout, the scan shift and reset simulations, and the
-  comparison with the withdrawn shape. Its last line counts the steps that
-  passed and failed.
-- `make route` builds the routed layout and GDS; `make signoff` builds
-  everything from a clean checkout and runs the whole sign-off and the
-  project's own checks.
+  design, bench, mutant and coverage checks, the failing cases of every
+  project check, the layout through detailed placement with its floorplan,
+  flavour and flow checks, equivalence of the placed netlist with the RTL,
+  sign-off's early checks on the placed layout, the scan shift and reset
+  simulations, and the comparison with the withdrawn shape. Its last line
+  counts the steps that passed and failed.
+- `make route` builds the routed layout and GDS, and `make pictures` draws
+  the floorplan pictures in `doc/` from it.
+- `make signoff` builds everything from a clean checkout, runs the whole
+  sign-off and then the project's own checks and the hand-off views.
 - `make handoff` writes the hand-off views of the routed layout into
-  `build/handoff` and checks them against each other.
+  `build/handoff` and checks them against each other: `l1pf.gds`,
+  `l1pf.lef`, the netlists `l1pf.v` and `l1pf_physical.v`, the timing models
+  `l1pf_SS.lib`, `l1pf_TT.lib` and `l1pf_FF.lib`, the parasitics of each
+  corner and the constraints `l1pf_func.sdc` and `l1pf_shift.sdc`.
 
 ## Documents
 
@@ -70,5 +104,6 @@ link to a folder elsewhere.
 - `doc/interface.rst`, ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`, the review findings and the runs that cover them
 - `doc/integration.rst`, notes for the chip team
-- `doc/handoff.rst`, the hand-off views and how they are made
+- `doc/handoff.rst`, the hand-off views, the rebank and the IR estimates
+- `doc/floorplan.png`, a larger picture of the routed floorplan
 - `runs/`, the table of runs and their records
