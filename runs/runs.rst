@@ -108,3 +108,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,212
      - signoff-5.rst
+   * - release-1.0
+     - 468a745
+     - make signoff from a clean checkout and signoff run --release: SIGNOFF PASS in both
+     - +57 / 0
+     - +8.5 (FF)
+     - 78 edges at global route, 0 after detailed routing
+     - 0
+     - 6,212
+     - release-1.0.rst
