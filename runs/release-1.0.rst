@@ -47,7 +47,7 @@ Figures
    * - power on the workload (macros estimated)
      - 106.9 mW, of which 98.6 mW in the macros
    * - logic cells after synthesis, placed cells, utilization
-     - 34,203, 42,546, 58.5%
+     - 34,203, 42,546, 58.5% (55.4% at the floorplan after the scan swap)
    * - die
      - 187.92 x 125.28 um, 23,543 um2
    * - router markers, judged DRC markers, LVS
@@ -84,6 +84,9 @@ Open and unchecked
 - Macro power and macro timing rest on typical-only views and the
   specification's estimates.
 - The GDS holds the macros as empty cells.
+- In the functional mode the scan outputs can stay unknown after reset,
+  since the chains end on data flops without reset. They are not control
+  outputs, and the reset check does not judge them.
 - Two mutants survive: the throttle's issued count saturating at 247 rather
   than 255, which one stream cannot reach in an epoch, and the reset value of
   an invalid stream's count of lines ahead, which allocation overwrites

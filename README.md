@@ -31,7 +31,7 @@ through the macros are estimates.
 | port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | sign-off's constraint and slack checks pass | met |
 | SLVT share | at most 28% | 1.6% of the routed cells (`make vt-final`) | met |
 | signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | met |
-| utilization at the floorplan, 3:2 outline | 56% | 55.9% after the scan swap, core 181.44 x 120.96 um | met |
+| utilization at the floorplan, 3:2 outline | 56% | 55.4% after the scan swap (`make place-check`), core 181.44 x 120.96 um | met |
 | die area, outline fixed at RTL freeze | at most 23,543 um2 | 23,543 um2 (187.92 x 125.28 um) | met |
 | static IR drop per rail at SS | 3% | 2.29% VDD, 2.34% VSS | met (estimate) |
 | train_rate | at least 1.00 | 1.00 | met |
