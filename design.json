@@ -6,6 +6,7 @@
     "rtl/l1pf_reset_sync.sv",
     "rtl/l1pf_cdc_handshake.sv",
     "rtl/l1pf_clock_gate.sv",
+    "rtl/l1pf_metal_tie.sv",
     "rtl/l1pf_sram_1r1w.sv",
     "rtl/l1pf_sram_sp.sv",
     "rtl/l1pf_intake.sv",

@@ -653,6 +653,11 @@ transfer completes.
      - 0x0000_0002
      - [0] core domain in reset (0 with the core out of reset), [1]
        configuration transfer busy
+   * - 0x018
+     - REVISION
+     - RO
+     - 0x0000_0100
+     - [15:8] base revision (1), [7:0] metal revision (0)
    * - 0x100 + 4n
      - COUNTERn
      - RO
@@ -663,6 +668,13 @@ Bits not listed read as 0 and ignore writes. A write to a read-only address, or
 any access to an address not in the table, completes with no wait state,
 ``apb_pslverr`` 1, no effect and read data 0. All other accesses have
 ``apb_pslverr`` 0. Write responses carry read data 0.
+
+Revision
+  REVISION identifies the layout. The base revision changes with a new set of
+  base layers, and the metal revision with each change made in metal alone on
+  one base. Neither depends on a reset or on any other register, and both
+  read the same in every access. Reset value in the table is that of the
+  base layout of base revision 1.
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole

@@ -49,6 +49,7 @@ module l1pf_apb_regs
   logic                counter_read;
   logic                access_error;
   logic [31:0]         read_value;
+  logic [7:0]          metal_revision;
 
   logic                started;
   logic                begin_response;
@@ -80,11 +81,22 @@ module l1pf_apb_regs
 
   assign core_left_reset = core_in_reset_q && !core_in_reset;
 
+  // metal revision
+  // each bit is a net wired to one cell of a placed tie pair, so that a
+  // later revision changes metal only
+  for (genvar index = 0; index < 8; index++) begin : g_metal_revision
+    l1pf_metal_tie #(
+      .VALUE(METAL_REVISION[index])
+    ) u_tie (
+      .value(metal_revision[index])
+    );
+  end
+
   // address decode, from the setup phase
   assign word         = apb_paddr[11:2];
   assign is_counter   = (word[9:4] == REG_COUNTER[9:4]) && (word[3:0] < 4'(NUM_COUNTERS));
   assign writable     = (word == REG_CTRL) || (word == REG_TRAIN) || (word == REG_DEGREE) || (word == REG_THROTTLE);
-  assign readable     = writable || (word == REG_ID) || (word == REG_STATUS);
+  assign readable     = writable || (word == REG_ID) || (word == REG_STATUS) || (word == REG_REVISION);
   assign counter_read = !apb_pwrite && is_counter;
   assign access_error = apb_pwrite ? !writable : !(readable || is_counter);
 
@@ -112,6 +124,10 @@ module l1pf_apb_regs
       REG_STATUS: begin
         read_value[0] = core_in_reset;
         read_value[1] = send_pending || send_busy;
+      end
+      REG_REVISION: begin
+        read_value[15:8] = BASE_REVISION;
+        read_value[7:0]  = metal_revision;
       end
       default: begin
         read_value = '0;

@@ -58,8 +58,13 @@ package l1pf_pkg;
   localparam logic [9:0] REG_THROTTLE = 10'h003;
   localparam logic [9:0] REG_ID       = 10'h004;
   localparam logic [9:0] REG_STATUS   = 10'h005;
+  localparam logic [9:0] REG_REVISION = 10'h006;
   localparam logic [9:0] REG_COUNTER  = 10'h040;
   localparam logic [31:0] ID_VALUE    = 32'h4C31_5046;
+
+  // revision: the base layers' is fixed here, the metal one is wired to tie cells
+  localparam logic [7:0] BASE_REVISION  = 8'h01;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
 
   // configuration word carried to the core clock
   localparam int CFG_ENABLE          = 0;
