@@ -49,6 +49,11 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # the gate cell inside each l1pf_clock_gate; one that is always enabled would otherwise be removed
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# both cells of each metal revision tie pair and the bit net between them stay, since a
+# metal revision rewires the bit from one cell to the other
+set_dont_touch [get_cells -hierarchical {*u_tie.u_tie_high *u_tie.u_tie_low}]
+set_dont_touch [get_nets -hierarchical u_apb_regs.metal_revision*]
+
 file delete -force $out/stages
 synthesize -stages $out/stages
 report_results > $out/results.txt
