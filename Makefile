@@ -411,6 +411,38 @@ report-groups:
 	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(GROUPS_CMD)
 	@grep -E '^(group|failing|worst|tns)' $(GROUPS_DIR)/groups.log
 
+# metal revision 1
+# the rtl, model and bench changes of the first metal-only change are a patch,
+# applied to a copy of rtl/, model/ and tb/ whose files eco/design.json names
+ECO_DIR := $(BUILD)/eco1
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCH := eco/metal1.patch
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/applied.sha256
+
+$(ECO_DIR)/source_inputs.sha256: FORCE
+	$(call stamp,$(ECO_PATCH) $$(find rtl model tb -type f | sort),patch -p1)
+
+$(ECO_SOURCE)/applied.sha256: $(ECO_DIR)/source_inputs.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) < $(ECO_PATCH)
+	cp $< $@
+
+# the reference netlist of the change: the patched copy synthesized as the base was
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied.sha256 $(PLATFORM_MANIFEST) FORCE
+	$(call stamp,$(ECO_SOURCE)/applied.sha256 $(FUNC_SDC) tools/synth.tcl $(PLATFORM_MANIFEST),$(ECO_SYNTH_CMD))
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
+	$(ECO_SYNTH_CMD)
+
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
 # the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
