@@ -4,6 +4,11 @@ SYNTH_CMD = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) gatesyn tools/synth.tcl platform $(
 	files "$(RTL_FILES)" streams "$(NUM_STREAMS)" threads $(SYNTH_THREADS) \
 	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
+# the same synthesis of the metal change's patched copy
+ECO_SYNTH_CMD = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) gatesyn tools/synth.tcl platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(ECO_SYNTH_DIR) \
+	files "$(ECO_RTL_FILES)" streams "" threads $(SYNTH_THREADS) \
+	> $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
 # layout stages, one router session each, in the order given
 ROUTER_THREADS ?= 8
 define run_flow_stages
