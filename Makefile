@@ -113,11 +113,11 @@ HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOF
 	--lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_WORK)/final.def $(addprefix --lib ,$(HANDOFF_LIBS)) \
 	$(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc):$(call handoff_clock,$(sdc)))
 
-# release 1.0's abstract, built from commit 468a745 as doc/handoff.rst describes; outline, signal
+# release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes; outline, signal
 # pins and supply pins must equal it, and obstructions are reported
-REFERENCE_LEF ?= $(BUILD)/rel10/handoff/$(TOP).lef
+REFERENCE_LEF ?= $(BUILD)/rel11/handoff/$(TOP).lef
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
-.PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef
+.PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef release-1.1-lef
 
 handoff: $(HANDOFF_VIEWS) $(REFERENCE_LEF)
 	$(HANDOFF_CHECK)
@@ -143,6 +143,21 @@ $(RELEASE_1_0_DIR)/handoff/$(TOP).lef:
 	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/source handoff > $(RELEASE_1_0_DIR)/handoff.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/handoff.log; exit 1; }
 	mkdir -p $(@D)
 	cp $(RELEASE_1_0_DIR)/source/build/handoff/$(TOP).lef $@
+
+# release 1.1 likewise; only its layout and abstract are built, so that its own comparison with
+# release 1.0 is not run inside the clone
+RELEASE_1_1 := cc5614f
+RELEASE_1_1_DIR := $(BUILD)/rel11
+release-1.1-lef: $(RELEASE_1_1_DIR)/handoff/$(TOP).lef
+
+$(RELEASE_1_1_DIR)/handoff/$(TOP).lef:
+	rm -rf $(RELEASE_1_1_DIR)/source
+	git clone -q --no-checkout . $(RELEASE_1_1_DIR)/source
+	git -C $(RELEASE_1_1_DIR)/source checkout -q $(RELEASE_1_1)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/source route > $(RELEASE_1_1_DIR)/route.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/route.log; exit 1; }
+	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/source build/handoff/$(TOP).lef > $(RELEASE_1_1_DIR)/handoff.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/handoff.log; exit 1; }
+	mkdir -p $(@D)
+	cp $(RELEASE_1_1_DIR)/source/build/handoff/$(TOP).lef $@
 
 handoff-check:
 	$(HANDOFF_CHECK)

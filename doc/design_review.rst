@@ -7,7 +7,9 @@ rows S1 to S4 from a second review of the plan. Rows D1 to D3 come from a
 reading of the first signed-off layout, and rows Q1 to Q6 from the review of
 the probe pipeline as changed for D1. Rows D4 to D7 come from a reading of
 release 1.0, and rows G1 to G5 from the review of the 1.0 GHz speed grade;
-both are in their own section below. Each fix is part of the specification.
+both are in their own section below, as are rows H1 to H6 from a reading of
+release 1.1 and rows E1 to E5 from the review of the plan for metal-only
+changes. Each fix is part of the specification.
 The bench runs named are those of the testbench.
 
 .. list-table::
@@ -371,3 +373,115 @@ timing report. The runs named are recorded in ``runs/closure-1ghz.rst`` and
      - Width and height goals in both levels' limits, and the pins and
        supply pins compared with release 1.0's abstract.
      - sign-off goals of both levels, ``make handoff-compare``
+
+Release 1.1 and metal-only changes
+----------------------------------
+
+Rows H1 to H6 come from a reading of release 1.1 (closure and release
+records, flow scripts, integration notes, the layout picture and the worst
+paths) with no flow run. Rows E1 to E5 come from the review of the plan for
+release 1.2 (spare cells, the metal revision and the first metal-only
+change), which read the requirements, the plan, the earlier findings and the
+released design, and checked the library's cell list. The runs named are
+recorded in ``runs/base-1.2.rst``, ``runs/metal-1.rst`` and
+``runs/release-1.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The layout has no spare cells, so a functional fix found after the
+       base layers are fixed needs new base layers, however small it is.
+     - medium
+     - A base with spare cell groups over the standard-cell area and a
+       metal-programmable revision, and a first metal-only change on it.
+     - whole sign-off of the base at both grades, and of metal revision 1
+       with its frozen check
+   * - H2
+     - ``scan_out`` follows the chain tails, which are functional flops
+       without reset, so it is unknown after reset and toggles with the
+       function into the chip's scan wiring.
+     - low
+     - Each scan output is the chain tail ANDed with ``scan_en``, made from
+       spare cells in metal revision 1.
+     - reset X-check and sign-off's gate-level runs on the changed netlist,
+       scan shift through every chain, each own check seen to fail on a
+       patch that misses one chain
+   * - H3
+     - The 1,024-cycle quiet period lasts 1.02 us at 1.0 GHz, so an L2 that
+       serves the 900 MHz grade must be reset with the core at the faster
+       one.
+     - low
+     - 1,152 cycles (1.28 us and 1.15 us), taken in metal revision 1.
+     - ``test=core_reset`` with stale fills up to the last quiet cycle, on
+       the patched RTL and netlists
+   * - H4
+     - The route stage runs detailed routing at 8 threads whatever the
+       thread setting says.
+     - low
+     - The stage reads the setting, with 8 as the pinned default, and
+       prints the count that it used.
+     - the route stage's log
+   * - H5
+     - The grid builder warns PDN-0110 on three M7 straps over the
+       inter-warp table that end 8 nm into an M8 strap with no via there.
+     - low
+     - The straps end clear of the M8 strap.
+     - the grid stage's log
+   * - H6
+     - 4,668 of 42,201 placed cells are hold cells, most on scan shift links
+       at FF.
+     - low
+     - Not in release 1.2, left for an area and power recovery job.
+     - none yet
+   * - E1
+     - About 38 dont_touch spare flops on the two clocks stop the tree
+       builder (ODB-0370), and the base never reaches routing.
+     - high
+     - Spare flops stay free and spare gates are dont_touch until the change
+       that uses them. A check after each stage finds every spare with its
+       master and place.
+     - the base's tree stage, the spare check after every stage and its
+       planted case
+   * - E2
+     - A package parameter makes the read multiplexer's revision word a
+       constant, synthesis folds it into ``apb_prdata`` and removes the
+       unused tie, so metal revision 1 would need new logic.
+     - high
+     - Each metal revision bit comes from a wrapper with a TIEHI and TIELO
+       pair, both cells and the bit net dont_touch, with cell models for
+       simulation.
+     - the netlist check of the eight bit nets, the bench's REVISION read on
+       RTL and netlists, and equivalence at both revisions
+   * - E3
+     - Routing the patch on the routed database also moves neighbouring wires
+       and clock trunks, so more nets are routed again than the patch
+       touches, and the macros' clock lead and FF hold are put at risk.
+     - medium
+     - The patched nets are routed with every other net held as special
+       wiring and spliced into the base's DEF. Fill stays.
+     - the frozen check and the ECO's goals, hold at FF and the macro clock
+       arrivals after the change
+   * - E4
+     - The chain tracer stops at the new AND, equivalence leaves the scan
+       outputs out, and the reset X-check runs only on the RTL and the
+       synthesized netlist, so a patch that missed one chain would pass.
+     - medium
+     - The tracer passes one AND of a chain tail with ``scan_en``, the
+       change's configurations list only ``scan_in`` as inserted, and the
+       reset X-check runs on the changed netlist.
+     - scan shift check, equivalence and reset X-check on the changed
+       netlist, each seen to fail on a patch that misses one chain
+   * - E5
+     - The library has no MUX2 in any flavour, so an insertion script that
+       looks it up by name stops.
+     - low
+     - An AO22 with an inverter serves as the multiplexer, at x1 or x2
+       drive.
+     - the base's spare insertion and the hand-off list of spares

@@ -21,8 +21,8 @@ The L2 must send each beat of a request exactly once. A repeated beat is
 outside the protocol, and the probe latency bounds do not hold for it.
 
 After a core reset the block forgets its outstanding requests and makes none
-for 1,024 ``core_clk`` cycles. The L2 must return all beats of the requests
-made before the reset within those 1,024 cycles after the reset ends, or be
+for 1,152 ``core_clk`` cycles. The L2 must return all beats of the requests
+made before the reset within those 1,152 cycles after the reset ends, or be
 reset together with the core domain. A beat that arrives later can match a
 new request with the same ID and write the old line's data into it. The
 period is counted in cycles, so its length in time depends on the grade.
@@ -30,12 +30,14 @@ period is counted in cycles, so its length in time depends on the grade.
 =========================  ===================  ==============================
 Grade                      ``core_clk`` period  L2 answers old requests within
 =========================  ===================  ==============================
-900 MHz (``l1pf``)         1.111 ns             1.14 us after the reset ends
-1.0 GHz (``l1pf_1ghz``)    1.0 ns               1.02 us after the reset ends
+900 MHz (``l1pf``)         1.111 ns             1.28 us after the reset ends
+1.0 GHz (``l1pf_1ghz``)    1.0 ns               1.15 us after the reset ends
 =========================  ===================  ==============================
 
-An L2 that meets the 900 MHz bound but not the 1.0 GHz one must be reset with
-the core domain when the block runs at 1.0 GHz.
+Both bounds are at least the 1.14 us of release 1.1 at 900 MHz, so one L2
+that met that bound serves both grades. Release 1.1 and the base layout of
+release 1.2 (metal revision 0) had a quiet period of 1,024 cycles, 1.14 us at
+900 MHz and 1.02 us at 1.0 GHz.
 
 The block can drop ``l2_req_valid`` without a transfer when its core domain
 enters reset. The L2 must then forget that request.
@@ -91,7 +93,7 @@ of the APB domain alone.
      - 48 ``core_clk`` cycles
      - clears the trainers, streams, filter, in-flight requests, line states,
        probe pipeline, response queue, counters and the core copy of the
-       configuration, and starts the 1,024-cycle quiet period. The core runs
+       configuration, and starts the 1,152-cycle quiet period. The core runs
        on the reset values until the APB domain sends the configuration
        again, which it does once it sees the core leave reset.
    * - ``apb_rst_n``

@@ -210,8 +210,10 @@ Ports
      - out
      - 9
      - both
-     - Chain outputs, driven low in the RTL and connected when the chains are
-       stitched
+     - Chain outputs. From metal revision 1 each is the chain tail ANDed
+       with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The RTL drives
+       them low, and the base layout (metal revision 0) gives the chain
+       tails directly
 
 
 Conventions
@@ -429,9 +431,10 @@ A candidate passes the filter stages C1 and C2 and, if issued, waits in C3 for
        until the line's second beat is written.
 
 The filter takes at most one candidate per cycle and makes at most one request
-per cycle. It takes no candidate for 1,024 cycles after a core reset ends (the
-quiet period), and ``l2_req_valid`` stays low for at least 1,024 cycles after
-a core reset. The time from an instruction to the requests that it causes
+per cycle. It takes no candidate for 1,152 cycles after a core reset ends
+(the quiet period; 1,024 cycles in the base layout, metal revision 0), and
+``l2_req_valid`` stays low for at least that many cycles after a core
+reset. The time from an instruction to the requests that it causes
 is not part of the interface.
 
 Each request names a line that no outstanding request and no way of the buffer
@@ -656,8 +659,8 @@ transfer completes.
    * - 0x018
      - REVISION
      - RO
-     - 0x0000_0100
-     - [15:8] base revision (1), [7:0] metal revision (0)
+     - 0x0000_0101
+     - [15:8] base revision (1), [7:0] metal revision (1)
    * - 0x100 + 4n
      - COUNTERn
      - RO
@@ -673,8 +676,9 @@ Revision
   REVISION identifies the layout. The base revision changes with a new set of
   base layers, and the metal revision with each change made in metal alone on
   one base. Neither depends on a reset or on any other register, and both
-  read the same in every access. Reset value in the table is that of the
-  base layout of base revision 1.
+  read the same in every access. The value in the table is that of release
+  1.2, base revision 1 with metal revision 1. The base layout before any
+  metal change reads 0x0000_0100.
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole
