@@ -1,9 +1,5 @@
-# what both speed grades share: one synthesized netlist, one layout and one GDS,
-# the implementation's port entries, macros, scan, crossings and unread inputs
-[files]
-synth = "build/synth/l1pf.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+# what both speed grades share, for the base and for each metal revision: the
+# implementation's port entries, macros, crossings and unread inputs
 
 # port budgets the locked limits leave to the implementation: clocks, resets and scan in func,
 # and every port in shift, which shares the func file of budgets
@@ -78,13 +74,6 @@ name = "fakeregfile_32x46"
 lef = "build/platform/asap7/lef/fakeregfile_32x46.lef"
 lib = "build/platform/asap7/lib/NLDM/fakeregfile_32x46.lib"
 model = ["tb/macros/fakeregfile_32x46.sv"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, so the synthesized netlist has no chains"
 
 # reset pins
 [[crossing]]
