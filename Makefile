@@ -443,6 +443,28 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied.sha256 $(PLATFORM_MANIFEST
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(ECO_SYNTH_CMD)
 
+# the bound on the nets that the change routes again: those that its connection list touches in
+# the base's routed netlist, which sign-off takes as connection_nets
+ECO_CONNECTIONS := eco/metal1.connections
+CONNECTION_NETS = python3 scripts/connection_nets.py $(ECO_CONNECTIONS) $(PNR_DIR)/final.v
+CONNECTIONS_CASE := tests/cases/connections
+.PHONY: connection-nets connection-nets-fails
+
+connection-nets: $(PNR_DIR)/final.v
+	$(CONNECTION_NETS) --verbose
+
+# the planted list touches five nets of its small netlist; a list naming a missing instance and
+# one with an unparsed line must not be counted
+connection-nets-fails:
+	@count=$$(python3 scripts/connection_nets.py $(CONNECTIONS_CASE)/gate_output.connections $(CONNECTIONS_CASE)/base.v); \
+	if [ "$$count" != 5 ]; then echo "connection count gave '$$count' on $(CONNECTIONS_CASE)/gate_output.connections, not 5"; exit 1; fi
+	@for case in missing_instance unparsed; do \
+	  if python3 scripts/connection_nets.py $(CONNECTIONS_CASE)/$$case.connections $(CONNECTIONS_CASE)/base.v; then \
+	    echo "connection count read $(CONNECTIONS_CASE)/$$case.connections"; exit 1; \
+	  fi; \
+	done
+	@echo "connection count gave 5 on the planted list and failed on the two bad ones, as it must"
+
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
 # the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
@@ -455,6 +477,17 @@ FAST_CI_CHECKS ?= lock,design,bench
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz
+
+ECO_CONFIG := signoff/l1pf_eco1.toml
+ECO_FAST_CONFIG := signoff/l1pf_1ghz_eco1.toml
+.PHONY: signoff-eco1
+
+# the whole sign-off of both levels of metal revision 1, on the layout that the change makes
+signoff-eco1: eco-synth $(PNR_DIR)/final.v
+	nets=$$($(CONNECTION_NETS)) || exit 1; \
+	signoff run $(ECO_CONFIG) -D connection_nets=$$nets --out $(BUILD)/signoff/l1pf_eco1; first=$$?; \
+	signoff run $(ECO_FAST_CONFIG) -D connection_nets=$$nets --out $(BUILD)/signoff/l1pf_1ghz_eco1; second=$$?; \
+	test $$first -eq 0 -a $$second -eq 0
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
@@ -476,7 +509,8 @@ signoff: route
 
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
+	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
+	connection-nets-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
