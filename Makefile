@@ -478,9 +478,13 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz
 
+# the design and bench checks of metal revision 1 on the patched copy
 ECO_CONFIG := signoff/l1pf_eco1.toml
 ECO_FAST_CONFIG := signoff/l1pf_1ghz_eco1.toml
-.PHONY: signoff-eco1
+.PHONY: signoff-ci-eco1 signoff-eco1
+
+signoff-ci-eco1: eco-source
+	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_eco1
 
 # the whole sign-off of both levels of metal revision 1, on the layout that the change makes
 signoff-eco1: eco-synth $(PNR_DIR)/final.v
@@ -510,7 +514,7 @@ signoff: route
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
-	connection-nets-fails
+	connection-nets-fails signoff-ci-eco1
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
