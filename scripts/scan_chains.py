@@ -10,6 +10,7 @@ PLAIN_FLOP = re.compile(r"^DFFHQN")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+AND_GATE = re.compile(r"^AND2x")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
@@ -110,15 +111,50 @@ def read_record(path):
     return chains
 
 
-def trace(netlist, chain_count):
+def output_gate(netlist, index):
+    """the AND of a chain tail with scan_en at scan output index: the gate, the tail net and the inverters
+    between gate and port, or a fault"""
+    output = f"scan_out[{index}]"
+    (name, pin), inversions = netlist.source_of(output)
+    if name in ("port", "undriven", "loop"):
+        return None, f"chain {index}: {output} is not gated with scan_en, it comes from {name} {pin}"
+    cell = netlist.cells[name]
+    if not AND_GATE.match(cell) or pin != "Y":
+        return None, f"chain {index}: {output} is not gated with scan_en, it comes from {cell} {name} pin {pin}"
+    if inversions % 2:
+        return None, f"chain {index}: {output} inverts the output of {cell} {name}"
+
+    enables, tails = [], []
+    for gate_pin in ("A", "B"):
+        source, enable_inversions = netlist.source_of(netlist.pins[name].get(gate_pin, ""))
+        if source == ("port", "scan_en"):
+            enables.append((gate_pin, enable_inversions))
+        else:
+            tails.append(gate_pin)
+    if len(enables) != 1:
+        pins = "both inputs" if enables else "neither input"
+        return None, f"chain {index}: {cell} {name} at {output} has scan_en on {pins}"
+    if enables[0][1] % 2:
+        return None, f"chain {index}: {cell} {name} at {output} takes scan_en inverted on pin {enables[0][0]}"
+    return (name, netlist.pins[name][tails[0]], inversions), None
+
+
+def trace(netlist, chain_count, gated=False):
     faults = []
     chains = {}
     for index in range(chain_count):
-        flops, inverters = [], 0
+        flops, inverters, gate = [], 0, None
         net = f"scan_out[{index}]"
         if net not in netlist.outputs:
             faults.append(f"chain {index}: no port {net}")
             continue
+        # a metal revision gates every scan output, and the chain is traced on from the gate's other input
+        if gated:
+            found, fault = output_gate(netlist, index)
+            if fault:
+                faults.append(fault)
+            else:
+                gate, net, inverters = found
         while True:
             (name, pin), inversions = netlist.source_of(net)
             inverters += inversions
@@ -149,7 +185,7 @@ def trace(netlist, chain_count):
             faults.append(f"chain {index}: mixes clocks {', '.join(sorted(clocks))}")
         # every flop inverts once, and so does every inverter on the links between them
         chains[index] = {"clock": clock, "length": len(flops), "inversions": len(flops) + inverters,
-                         "inverters": inverters, "flops": flops}
+                         "inverters": inverters, "gate": gate, "flops": flops}
     return chains, faults
 
 
@@ -173,7 +209,7 @@ def command_trace(args):
     netlist = Netlist(args.netlist, args.cell_models)
     record = read_record(args.record) if args.record else None
     chain_count = max(record) + 1 if record else len([n for n in netlist.outputs if n.startswith("scan_out[")])
-    chains, faults = trace(netlist, chain_count)
+    chains, faults = trace(netlist, chain_count, args.gated)
     if record:
         faults += compare(chains, record)
 
@@ -214,14 +250,16 @@ def command_trace(args):
         "endpackage\n")
 
     for index, chain in sorted(chains.items()):
+        gate = f"  gated by {netlist.cells[chain['gate']]} {chain['gate']}" if chain["gate"] else ""
         print(f"chain {index}  {chain['clock'] or '-':9} {chain['length']:5} flops  "
-              f"{chain['inverters']} inverters  {'inverting' if chain['inversions'] % 2 else 'non-inverting'}")
+              f"{chain['inverters']} inverters  {'inverting' if chain['inversions'] % 2 else 'non-inverting'}{gate}")
     print(f"{len(scan_flops)} scan flops, {len(stitched)} on chains; {plain_flops} plain flops off the chains")
     for fault in faults:
         print(f"FAULT {fault}")
     if faults:
         sys.exit(1)
-    print(f"trace passed: {chain_count} chains match {args.record or 'the netlist'}")
+    gates = ", each scan output gated with scan_en" if args.gated else ""
+    print(f"trace passed: {chain_count} chains match {args.record or 'the netlist'}{gates}")
 
 
 def command_swap(args):
@@ -258,6 +296,8 @@ def main():
     tracing.add_argument("netlist", type=pathlib.Path)
     tracing.add_argument("--cell-models", required=True, type=pathlib.Path, help="cell models, for pin directions")
     tracing.add_argument("--record", type=pathlib.Path, help="the chain order that the stitch stage wrote")
+    tracing.add_argument("--gated", action="store_true",
+                         help="every scan output is the chain tail ANDed with scan_en, as in a metal revision")
     tracing.add_argument("--out", required=True, type=pathlib.Path)
     tracing.set_defaults(run=command_trace)
 
