@@ -88,6 +88,14 @@ module reset_xcheck_tb;
                                        "scan_out[0]"};
   string apb_names [APB_OUTPUTS] = '{"apb_pready", "apb_pslverr", "scan_out[8]"};
 
+  // the scan outputs count only where a metal revision gates them with scan_en (+scan_out); otherwise
+  // they are masked to 0 here, since the chains end on data flops without reset
+  localparam logic [CORE_OUTPUTS-1:0] CORE_SCAN = {7'b0, 8'hff};
+  localparam logic [APB_OUTPUTS-1:0] APB_SCAN = 3'b001;
+  bit check_scan_out = 1'b0;
+  wire [CORE_OUTPUTS-1:0] core_watched = check_scan_out ? core_outputs : core_outputs & ~CORE_SCAN;
+  wire [APB_OUTPUTS-1:0] apb_watched = check_scan_out ? apb_outputs : apb_outputs & ~APB_SCAN;
+
   string phase = "start";
   int core_edges = -1;
   int apb_edges = -1;
@@ -109,19 +117,19 @@ module reset_xcheck_tb;
 
   // outputs are read mid-cycle, away from the edges that launch them
   always @(negedge core_clk) begin
-    if (^core_outputs === 1'bx && !core_acted) unknown_at_start = 1'b1;
+    if (^core_watched === 1'bx && !core_acted) unknown_at_start = 1'b1;
     if (core_acted)
       for (int bit_index = 0; bit_index < CORE_OUTPUTS; bit_index++)
-        if ($isunknown(core_outputs[CORE_OUTPUTS - 1 - bit_index]))
-          report(core_names[bit_index], core_outputs[CORE_OUTPUTS - 1 - bit_index]);
+        if ($isunknown(core_watched[CORE_OUTPUTS - 1 - bit_index]))
+          report(core_names[bit_index], core_watched[CORE_OUTPUTS - 1 - bit_index]);
   end
 
   always @(negedge apb_clk) begin
-    if (^apb_outputs === 1'bx && !apb_acted) unknown_at_start = 1'b1;
+    if (^apb_watched === 1'bx && !apb_acted) unknown_at_start = 1'b1;
     if (apb_acted)
       for (int bit_index = 0; bit_index < APB_OUTPUTS; bit_index++)
-        if ($isunknown(apb_outputs[APB_OUTPUTS - 1 - bit_index]))
-          report(apb_names[bit_index], apb_outputs[APB_OUTPUTS - 1 - bit_index]);
+        if ($isunknown(apb_watched[APB_OUTPUTS - 1 - bit_index]))
+          report(apb_names[bit_index], apb_watched[APB_OUTPUTS - 1 - bit_index]);
   end
 
   // the first unknown sample of each output in each phase is printed
@@ -158,6 +166,8 @@ module reset_xcheck_tb;
   endtask
 
   initial begin
+    check_scan_out = $test$plusargs("scan_out");
+    $display("scan outputs %s", check_scan_out ? "checked" : "not checked");
     settle(5);
     $display("before any reset: core outputs %b, apb outputs %b", core_outputs, apb_outputs);
     phase = "core reset alone";
