@@ -357,6 +357,48 @@ reset-xcheck-fails:
 	fi
 	@echo "reset check failed on $(RESET_BREAK), as it must"
 
+# metal revision 1 ANDs every scan output with scan_en; both checks take --gated for its netlist.
+# Copies of the placed netlist with every output gated so, and with the output of the planted
+# case left as it is: both checks must pass the first and fail the second
+GATED_DIR := $(DFT_DIR)/gated
+SCAN_UNGATED := tests/cases/scan/ungated_output.txt
+GATE_SCAN = python3 tests/scan/gate_scan_outputs.py
+SCAN_GATED_INPUTS = --record $(SCAN_RECORD) $(GATE_MODELS) --bench tests/scan/scan_shift_tb.sv --gated
+.PHONY: scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails
+
+$(GATED_DIR)/gated.v: $(PLACED_NETLIST) tests/scan/gate_scan_outputs.py
+	@mkdir -p $(@D)
+	$(GATE_SCAN) $< -o $@ > $@.log
+
+$(GATED_DIR)/ungated.v: $(PLACED_NETLIST) tests/scan/gate_scan_outputs.py $(SCAN_UNGATED)
+	@mkdir -p $(@D)
+	$(GATE_SCAN) $< --ungated $(SCAN_UNGATED) -o $@ > $@.log
+
+scan-shift-gated: $(GATED_DIR)/gated.v
+	python3 scripts/scan_shift.py --netlist $< $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/scan_gated -- $(SCAN_SIM_CMD)
+
+scan-shift-gated-fails: $(GATED_DIR)/ungated.v
+	@python3 scripts/scan_shift.py --netlist $< $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/scan_ungated \
+	  -- $(SCAN_SIM_CMD) | tee $(DFT_DIR)/scan_ungated.log; status=$${PIPESTATUS[0]}; \
+	chain=$$(grep -v '^#' $(SCAN_UNGATED) | tr -d ' '); \
+	if [ $$status -ne 1 ] || ! grep -qF "FAULT chain $$chain: scan_out[$$chain] is not gated with scan_en" \
+	    $(DFT_DIR)/scan_ungated.log; then \
+	  echo "scan shift did not fail on $(SCAN_UNGATED) (exit $$status)"; exit 1; \
+	fi
+	@echo "scan shift failed on $(SCAN_UNGATED), as it must"
+
+reset-xcheck-gated: $(GATED_DIR)/gated.v
+	python3 scripts/reset_xcheck.py $(RESET_INPUTS) --netlist $< --gated --out $(RESET_DIR)_gated -- $(RESET_SIM_CMD)
+
+reset-xcheck-gated-fails: $(GATED_DIR)/ungated.v
+	@python3 scripts/reset_xcheck.py $(RESET_INPUTS) --netlist $< --gated --out $(RESET_DIR)_ungated \
+	  -- $(RESET_SIM_CMD) | tee $(DFT_DIR)/reset_ungated.log; status=$${PIPESTATUS[0]}; \
+	chain=$$(grep -v '^#' $(SCAN_UNGATED) | tr -d ' '); \
+	if [ $$status -ne 1 ] || ! grep -qF "scan_out[$$chain] is x" $(DFT_DIR)/reset_ungated.log; then \
+	  echo "reset check did not fail on $(SCAN_UNGATED) (exit $$status)"; exit 1; \
+	fi
+	@echo "reset check failed on $(SCAN_UNGATED), as it must"
+
 # requirement 7: the workload with the eight-macro array and with a model of
 # the withdrawn shape gives the same outputs in every cycle
 WITHDRAWN_DIR := $(BUILD)/withdrawn
@@ -443,6 +485,23 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied.sha256 $(PLATFORM_MANIFEST
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(ECO_SYNTH_CMD)
 
+# the scan shift and reset checks of the change's final netlist, with every scan output gated;
+# the chains are the base's, so the base's stitch record holds
+ECO_NETLIST ?= $(ECO_DIR)/pnr/final.v
+ECO_GATE_MODELS = --lib-dir $(LIB_DIR) --model $(ECO_SOURCE)/tb/cells/ICGx1_ASAP7_75t_L.v \
+	$(addprefix --macro ,$(wildcard $(ECO_SOURCE)/tb/macros/*.sv))
+.PHONY: eco-scan-shift eco-reset-xcheck
+
+eco-scan-shift: $(ECO_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/eco1_scan \
+	  -- $(SCAN_SIM_CMD)
+
+# the patched rtl, the reference netlist and the final netlist
+eco-reset-xcheck: $(ECO_SOURCE)/applied.sha256 $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_NETLIST)
+	python3 scripts/reset_xcheck.py --rtl $(ECO_RTL_FILES) $(wildcard $(ECO_SOURCE)/tb/cells/*.v) $(ECO_GATE_MODELS) \
+	  --bench tests/reset/reset_xcheck_tb.sv --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_NETLIST) --gated \
+	  --out $(DFT_DIR)/eco1_reset -- $(RESET_SIM_CMD)
+
 # the bound on the nets that the change routes again: those that its connection list touches in
 # the base's routed netlist, which sign-off takes as connection_nets
 ECO_CONNECTIONS := eco/metal1.connections
@@ -514,7 +573,7 @@ signoff: route
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
-	connection-nets-fails signoff-ci-eco1
+	scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails connection-nets-fails signoff-ci-eco1
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
