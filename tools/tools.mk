@@ -64,3 +64,14 @@ IR_ESTIMATE_CMD = laypnr -exit -no_init -no_splash -threads 4 -log $(IR_DIR)/est
 # the path groups of the 1.0 GHz review on a given layout and extraction, one router session
 GROUPS_CMD = laypnr -exit -no_init -no_splash -threads 4 -log $(GROUPS_DIR)/groups.log flow/report_groups.tcl > /dev/null \
 	|| { tail -20 $(GROUPS_DIR)/groups.log; exit 1; }
+
+# metal change, one router session a step on four threads, so that runs repeat
+# exactly: $(1) log name, $(2) script, $(3) variables for it
+ECO_THREADS ?= 4
+metal_session = PNR_DIR=$(ECO_PNR_DIR) ECO_THREADS=$(ECO_THREADS) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(3) \
+	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_PNR_DIR)/$(1).log $(2) \
+	> /dev/null || { tail -20 $(ECO_PNR_DIR)/$(1).log; exit 1; }
+
+# timing of a layout in one mode: $(1) label, $(2) database, $(3) mode
+metal_timing = $(call metal_session,timing_$(1)_$(3),flow/metal_timing.tcl,TIMING_DB=$(2) TIMING_LABEL=$(1) TIMING_MODE=$(3) \
+	TIMING_NETS=$(ECO_PNR_DIR)/changed_nets.txt)
