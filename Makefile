@@ -443,6 +443,57 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied.sha256 $(PLATFORM_MANIFEST
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(ECO_SYNTH_CMD)
 
+# metal-only change on a routed base
+# the connection list ECO_LIST is applied to final.odb and final.def of the
+# base in ECO_BASE; only the nets whose pins change are routed again, in a
+# scratch design read from the DEF with every other net held as special
+# wiring, and the result is compared with the base section by section and
+# layer by layer. ECO_FREE_NETS names nets to route again although their
+# pins stay, where a held wire is in the way. The base is never built here:
+# make route (or a frozen copy) provides it
+ECO_BASE ?= $(PNR_DIR)
+ECO_LIST ?= eco/metal1.connections
+ECO_PNR_DIR ?= $(ECO_DIR)/pnr
+ECO_FREE_NETS ?=
+ECO_DONE := $(ECO_PNR_DIR)/eco_done
+ECO_SCRIPTS := $(sort $(wildcard flow/metal_*.tcl)) flow/config.tcl flow/corners.tcl flow/stream_gds.py \
+	scripts/def_text.py scripts/splice_def.py scripts/compare_gds.py scripts/eco_report.py
+ECO_TIMING := $(foreach label,base eco,$(foreach mode,func shift,$(ECO_PNR_DIR)/timing_$(label)_$(mode).tsv))
+.PHONY: eco
+
+eco: $(ECO_DONE)
+	@cat $(ECO_PNR_DIR)/eco_report.txt
+
+$(ECO_PNR_DIR)/eco_inputs.sha256: $(PLATFORM_MANIFEST) FORCE
+	$(call stamp,$(addprefix $(ECO_BASE)/final.,odb def gds) $(ECO_LIST) $(ECO_SCRIPTS) \
+	  $(wildcard constraints/*.sdc) $(PLATFORM_MANIFEST) tools/flow_hooks.tcl,$(ECO_THREADS) $(FLOW_PERIOD_PS) free: $(ECO_FREE_NETS))
+
+# each step adds its wall time to step_times.txt
+define eco_step
+	@echo "eco: $(1)"
+	@start=$$(date +%s%N); $(2) && echo "$(1) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(ECO_PNR_DIR)/step_times.txt
+endef
+
+$(ECO_DONE): $(ECO_PNR_DIR)/eco_inputs.sha256
+	find $(ECO_PNR_DIR) -mindepth 1 ! -name eco_inputs.sha256 -delete
+	@echo "wall time of each step" > $(ECO_PNR_DIR)/step_times.txt
+	$(call eco_step,apply,$(call metal_session,metal_eco,flow/metal_eco.tcl,ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_DEF=$(ECO_BASE)/final.def ECO_LIST=$(ECO_LIST) ECO_FREE_NETS="$(ECO_FREE_NETS)"))
+	$(call eco_step,route,$(call metal_session,metal_route,flow/metal_route.tcl,))
+	$(call eco_step,splice,python3 scripts/splice_def.py $(addprefix $(ECO_PNR_DIR)/,patched.def held.def routed.def changed_nets.txt) -o $(ECO_PNR_DIR)/spliced.def)
+	$(call eco_step,final views,$(call metal_session,metal_final,flow/metal_final.tcl,))
+	@cmp $(ECO_PNR_DIR)/spliced.def $(ECO_PNR_DIR)/final.def || { echo "eco: final.def is not the spliced DEF"; exit 1; }
+	$(call eco_step,gds comparison,python3 scripts/compare_gds.py $(ECO_BASE)/final.gds $(ECO_PNR_DIR)/final.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt -o $(ECO_PNR_DIR)/gds_compare.txt > /dev/null)
+	$(call eco_step,timing of the base,$(call metal_timing,base,$(ECO_BASE)/final.odb,func) && $(call metal_timing,base,$(ECO_BASE)/final.odb,shift))
+	$(call eco_step,timing of the change,$(call metal_timing,eco,$(ECO_PNR_DIR)/final.odb,func) && $(call metal_timing,eco,$(ECO_PNR_DIR)/final.odb,shift))
+	python3 scripts/eco_report.py --title "metal change $(ECO_LIST) on $(ECO_BASE)" \
+	  --base-def $(ECO_BASE)/final.def --def $(ECO_PNR_DIR)/final.def \
+	  --nets $(ECO_PNR_DIR)/changed_nets.txt --removed $(ECO_PNR_DIR)/removed_nets.txt --changes $(ECO_PNR_DIR)/changes.txt \
+	  --shapes-base $(ECO_PNR_DIR)/shapes_base.txt --shapes $(ECO_PNR_DIR)/shapes_eco.txt $(addprefix --timing ,$(ECO_TIMING)) \
+	  --include $(ECO_PNR_DIR)/gds_compare.txt --include $(ECO_PNR_DIR)/step_times.txt -o $(ECO_PNR_DIR)/eco_report.txt > /dev/null \
+	  || { tail -5 $(ECO_PNR_DIR)/eco_report.txt; exit 1; }
+	cp $< $@
+
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
 # the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
