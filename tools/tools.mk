@@ -75,3 +75,12 @@ metal_session = PNR_DIR=$(ECO_PNR_DIR) ECO_THREADS=$(ECO_THREADS) CORE_PERIOD_PS
 # timing of a layout in one mode: $(1) label, $(2) database, $(3) mode
 metal_timing = $(call metal_session,timing_$(1)_$(3),flow/metal_timing.tcl,TIMING_DB=$(2) TIMING_LABEL=$(1) TIMING_MODE=$(3) \
 	TIMING_NETS=$(ECO_PNR_DIR)/changed_nets.txt)
+
+# a planted list applied to the placed design, in the shell loop of eco-refusals ($$case, $$out)
+ECO_REFUSAL_CMD = PNR_DIR=$$out ECO_BASE_DB=$(ECO_CHECK_DB) ECO_BASE_DEF=$(ECO_CHECK_DEF) ECO_LIST=$$case \
+	laypnr -exit -no_init -no_splash -threads 4 -log $$out/metal_eco.log flow/metal_eco.tcl > /dev/null 2>&1
+
+# the route's checks against planted faults, in one router session
+ECO_ROUTE_FAULTS_CMD = @mkdir -p $(BUILD)/eco_refusals && PNR_DIR=$(PNR_DIR) FAULTS_DB=$(ECO_CHECK_DB) \
+	laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/eco_refusals/route_faults.log tests/flow/metal_faults.tcl \
+	> /dev/null || { tail -20 $(BUILD)/eco_refusals/route_faults.log; exit 1; }
