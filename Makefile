@@ -459,7 +459,7 @@ ECO_DONE := $(ECO_PNR_DIR)/eco_done
 ECO_SCRIPTS := $(sort $(wildcard flow/metal_*.tcl)) flow/config.tcl flow/corners.tcl flow/stream_gds.py \
 	scripts/def_text.py scripts/splice_def.py scripts/compare_gds.py scripts/eco_report.py
 ECO_TIMING := $(foreach label,base eco,$(foreach mode,func shift,$(ECO_PNR_DIR)/timing_$(label)_$(mode).tsv))
-.PHONY: eco
+.PHONY: eco eco-refusals eco-route-fails eco-checks-fail
 
 eco: $(ECO_DONE)
 	@cat $(ECO_PNR_DIR)/eco_report.txt
@@ -494,6 +494,60 @@ $(ECO_DONE): $(ECO_PNR_DIR)/eco_inputs.sha256
 	  || { tail -5 $(ECO_PNR_DIR)/eco_report.txt; exit 1; }
 	cp $< $@
 
+# lists that would add, remove, move or resize a cell, or touch a cell that
+# is not a spare other than to move a pin, each applied to the placed design
+# (the refusals come before any routing); every one must be refused with the
+# reason that its '# refused:' line gives
+ECO_CASES := tests/cases/eco
+ECO_CHECK_DB ?= $(PLACED_DB)
+ECO_CHECK_DEF ?= $(PLACED_DEF)
+
+eco-refusals: $(PLACED_DB) $(PLACED_DEF)
+	@failed=0; \
+	for case in $(ECO_CASES)/refuse_*.connections; do \
+	  name=$$(basename $$case .connections); out=$(BUILD)/eco_refusals/$$name; rm -rf $$out; mkdir -p $$out; \
+	  reason=$$(sed -n 's/^# refused: //p' $$case); \
+	  if [ -z "$$reason" ]; then echo "FAIL $$name: no '# refused:' line"; failed=$$((failed + 1)); \
+	  elif $(ECO_REFUSAL_CMD); then echo "FAIL $$name: the list was applied"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$reason" $$out/metal_eco.log; then echo "FAIL $$name: refused, but not for '$$reason'"; failed=$$((failed + 1)); \
+	  else echo "pass $$name: $$reason"; fi; \
+	done; \
+	test $$failed -eq 0 && echo "eco refusals: every planted list was refused"
+
+# the route's own checks against planted faults, on the placed design
+eco-route-fails: $(PLACED_DB)
+	$(ECO_ROUTE_FAULTS_CMD)
+	@grep -E '^(pass|FAIL|metal route checks)' $(BUILD)/eco_refusals/route_faults.log
+
+# the splice, DEF and GDS comparisons against small planted cases; each must
+# fail, naming what differs
+eco-checks-fail: $(PLATFORM_MANIFEST)
+	@mkdir -p $(BUILD)/eco_refusals
+	@python3 scripts/splice_def.py $(addprefix $(ECO_CASES)/,small_patched.def small_held.def small_routed.def small_nets.txt) \
+	  -o $(BUILD)/eco_refusals/small_spliced.def > $(BUILD)/eco_refusals/splice.log; status=$$?; \
+	cat $(BUILD)/eco_refusals/splice.log; \
+	if [ $$status -ne 1 ]; then echo "splice did not fail on $(ECO_CASES)/small_routed.def (exit $$status)"; exit 1; fi; \
+	for fault in 'the held wiring changed while routing' 'n2 has other connections after routing'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/splice.log || { echo "splice missed: $$fault"; exit 1; }; \
+	done
+	@python3 scripts/eco_report.py --base-def $(ECO_CASES)/small_base.def --def $(ECO_CASES)/small_changed.def \
+	  --nets $(ECO_CASES)/small_nets.txt --shapes-base $(ECO_CASES)/small_shapes_base.txt --shapes $(ECO_CASES)/small_shapes.txt \
+	  > $(BUILD)/eco_refusals/report.log; status=$$?; \
+	grep FAILED $(BUILD)/eco_refusals/report.log; \
+	if [ $$status -ne 1 ]; then echo "eco report did not fail on $(ECO_CASES)/small_changed.def (exit $$status)"; exit 1; fi; \
+	for fault in 'COMPONENTS differs' 'SPECIALNETS differs' "nets differ that the change does not name, such as ['n1']" \
+	    'shapes change on M8'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/report.log || { echo "eco report missed: $$fault"; exit 1; }; \
+	done
+	@python3 scripts/compare_gds.py $(ECO_CASES)/small_base.gds $(ECO_CASES)/small_changed.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/eco_refusals/gds.log; status=$$?; \
+	cat $(BUILD)/eco_refusals/gds.log; \
+	if [ $$status -ne 1 ]; then echo "gds comparison did not fail on $(ECO_CASES)/small_changed.gds (exit $$status)"; exit 1; fi; \
+	for fault in 'M8 differ' 'cell instances differ: 1 gone, 1 new'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/gds.log || { echo "gds comparison missed: $$fault"; exit 1; }; \
+	done
+	@echo "eco checks failed on every planted case, as they must"
+
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
 # the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
@@ -527,7 +581,8 @@ signoff: route
 
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
+	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
+	eco-checks-fail eco-refusals eco-route-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
