@@ -79,7 +79,7 @@ floorplan: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
 
 $(PNR_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f | sort) tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
+	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f ! -name 'metal_*' | sort) tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
 
 $(PLACED_DB) $(PLACED_DEF) &: $(PNR_DIR)/inputs.sha256
 	$(call run_flow_stages,$(FLOW_STAGES))
