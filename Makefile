@@ -79,7 +79,7 @@ floorplan: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
 
 $(PNR_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f | sort) tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
+	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f ! -name 'metal_*' | sort) tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
 
 $(PLACED_DB) $(PLACED_DEF) &: $(PNR_DIR)/inputs.sha256
 	$(call run_flow_stages,$(FLOW_STAGES))
@@ -539,6 +539,111 @@ connection-nets-fails:
 	done
 	@echo "connection count gave 5 on the planted list and failed on the two bad ones, as it must"
 
+# metal-only change on a routed base
+# the connection list ECO_LIST is applied to final.odb and final.def of the
+# base in ECO_BASE; only the nets whose pins change are routed again, in a
+# scratch design read from the DEF with every other net held as special
+# wiring, and the result is compared with the base section by section and
+# layer by layer. ECO_FREE_NETS names nets to route again although their
+# pins stay, where a held wire is in the way. The base is never built here:
+# make route (or a frozen copy) provides it
+ECO_BASE ?= $(PNR_DIR)
+ECO_LIST ?= eco/metal1.connections
+ECO_PNR_DIR ?= $(ECO_DIR)/pnr
+ECO_FREE_NETS ?=
+ECO_DONE := $(ECO_PNR_DIR)/eco_done
+ECO_SCRIPTS := $(sort $(wildcard flow/metal_*.tcl)) flow/config.tcl flow/corners.tcl flow/stream_gds.py \
+	scripts/def_text.py scripts/splice_def.py scripts/compare_gds.py scripts/eco_report.py
+ECO_TIMING := $(foreach label,base eco,$(foreach mode,func shift,$(ECO_PNR_DIR)/timing_$(label)_$(mode).tsv))
+.PHONY: eco eco-refusals eco-route-fails eco-checks-fail
+
+eco: $(ECO_DONE)
+	@cat $(ECO_PNR_DIR)/eco_report.txt
+
+$(ECO_PNR_DIR)/eco_inputs.sha256: $(PLATFORM_MANIFEST) FORCE
+	$(call stamp,$(addprefix $(ECO_BASE)/final.,odb def gds) $(ECO_LIST) $(ECO_SCRIPTS) \
+	  $(wildcard constraints/*.sdc) $(PLATFORM_MANIFEST) tools/flow_hooks.tcl,$(ECO_THREADS) $(FLOW_PERIOD_PS) free: $(ECO_FREE_NETS))
+
+# each step adds its wall time to step_times.txt
+define eco_step
+	@echo "eco: $(1)"
+	@start=$$(date +%s%N); $(2) && echo "$(1) $$(( ($$(date +%s%N) - start) / 1000000 )) ms" >> $(ECO_PNR_DIR)/step_times.txt
+endef
+
+$(ECO_DONE): $(ECO_PNR_DIR)/eco_inputs.sha256
+	find $(ECO_PNR_DIR) -mindepth 1 ! -name eco_inputs.sha256 -delete
+	@echo "wall time of each step" > $(ECO_PNR_DIR)/step_times.txt
+	$(call eco_step,apply,$(call metal_session,metal_eco,flow/metal_eco.tcl,ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_DEF=$(ECO_BASE)/final.def ECO_LIST=$(ECO_LIST) ECO_FREE_NETS="$(ECO_FREE_NETS)"))
+	$(call eco_step,route,$(call metal_session,metal_route,flow/metal_route.tcl,))
+	$(call eco_step,splice,python3 scripts/splice_def.py $(addprefix $(ECO_PNR_DIR)/,patched.def held.def routed.def changed_nets.txt) -o $(ECO_PNR_DIR)/spliced.def)
+	$(call eco_step,final views,$(call metal_session,metal_final,flow/metal_final.tcl,))
+	@cmp $(ECO_PNR_DIR)/spliced.def $(ECO_PNR_DIR)/final.def || { echo "eco: final.def is not the spliced DEF"; exit 1; }
+	$(call eco_step,gds comparison,python3 scripts/compare_gds.py $(ECO_BASE)/final.gds $(ECO_PNR_DIR)/final.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt -o $(ECO_PNR_DIR)/gds_compare.txt > /dev/null)
+	$(call eco_step,timing of the base,$(call metal_timing,base,$(ECO_BASE)/final.odb,func) && $(call metal_timing,base,$(ECO_BASE)/final.odb,shift))
+	$(call eco_step,timing of the change,$(call metal_timing,eco,$(ECO_PNR_DIR)/final.odb,func) && $(call metal_timing,eco,$(ECO_PNR_DIR)/final.odb,shift))
+	python3 scripts/eco_report.py --title "metal change $(ECO_LIST) on $(ECO_BASE)" \
+	  --base-def $(ECO_BASE)/final.def --def $(ECO_PNR_DIR)/final.def \
+	  --nets $(ECO_PNR_DIR)/changed_nets.txt --removed $(ECO_PNR_DIR)/removed_nets.txt --changes $(ECO_PNR_DIR)/changes.txt \
+	  --shapes-base $(ECO_PNR_DIR)/shapes_base.txt --shapes $(ECO_PNR_DIR)/shapes_eco.txt $(addprefix --timing ,$(ECO_TIMING)) \
+	  --include $(ECO_PNR_DIR)/gds_compare.txt --include $(ECO_PNR_DIR)/step_times.txt -o $(ECO_PNR_DIR)/eco_report.txt > /dev/null \
+	  || { tail -5 $(ECO_PNR_DIR)/eco_report.txt; exit 1; }
+	cp $< $@
+
+# lists that would add, remove, move or resize a cell, or touch a cell that
+# is not a spare other than to move a pin, each applied to the placed design
+# (the refusals come before any routing); every one must be refused with the
+# reason that its '# refused:' line gives
+ECO_CASES := tests/cases/eco
+ECO_CHECK_DB ?= $(PLACED_DB)
+ECO_CHECK_DEF ?= $(PLACED_DEF)
+
+eco-refusals: $(PLACED_DB) $(PLACED_DEF)
+	@failed=0; \
+	for case in $(ECO_CASES)/refuse_*.connections; do \
+	  name=$$(basename $$case .connections); out=$(BUILD)/eco_refusals/$$name; rm -rf $$out; mkdir -p $$out; \
+	  reason=$$(sed -n 's/^# refused: //p' $$case); \
+	  if [ -z "$$reason" ]; then echo "FAIL $$name: no '# refused:' line"; failed=$$((failed + 1)); \
+	  elif $(ECO_REFUSAL_CMD); then echo "FAIL $$name: the list was applied"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$reason" $$out/metal_eco.log; then echo "FAIL $$name: refused, but not for '$$reason'"; failed=$$((failed + 1)); \
+	  else echo "pass $$name: $$reason"; fi; \
+	done; \
+	test $$failed -eq 0 && echo "eco refusals: every planted list was refused"
+
+# the route's own checks against planted faults, on the placed design
+eco-route-fails: $(PLACED_DB)
+	$(ECO_ROUTE_FAULTS_CMD)
+	@grep -E '^(pass|FAIL|metal route checks)' $(BUILD)/eco_refusals/route_faults.log
+
+# the splice, DEF and GDS comparisons against small planted cases; each must
+# fail, naming what differs
+eco-checks-fail: $(PLATFORM_MANIFEST)
+	@mkdir -p $(BUILD)/eco_refusals
+	@python3 scripts/splice_def.py $(addprefix $(ECO_CASES)/,small_patched.def small_held.def small_routed.def small_nets.txt) \
+	  -o $(BUILD)/eco_refusals/small_spliced.def > $(BUILD)/eco_refusals/splice.log; status=$$?; \
+	cat $(BUILD)/eco_refusals/splice.log; \
+	if [ $$status -ne 1 ]; then echo "splice did not fail on $(ECO_CASES)/small_routed.def (exit $$status)"; exit 1; fi; \
+	for fault in 'the held wiring changed while routing' 'n2 has other connections after routing'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/splice.log || { echo "splice missed: $$fault"; exit 1; }; \
+	done
+	@python3 scripts/eco_report.py --base-def $(ECO_CASES)/small_base.def --def $(ECO_CASES)/small_changed.def \
+	  --nets $(ECO_CASES)/small_nets.txt --shapes-base $(ECO_CASES)/small_shapes_base.txt --shapes $(ECO_CASES)/small_shapes.txt \
+	  > $(BUILD)/eco_refusals/report.log; status=$$?; \
+	grep FAILED $(BUILD)/eco_refusals/report.log; \
+	if [ $$status -ne 1 ]; then echo "eco report did not fail on $(ECO_CASES)/small_changed.def (exit $$status)"; exit 1; fi; \
+	for fault in 'COMPONENTS differs' 'SPECIALNETS differs' "nets differ that the change does not name, such as ['n1']" \
+	    'shapes change on M8'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/report.log || { echo "eco report missed: $$fault"; exit 1; }; \
+	done
+	@python3 scripts/compare_gds.py $(ECO_CASES)/small_base.gds $(ECO_CASES)/small_changed.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/eco_refusals/gds.log; status=$$?; \
+	cat $(BUILD)/eco_refusals/gds.log; \
+	if [ $$status -ne 1 ]; then echo "gds comparison did not fail on $(ECO_CASES)/small_changed.gds (exit $$status)"; exit 1; fi; \
+	for fault in 'M8 differ' 'cell instances differ: 1 gone, 1 new'; do \
+	  grep -qF "$$fault" $(BUILD)/eco_refusals/gds.log || { echo "gds comparison missed: $$fault"; exit 1; }; \
+	done
+	@echo "eco checks failed on every planted case, as they must"
+
 # sign-off
 # mutants run in ci since the testbench passes, and coverage since rtl freeze
 # the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
@@ -588,7 +693,8 @@ signoff: route
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
-	scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails connection-nets-fails signoff-ci-eco1
+	scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails connection-nets-fails signoff-ci-eco1 \
+	eco-checks-fail eco-refusals eco-route-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
