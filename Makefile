@@ -491,3 +491,6 @@ ci:
 	test $$failed -eq 0
 
 include tools/tools.mk
+
+# the route stage reads the thread count too
+export ROUTER_THREADS

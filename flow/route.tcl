@@ -59,7 +59,9 @@ if {$worst < -0.05 * $period} {
 check_antennas
 
 # detailed route
-set_thread_count 8
+set route_threads [setting ROUTER_THREADS 8]
+set_thread_count $route_threads
+puts "detailed route: $route_threads threads"
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 check_routed_wires
 foreach obstruction $strips {
