@@ -39,11 +39,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each macro carries its own current up to the M8 mesh on M5, M6 and M7
 # straps. Sign-off feeds a macro's supply pins at their middle, so the M5 and
 # M7 straps stand in VSS and VDD pairs astride the macro's centre line; an
-# offset places a strap's centre
+# offset places a strap's centre. The halo is one width or a list of left,
+# bottom, right and top
 proc macro_grid {master m5_width m5_pitch m6_pitch m7_pitch halo} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set middle [expr {[[[ord::get_db] findMaster $master] getWidth] / 2.0 / $dbu}]
-    define_pdn_grid -name $master -voltage_domains Core -macro -cells $master -halo [list $halo $halo $halo $halo]
+    if {[llength $halo] == 1} {
+        set halo [lrepeat 4 $halo]
+    }
+    define_pdn_grid -name $master -voltage_domains Core -macro -cells $master -halo $halo
     add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch \
         -offset [expr {fmod($middle - ($m5_width + 0.072) / 2, $m5_pitch)}]
     add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.5
@@ -63,7 +67,12 @@ proc macro_grid {master m5_width m5_pitch m6_pitch m7_pitch halo} {
 # over them
 macro_grid fakeregfile_32x46 0.216 1.08 2.16 1.296 0.3
 macro_grid fakeregfile_128x64 0.312 2.7 2.7 2.7 $macro_halo
-macro_grid fakeregfile_64x64 0.312 2.7 2.7 2.7 $macro_halo
+
+# with the full halo above the inter-warp table, three core M7 straps ended
+# 8 nm into the VDD strap on M8 at its edge, too little for a via (PDN-0110).
+# At 0.6 um they start below that strap and take a via into it; the rows and
+# the M5 and M6 straps stay where they were
+macro_grid fakeregfile_64x64 0.312 2.7 2.7 2.7 [list $macro_halo $macro_halo $macro_halo 0.6]
 macro_grid fakeram_256x64 0.312 4.32 5.4 5.4 $macro_halo
 
 # rows that end beside a macro get straps of their own at the end; the macros'
