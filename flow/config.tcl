@@ -157,6 +157,35 @@ proc check_macros {} {
     }
 }
 
+# the metal revision tie pairs: bit, the cell wired to the bit net, its
+# partner and the net
+proc revision_ties {} {
+    set block [ord::get_db_block]
+    set pairs {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set prefix "u_apb_regs.g_metal_revision\[$bit\].u_tie"
+        set high [$block findInst $prefix.u_tie_high]
+        set low [$block findInst $prefix.u_tie_low]
+        set net [$block findNet "u_apb_regs.metal_revision\[$bit\]"]
+        if {$high eq "NULL" || $low eq "NULL" || $net eq "NULL"} {
+            error "revision: bit $bit has lost a tie cell or its net"
+        }
+        set wired {}
+        foreach inst [list $high $low] {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL" && [$output getName] eq [$net getName]} {
+                lappend wired $inst
+            }
+        }
+        if {[llength $wired] != 1} {
+            error "revision: bit $bit is wired to [llength $wired] of its tie cells"
+        }
+        set wired [lindex $wired 0]
+        lappend pairs [list $bit $wired [expr {$wired eq $high ? $low : $high}] $net]
+    }
+    return $pairs
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def

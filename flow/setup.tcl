@@ -14,6 +14,15 @@ foreach file $liberty_files {
 read_verilog $netlist
 link_design l1pf
 
+# a metal revision rewires a bit from one cell of its pair to the other, so
+# both cells and the bit net stay as synthesized
+foreach pair [revision_ties] {
+    lassign $pair bit wired partner net
+    $wired setDoNotTouch 1
+    $partner setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+
 read_constraints
 check_constrained
 
