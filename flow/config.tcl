@@ -53,6 +53,18 @@ set tap_distance 30
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.6
 
+# spares
+# every group holds the same mix, gates at x1 and x2 drive with repeats of the
+# commonest functions, one flop and a tie cell for each of its two rows
+set spare_pitch 20.0
+set spare_mix {
+    inv1 INVx1 inv1 INVx1 inv2 INVx2 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x1 nor2 NOR2x1 nor2 NOR2x1
+    and2 AND2x2 or2 OR2x2 xor2 XOR2x1 ao22 AO22x1 aoi21 AOI21x1 oai21 OAI21x1
+}
+set spare_flop DFFHQNx1_ASAP7_75t_L
+set spare_tie TIELOx1
+set spare_record spares.txt
+
 # scan
 set asynchronous_ports {core_rst_n apb_rst_n}
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_clk}
@@ -186,9 +198,24 @@ proc revision_ties {} {
     return $pairs
 }
 
+# every stage from the spares on holds them to the record made when they
+# were fixed; the database names the record, so the stages before carry none
+proc check_spares {name} {
+    set record [odb::dbStringProperty_find [ord::get_db_block] spare_record]
+    if {$record eq "NULL"} return
+    set failed [catch {
+        exec python3 $::root/scripts/check_spares.py --record $::build/[$record getValue] $::build/$name.def 2>@1
+    } said]
+    puts $said
+    if {$failed} {
+        error "spares: the $name stage moved, resized, removed or rewired a spare cell"
+    }
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
+    check_spares $name
 }
 
 source $root/tools/flow_hooks.tcl

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

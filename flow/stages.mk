@@ -1,4 +1,4 @@
-FLOW_STAGES = setup floorplan macros pins taps grid scan_swap global_place scan_stitch repair detail_place
+FLOW_STAGES = setup floorplan macros pins taps grid scan_swap global_place spares scan_stitch repair detail_place
 FLOORPLAN_STAGES = setup floorplan macros pins taps grid scan_swap
 
 # clock tree, routing, fill, the timing ECO on extracted routes and the
