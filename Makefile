@@ -230,6 +230,36 @@ PLACE_CHECK ?= scripts/check_floorplan.py
 place-check: $(PLACED_DEF)
 	python3 $(PLACE_CHECK) $(PLACED_DEF)
 
+# spare cells: the DEF of every stage from their insertion on, against the record made when they
+# were fixed; a DEF older than the record is from an earlier run and is left out
+SPARE_RECORD := $(PNR_DIR)/spares.txt
+SPARE_CASE := tests/cases/spares
+SPARE_WORK := $(BUILD)/spares
+.PHONY: spares-check spares-check-fails
+
+spares-check: $(PLACED_DEF)
+	@defs=; for stage in $(SPARE_STAGES); do \
+	  def=$(PNR_DIR)/$$stage.def; \
+	  if [ -f $$def ] && ! [ $(SPARE_RECORD) -nt $$def ]; then defs="$$defs $$def"; fi; \
+	done; \
+	echo "python3 scripts/check_spares.py --record $(SPARE_RECORD)$$defs"; \
+	python3 scripts/check_spares.py --record $(SPARE_RECORD) $$defs
+
+# a spare moved and a spare resized, each against the record of two groups; the same groups in
+# place must pass
+spares-check-fails:
+	@mkdir -p $(SPARE_WORK)
+	@python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/in_place.def > $(SPARE_WORK)/in_place.log \
+	  || { cat $(SPARE_WORK)/in_place.log; echo "spares check failed $(SPARE_CASE)/in_place.def, which has every spare in place"; exit 1; }
+	@for case in 'moved:moved: spare_x3_y0_nand2 at (74.088, 12.150)' 'resized:resized: spare_x7_y0_nor2_0 is NOR2x2_ASAP7_75t_R'; do \
+	  name=$${case%%:*}; \
+	  python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/$$name.def > $(SPARE_WORK)/$$name.log; status=$$?; \
+	  cat $(SPARE_WORK)/$$name.log; \
+	  if [ $$status -ne 1 ]; then echo "spares check did not fail on $(SPARE_CASE)/$$name.def (exit $$status)"; exit 1; fi; \
+	  grep -qF "$${case#*:}" $(SPARE_WORK)/$$name.log || { echo "spares check missed: $${case#*:}"; exit 1; }; \
+	done
+	@echo "spares check failed on the moved and the resized spare in $(SPARE_CASE), as it must"
+
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
 	python3 scripts/check_vt.py $(PLACED_NETLIST)
@@ -462,7 +492,8 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command,
 # then the project's own checks of what it does not measure
-SIGNOFF_STEPS := release-check place-check vt-final area-final scan-shift reset-xcheck withdrawn-compare flow-checks-fail handoff
+SIGNOFF_STEPS := release-check place-check vt-final area-final spares-check scan-shift reset-xcheck withdrawn-compare \
+	flow-checks-fail handoff
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/l1pf; first=$$?; \
@@ -475,8 +506,10 @@ signoff: route
 	test $$failed -eq 0
 
 # every step runs, and the last line counts them
-CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails
+CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
+	spares-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+	place spares-check release-check place-check vt-check flow-checks-fail equivalence signoff-early \
+	ci-scan-shift scan-shift-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)

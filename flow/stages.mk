@@ -1,6 +1,9 @@
 FLOW_STAGES = setup floorplan macros pins taps grid scan_swap global_place spares scan_stitch repair detail_place
 FLOORPLAN_STAGES = setup floorplan macros pins taps grid scan_swap
 
+# the stages that keep the spare cells, from their insertion on
+SPARE_STAGES = spares scan_stitch repair detail_place $(ROUTE_STAGES)
+
 # clock tree, routing, fill, the timing ECO on extracted routes and the
 # sign-off views, from the placed design; outside the ci flow, which stops at
 # placement. The ECO runs on the filled layout, so that it sees what sign-off

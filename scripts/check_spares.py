@@ -186,7 +186,8 @@ def check_layout(path, record, sizes, scale):
             area += width * height
     print(f"spares: {len(boxes)} groups, {masters['cell']} spare cells and {masters['tie']} tie cells, "
           f"{area:.1f} um2; {len(record) - len(spares)} other fixed cells; in {path}")
-    print(f"spares: {logic} logic cells, the farthest {worst[0]:.1f} um from a group ({worst[1]})")
+    if logic:
+        print(f"spares: {logic} logic cells, the farthest {worst[0]:.1f} um from a group ({worst[1]})")
     return faults
 
 
