@@ -235,7 +235,7 @@ place-check: $(PLACED_DEF)
 SPARE_RECORD := $(PNR_DIR)/spares.txt
 SPARE_CASE := tests/cases/spares
 SPARE_WORK := $(BUILD)/spares
-.PHONY: spares-check spares-check-fails
+.PHONY: spares-check spares-check-fails spare-list spare-list-case
 
 spares-check: $(PLACED_DEF)
 	@defs=; for stage in $(SPARE_STAGES); do \
@@ -259,6 +259,27 @@ spares-check-fails:
 	  grep -qF "$${case#*:}" $(SPARE_WORK)/$$name.log || { echo "spares check missed: $${case#*:}"; exit 1; }; \
 	done
 	@echo "spares check failed on the moved and the resized spare in $(SPARE_CASE), as it must"
+
+# hand-off list of the spare cells, with those that a metal change's connection list names marked
+SPARE_LIST_DEF ?= $(PNR_DIR)/final.def
+CONNECTIONS ?=
+spare-list: $(SPARE_LIST_DEF)
+	python3 scripts/spare_list.py $(SPARE_LIST_DEF) $(if $(CONNECTIONS),--connections $(CONNECTIONS)) --out $(PNR_DIR)/spare_list.txt
+
+# the planted connection list uses one spare gate and both cells of a revision pair, and names a
+# cell of the logic; a list with a line cut short must be refused
+spare-list-case:
+	@mkdir -p $(SPARE_WORK)
+	python3 scripts/spare_list.py $(SPARE_CASE)/in_place.def --connections $(SPARE_CASE)/connections.txt --out $(SPARE_WORK)/case_list.txt
+	@grep '^  .* used ' $(SPARE_WORK)/case_list.txt
+	@for name in spare_x3_y0_and2 'u_apb_regs.g_metal_revision[0].u_tie.u_tie_high' 'u_apb_regs.g_metal_revision[0].u_tie.u_tie_low'; do \
+	  grep -F " $$name " $(SPARE_WORK)/case_list.txt | grep -q ' used ' || { echo "spare list did not mark $$name"; exit 1; }; \
+	done
+	@test $$(grep -c '^  .* used ' $(SPARE_WORK)/case_list.txt) -eq 3 || { echo "spare list marked other cells"; exit 1; }
+	@if python3 scripts/spare_list.py $(SPARE_CASE)/in_place.def --connections $(SPARE_CASE)/cut_short.txt > /dev/null 2>&1; then \
+	  echo "spare list read $(SPARE_CASE)/cut_short.txt"; exit 1; \
+	fi
+	@echo "spare list marked the three cells that $(SPARE_CASE)/connections.txt names, and refused $(SPARE_CASE)/cut_short.txt"
 
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
@@ -507,7 +528,7 @@ signoff: route
 
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
-	spares-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+	spares-check-fails spare-list-case signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place spares-check release-check place-check vt-check flow-checks-fail equivalence signoff-early \
 	ci-scan-shift scan-shift-fails
 
