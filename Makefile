@@ -281,6 +281,33 @@ spare-list-case:
 	fi
 	@echo "spare list marked the three cells that $(SPARE_CASE)/connections.txt names, and refused $(SPARE_CASE)/cut_short.txt"
 
+# metal revision bits: each apb_prdata[k] register reads its bit net, both cells of every tie pair
+# are kept, and in a layout they stand side by side
+REVISION_CHECK := python3 scripts/check_revision.py --top $(TOP)
+REVISION_CASE := tests/cases/revision
+.PHONY: revision-synth revision-placed revision-final revision-check-fails
+
+revision-synth: $(SYNTH_NETLIST)
+	$(REVISION_CHECK) --netlist $(SYNTH_NETLIST)
+
+revision-placed: $(PLACED_NETLIST) $(PLACED_DEF)
+	$(REVISION_CHECK) --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
+
+revision-final: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	$(REVISION_CHECK) --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def
+
+# a missing TIEHI, a register that reads another tie cell, and a pair placed apart
+revision-check-fails:
+	@mkdir -p $(SPARE_WORK)
+	@$(REVISION_CHECK) --netlist $(REVISION_CASE)/l1pf.v --def $(REVISION_CASE)/l1pf.def > $(SPARE_WORK)/revision_fails.log; status=$$?; \
+	cat $(SPARE_WORK)/revision_fails.log; \
+	if [ $$status -ne 1 ]; then echo "revision check did not fail on $(REVISION_CASE) (exit $$status)"; exit 1; fi; \
+	for fault in 'bit 2: u_apb_regs.g_metal_revision[2].u_tie.u_tie_high is missing' \
+	    'bit 5: u_apb_regs.metal_revision[5] does not reach' 'bit 3: tie cells at (158.868, 4.860) and (156.708, 4.860), not side by side'; do \
+	  grep -qF "$$fault" $(SPARE_WORK)/revision_fails.log || { echo "revision check missed: $$fault"; exit 1; }; \
+	done
+	@echo "revision check failed on $(REVISION_CASE), as it must"
+
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
 	python3 scripts/check_vt.py $(PLACED_NETLIST)
@@ -513,7 +540,7 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command,
 # then the project's own checks of what it does not measure
-SIGNOFF_STEPS := release-check place-check vt-final area-final spares-check scan-shift reset-xcheck withdrawn-compare \
+SIGNOFF_STEPS := release-check place-check vt-final area-final spares-check revision-final scan-shift reset-xcheck withdrawn-compare \
 	flow-checks-fail handoff
 
 signoff: route
@@ -528,8 +555,8 @@ signoff: route
 
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
-	spares-check-fails spare-list-case signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place spares-check release-check place-check vt-check flow-checks-fail equivalence signoff-early \
+	spares-check-fails spare-list-case revision-check-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
 	ci-scan-shift scan-shift-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
