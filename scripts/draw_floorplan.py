@@ -26,6 +26,11 @@ MACRO_NAMES = {
     "fakeregfile_64x64": "inter-warp",
 }
 
+SPARE = re.compile(r"^spare_(x\d+_y\d+)_")
+SPARE_COLOUR = "#e6007e"
+REVISION = re.compile(r"^u_apb_regs\.g_metal_revision\[\d+\]\.u_tie\.")
+REVISION_COLOUR = "#00a000"
+
 INTERFACES = [
     ("lsu_", "#2ca02c"),
     ("l1_", "#ff7f0e"),
@@ -103,6 +108,8 @@ def main():
     draw.append("stroke none")
     counts = {}
     macros = []
+    groups = {}
+    revision = 0
     for name, master, x, y, orient in components:
         if master not in sizes:
             sys.exit(f"{master}: no size in the LEF files given")
@@ -112,6 +119,16 @@ def main():
         if master in MACRO_NAMES:
             macros.append((name, master, x, y, width, tall))
             continue
+        spare = SPARE.match(name)
+        if spare:
+            x0, y0, x1, y1 = groups.get(spare[1], (x, y, x + width, y + tall))
+            groups[spare[1]] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + tall))
+            draw.append(f"fill {SPARE_COLOUR} rectangle {px(x):.2f},{py(y + tall):.2f} {px(x + width):.2f},{py(y):.2f}")
+            continue
+        if REVISION.match(name):
+            revision += 1
+            draw.append(f"fill {REVISION_COLOUR} rectangle {px(x):.2f},{py(y + tall):.2f} {px(x + width):.2f},{py(y):.2f}")
+            continue
         colour = "#c8c8c8"
         for prefix, _, unit_colour in UNITS:
             if name.startswith(prefix + ".") or name.startswith(prefix + "_") or name == prefix:
@@ -119,6 +136,13 @@ def main():
                 counts[prefix] = counts.get(prefix, 0) + 1
                 break
         draw.append(f"fill {colour} rectangle {px(x):.2f},{py(y + tall):.2f} {px(x + width):.2f},{py(y):.2f}")
+
+    # spare map: each group ringed, so that the small cells show at any width
+    ring = 1.5
+    for x0, y0, x1, y1 in groups.values():
+        draw.append(f"fill none stroke {SPARE_COLOUR} stroke-width 1.5")
+        draw.append(f"rectangle {px(x0 - ring):.1f},{py(y1 + ring):.1f} {px(x1 + ring):.1f},{py(y0 - ring):.1f}")
+    draw.append("stroke none")
 
     # macros outlined and named
     macro_count = {}
@@ -161,7 +185,16 @@ def main():
         y0 += 18
     draw.append(f"fill #c8c8c8 rectangle {x0},{y0} {x0 + 12},{y0 + 12}")
     draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} 'other cells'")
-    y0 += 26
+    y0 += 18
+    if groups:
+        draw.append(f"fill none stroke {SPARE_COLOUR} stroke-width 1.5 rectangle {x0},{y0} {x0 + 12},{y0 + 12} stroke none")
+        draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} 'spare groups ({len(groups)})'")
+        y0 += 18
+    if revision:
+        draw.append(f"fill {REVISION_COLOUR} rectangle {x0},{y0} {x0 + 12},{y0 + 12}")
+        draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} 'revision tie pairs'")
+        y0 += 18
+    y0 += 8
     draw.append(f"fill #000000 text {x0},{y0 + 11} 'registers by unit'")
     y0 += 22
     for prefix, colour in INTERFACES:
