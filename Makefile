@@ -231,19 +231,17 @@ place-check: $(PLACED_DEF)
 	python3 $(PLACE_CHECK) $(PLACED_DEF)
 
 # spare cells: the DEF of every stage from their insertion on, against the record made when they
-# were fixed; a DEF older than the record is from an earlier run and is left out
+# were fixed; spares-check takes the placement stages, spares-final the routed ones as well
 SPARE_RECORD := $(PNR_DIR)/spares.txt
 SPARE_CASE := tests/cases/spares
 SPARE_WORK := $(BUILD)/spares
-.PHONY: spares-check spares-check-fails spare-list spare-list-case
+.PHONY: spares-check spares-final spares-check-fails spare-list spare-list-case
 
 spares-check: $(PLACED_DEF)
-	@defs=; for stage in $(SPARE_STAGES); do \
-	  def=$(PNR_DIR)/$$stage.def; \
-	  if [ -f $$def ] && ! [ $(SPARE_RECORD) -nt $$def ]; then defs="$$defs $$def"; fi; \
-	done; \
-	echo "python3 scripts/check_spares.py --record $(SPARE_RECORD)$$defs"; \
-	python3 scripts/check_spares.py --record $(SPARE_RECORD) $$defs
+	python3 scripts/check_spares.py --record $(SPARE_RECORD) $(patsubst %,$(PNR_DIR)/%.def,$(filter $(FLOW_STAGES),$(SPARE_STAGES)))
+
+spares-final: $(ROUTED)
+	python3 scripts/check_spares.py --record $(SPARE_RECORD) $(patsubst %,$(PNR_DIR)/%.def,$(SPARE_STAGES))
 
 # a spare moved and a spare resized, each against the record of two groups; the same groups in
 # place must pass
@@ -540,7 +538,7 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command,
 # then the project's own checks of what it does not measure
-SIGNOFF_STEPS := release-check place-check vt-final area-final spares-check revision-final scan-shift reset-xcheck withdrawn-compare \
+SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
 	flow-checks-fail handoff
 
 signoff: route
