@@ -208,7 +208,7 @@ proc check_spares {name} {
     } said]
     puts $said
     if {$failed} {
-        error "spares: the $name stage moved, resized, removed or rewired a spare cell"
+        error "spares: the check after the $name stage failed"
     }
 }
 
