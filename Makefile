@@ -243,20 +243,21 @@ spares-check: $(PLACED_DEF)
 spares-final: $(ROUTED)
 	python3 scripts/check_spares.py --record $(SPARE_RECORD) $(patsubst %,$(PNR_DIR)/%.def,$(SPARE_STAGES))
 
-# a spare moved and a spare resized, each against the record of two groups; the same groups in
-# place must pass
+# a spare moved, one resized and one with an input taken off its tie net, each against the record
+# of two groups; the same groups in place must pass
 spares-check-fails:
 	@mkdir -p $(SPARE_WORK)
 	@python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/in_place.def > $(SPARE_WORK)/in_place.log \
 	  || { cat $(SPARE_WORK)/in_place.log; echo "spares check failed $(SPARE_CASE)/in_place.def, which has every spare in place"; exit 1; }
-	@for case in 'moved:moved: spare_x3_y0_nand2 at (74.088, 12.150)' 'resized:resized: spare_x7_y0_nor2_0 is NOR2x2_ASAP7_75t_R'; do \
+	@for case in 'moved:moved: spare_x3_y0_nand2 at (74.088, 12.150)' 'resized:resized: spare_x7_y0_nor2_0 is NOR2x2_ASAP7_75t_R' \
+	    'untied:untied: spare_x3_y0_nand2/B is on no net'; do \
 	  name=$${case%%:*}; \
 	  python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/$$name.def > $(SPARE_WORK)/$$name.log; status=$$?; \
 	  cat $(SPARE_WORK)/$$name.log; \
 	  if [ $$status -ne 1 ]; then echo "spares check did not fail on $(SPARE_CASE)/$$name.def (exit $$status)"; exit 1; fi; \
 	  grep -qF "$${case#*:}" $(SPARE_WORK)/$$name.log || { echo "spares check missed: $${case#*:}"; exit 1; }; \
 	done
-	@echo "spares check failed on the moved and the resized spare in $(SPARE_CASE), as it must"
+	@echo "spares check failed on the moved, the resized and the untied spare in $(SPARE_CASE), as it must"
 
 # hand-off list of the spare cells, with those that a metal change's connection list names marked
 SPARE_LIST_DEF ?= $(PNR_DIR)/final.def

@@ -77,17 +77,24 @@ def read_def(path, wanted):
     return components, nets
 
 
-def read_sizes(platform):
+def read_lefs(platform):
+    """Size and signal inputs of every standard cell."""
     sizes = {}
+    inputs = {}
     for lef in sorted((Path(platform) / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")):
-        master = None
+        master = pin = None
         for line in lef.read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
-                master = words[1]
+                master, pin = words[1], None
+                inputs[master] = set()
             elif words[:1] == ["SIZE"] and master:
                 sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
+            elif words[:1] == ["PIN"] and master:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "INPUT"] and pin and pin not in SUPPLY_PINS:
+                inputs[master].add(pin)
+    return sizes, inputs
 
 
 def platform_of(config):
@@ -96,7 +103,7 @@ def platform_of(config):
     return os.environ.get("PLATFORM_DIR", match[1].replace("$root", str(root)))
 
 
-def check_layout(path, record, sizes, scale):
+def check_layout(path, record, sizes, inputs, scale):
     faults = []
     spares = {name for name in record if GROUP.match(name)}
     components, nets = read_def(path, set(record))
@@ -147,11 +154,8 @@ def check_layout(path, record, sizes, scale):
                            or GROUP.match(inst)[1] != group]
                 if len(drivers) != 1 or not components.get(drivers[0], ("",))[0].startswith("TIELO") or foreign:
                     faults.append(f"untied: {name}/{pin} is on {net} with {sorted(foreign)[:3] or drivers}")
-        connected = {pin for pin in cell_pins if pin not in OUTPUT_PINS}
-        if master.startswith("DFF") and "CLK" not in connected:
-            faults.append(f"unclocked: {name}")
-        if not connected:
-            faults.append(f"untied: {name} has no input on a net")
+        for pin in sorted(inputs.get(master, set()) - set(cell_pins)):
+            faults.append(f"{'unclocked' if pin == 'CLK' else 'untied'}: {name}/{pin} is on no net")
 
     # groups and the distance from a logic cell to the nearest one
     boxes = {}
@@ -199,13 +203,13 @@ def main():
     arguments = parser.parse_args()
 
     record = read_record(arguments.record)
-    sizes = read_sizes(platform_of(arguments.config))
+    sizes, inputs = read_lefs(platform_of(arguments.config))
     if not sizes:
         raise ValueError("no cell sizes read from the platform's LEF files")
     failed = 0
     for path in arguments.defs:
         scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(path).read_text(errors="ignore")[:4000])[1])
-        faults = check_layout(path, record, sizes, scale)
+        faults = check_layout(path, record, sizes, inputs, scale)
         for fault in faults:
             print(f"FAIL  {fault}")
         print(f"spares: {len(faults)} faults in {path}" if faults else f"spares: every recorded cell in place in {path}")
