@@ -245,6 +245,83 @@ PLACE_CHECK ?= scripts/check_floorplan.py
 place-check: $(PLACED_DEF)
 	python3 $(PLACE_CHECK) $(PLACED_DEF)
 
+# spare cells: the DEF of every stage from their insertion on, against the record made when they
+# were fixed; spares-check takes the placement stages, spares-final the routed ones as well
+SPARE_RECORD := $(PNR_DIR)/spares.txt
+SPARE_CASE := tests/cases/spares
+SPARE_WORK := $(BUILD)/spares
+.PHONY: spares-check spares-final spares-check-fails spare-list spare-list-case
+
+spares-check: $(PLACED_DEF)
+	python3 scripts/check_spares.py --record $(SPARE_RECORD) $(patsubst %,$(PNR_DIR)/%.def,$(filter $(FLOW_STAGES),$(SPARE_STAGES)))
+
+spares-final: $(ROUTED)
+	python3 scripts/check_spares.py --record $(SPARE_RECORD) $(patsubst %,$(PNR_DIR)/%.def,$(SPARE_STAGES))
+
+# a spare moved, one resized and one with an input taken off its tie net, each against the record
+# of two groups; the same groups in place must pass
+spares-check-fails:
+	@mkdir -p $(SPARE_WORK)
+	@python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/in_place.def > $(SPARE_WORK)/in_place.log \
+	  || { cat $(SPARE_WORK)/in_place.log; echo "spares check failed $(SPARE_CASE)/in_place.def, which has every spare in place"; exit 1; }
+	@for case in 'moved:moved: spare_x3_y0_nand2 at (74.088, 12.150)' 'resized:resized: spare_x7_y0_nor2_0 is NOR2x2_ASAP7_75t_R' \
+	    'untied:untied: spare_x3_y0_nand2/B is on no net'; do \
+	  name=$${case%%:*}; \
+	  python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/$$name.def > $(SPARE_WORK)/$$name.log; status=$$?; \
+	  cat $(SPARE_WORK)/$$name.log; \
+	  if [ $$status -ne 1 ]; then echo "spares check did not fail on $(SPARE_CASE)/$$name.def (exit $$status)"; exit 1; fi; \
+	  grep -qF "$${case#*:}" $(SPARE_WORK)/$$name.log || { echo "spares check missed: $${case#*:}"; exit 1; }; \
+	done
+	@echo "spares check failed on the moved, the resized and the untied spare in $(SPARE_CASE), as it must"
+
+# hand-off list of the spare cells, with those that a metal change's connection list names marked
+SPARE_LIST_DEF ?= $(PNR_DIR)/final.def
+CONNECTIONS ?=
+spare-list: $(SPARE_LIST_DEF)
+	python3 scripts/spare_list.py $(SPARE_LIST_DEF) $(if $(CONNECTIONS),--connections $(CONNECTIONS)) --out $(PNR_DIR)/spare_list.txt
+
+# the planted connection list uses one spare gate and both cells of a revision pair, and names a
+# cell of the logic; a list with a line cut short must be refused
+spare-list-case:
+	@mkdir -p $(SPARE_WORK)
+	python3 scripts/spare_list.py $(SPARE_CASE)/in_place.def --connections $(SPARE_CASE)/connections.txt --out $(SPARE_WORK)/case_list.txt
+	@grep '^  .* used ' $(SPARE_WORK)/case_list.txt
+	@for name in spare_x3_y0_and2 'u_apb_regs.g_metal_revision[0].u_tie.u_tie_high' 'u_apb_regs.g_metal_revision[0].u_tie.u_tie_low'; do \
+	  grep -F " $$name " $(SPARE_WORK)/case_list.txt | grep -q ' used ' || { echo "spare list did not mark $$name"; exit 1; }; \
+	done
+	@test $$(grep -c '^  .* used ' $(SPARE_WORK)/case_list.txt) -eq 3 || { echo "spare list marked other cells"; exit 1; }
+	@if python3 scripts/spare_list.py $(SPARE_CASE)/in_place.def --connections $(SPARE_CASE)/cut_short.txt > /dev/null 2>&1; then \
+	  echo "spare list read $(SPARE_CASE)/cut_short.txt"; exit 1; \
+	fi
+	@echo "spare list marked the three cells that $(SPARE_CASE)/connections.txt names, and refused $(SPARE_CASE)/cut_short.txt"
+
+# metal revision bits: each apb_prdata[k] register reads its bit net, both cells of every tie pair
+# are kept, and in a layout they stand side by side
+REVISION_CHECK := python3 scripts/check_revision.py --top $(TOP)
+REVISION_CASE := tests/cases/revision
+.PHONY: revision-synth revision-placed revision-final revision-check-fails
+
+revision-synth: $(SYNTH_NETLIST)
+	$(REVISION_CHECK) --netlist $(SYNTH_NETLIST)
+
+revision-placed: $(PLACED_NETLIST) $(PLACED_DEF)
+	$(REVISION_CHECK) --netlist $(PLACED_NETLIST) --def $(PLACED_DEF)
+
+revision-final: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	$(REVISION_CHECK) --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def
+
+# a missing TIEHI, a register that reads another tie cell, and a pair placed apart
+revision-check-fails:
+	@mkdir -p $(SPARE_WORK)
+	@$(REVISION_CHECK) --netlist $(REVISION_CASE)/l1pf.v --def $(REVISION_CASE)/l1pf.def > $(SPARE_WORK)/revision_fails.log; status=$$?; \
+	cat $(SPARE_WORK)/revision_fails.log; \
+	if [ $$status -ne 1 ]; then echo "revision check did not fail on $(REVISION_CASE) (exit $$status)"; exit 1; fi; \
+	for fault in 'bit 2: u_apb_regs.g_metal_revision[2].u_tie.u_tie_high is missing' \
+	    'bit 5: u_apb_regs.metal_revision[5] does not reach' 'bit 3: tie cells at (158.868, 4.860) and (156.708, 4.860), not side by side'; do \
+	  grep -qF "$$fault" $(SPARE_WORK)/revision_fails.log || { echo "revision check missed: $$fault"; exit 1; }; \
+	done
+	@echo "revision check failed on $(REVISION_CASE), as it must"
+
 # threshold flavours: slvt at most 28% of cells, flops and clock gates in lvt
 vt-check: $(PLACED_NETLIST)
 	python3 scripts/check_vt.py $(PLACED_NETLIST)
@@ -678,7 +755,8 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off from a clean checkout: the layout to GDS, the command,
 # then the project's own checks of what it does not measure
-SIGNOFF_STEPS := release-check place-check vt-final area-final scan-shift reset-xcheck withdrawn-compare flow-checks-fail handoff
+SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
+	flow-checks-fail handoff
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/l1pf; first=$$?; \
@@ -691,10 +769,12 @@ signoff: route
 	test $$failed -eq 0
 
 # every step runs, and the last line counts them
-CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place release-check place-check vt-check flow-checks-fail equivalence signoff-early ci-scan-shift scan-shift-fails \
-	scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails connection-nets-fails signoff-ci-eco1 \
-	eco-checks-fail eco-refusals eco-route-fails
+CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
+	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
+	signoff-ci signoff-ci-eco1 withdrawn-compare reset-xcheck reset-xcheck-fails \
+	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
+	ci-scan-shift scan-shift-fails scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails \
+	eco-refusals eco-route-fails
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
@@ -709,3 +789,6 @@ ci:
 	test $$failed -eq 0
 
 include tools/tools.mk
+
+# the route stage reads the thread count too
+export ROUTER_THREADS
