@@ -653,7 +653,7 @@ $(ECO_DONE): $(ECO_PNR_DIR)/eco_inputs.sha256
 	$(call eco_step,apply,$(call metal_session,metal_eco,flow/metal_eco.tcl,ECO_BASE_DB=$(ECO_BASE)/final.odb ECO_BASE_DEF=$(ECO_BASE)/final.def ECO_LIST=$(ECO_LIST) ECO_FREE_NETS="$(ECO_FREE_NETS)"))
 	$(call eco_step,route,$(call metal_session,metal_route,flow/metal_route.tcl,))
 	$(call eco_step,splice,python3 scripts/splice_def.py $(addprefix $(ECO_PNR_DIR)/,patched.def held.def routed.def changed_nets.txt) -o $(ECO_PNR_DIR)/spliced.def)
-	$(call eco_step,final views,$(call metal_session,metal_final,flow/metal_final.tcl,))
+	$(call eco_step,final views,$(call metal_session,metal_final,flow/metal_final.tcl,SPARE_RECORD=$(ECO_BASE)/spares.txt ECO_LIST=$(ECO_LIST)))
 	@cmp $(ECO_PNR_DIR)/spliced.def $(ECO_PNR_DIR)/final.def || { echo "eco: final.def is not the spliced DEF"; exit 1; }
 	$(call eco_step,gds comparison,python3 scripts/compare_gds.py $(ECO_BASE)/final.gds $(ECO_PNR_DIR)/final.gds \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt -o $(ECO_PNR_DIR)/gds_compare.txt > /dev/null)

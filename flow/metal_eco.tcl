@@ -99,6 +99,8 @@ set faults {}
 set touched {}
 set created {}
 set cleared {}
+set held_cells {}
+set held_nets {}
 
 # each line on the design as the lines before it left it
 foreach command $commands {
@@ -134,12 +136,25 @@ foreach command $commands {
         continue
     }
     if {[$inst isDoNotTouch]} {
-        if {![is_spare $inst]} {
+        if {[is_spare $inst]} {
+            $inst setDoNotTouch 0
+            dict set cleared $inst_name 1
+        } elseif {[is_tie $inst]} {
+            $inst setDoNotTouch 0
+            dict set held_cells $inst_name 1
+        } else {
             lappend faults "$where: $inst_name is dont_touch and not a spare"
             continue
         }
-        $inst setDoNotTouch 0
-        dict set cleared $inst_name 1
+    }
+
+    # the spares' tie nets and the revision bit nets are dont_touch; they are
+    # released for the edit and held again once it is done
+    foreach net [list $old [expr {$verb eq "connect" ? [$block findNet $net_name] : "NULL"}]] {
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            dict set held_nets [$net getName] 1
+        }
     }
     set key [$iterm getName]
     if {$verb eq "disconnect"} {
@@ -262,9 +277,21 @@ foreach name [lsort [dict keys $changed]] {
     } elseif {![llength $loads] && ![llength $drivers]} {
         lappend removed $name
     }
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && ![dict exists $held_nets $name]} {
         $net setDoNotTouch 0
         dict set cleared $name 1
+    }
+}
+
+# tie cells and nets released for the edit keep dont_touch, so that a later
+# metal change finds them as the base left them
+foreach name [dict keys $held_cells] {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name [dict keys $held_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
     }
 }
 

@@ -31,7 +31,18 @@ set wiring_faults [check_routed_wires]
 if {$wiring_faults} {
     error "metal final: $wiring_faults wiring faults in the layout"
 }
-save_stage final
+write_db $build/final.odb
+write_def $build/final.def
+
+# every spare of the base in its place and size; those that the list uses
+# may leave their ties
+set failed [catch {
+    exec python3 $root/scripts/check_spares.py --record $env(SPARE_RECORD) --used $env(ECO_LIST) $build/final.def 2>@1
+} said]
+puts $said
+if {$failed} {
+    error "metal final: the spare check failed"
+}
 
 write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* TAPCELL_ASAP7_75t_*} $build/final.v
 

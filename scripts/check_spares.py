@@ -103,7 +103,21 @@ def platform_of(config):
     return os.environ.get("PLATFORM_DIR", match[1].replace("$root", str(root)))
 
 
-def check_layout(path, record, sizes, inputs, scale):
+def read_used(path):
+    """the spare cells that a metal change's connection list connects"""
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] not in ("connect", "disconnect") or len(words) != (4 if words[0] == "connect" else 3):
+            raise ValueError(f"{path}:{number}: unparsed line: {line}")
+        if GROUP.match(unescape(words[1])):
+            used.add(unescape(words[1]))
+    return used
+
+
+def check_layout(path, record, sizes, inputs, scale, used=frozenset()):
     faults = []
     spares = {name for name in record if GROUP.match(name)}
     components, nets = read_def(path, set(record))
@@ -138,7 +152,7 @@ def check_layout(path, record, sizes, inputs, scale):
         group = GROUP.match(name)[1]
         master = components[name][0]
         cell_pins = pins_of[name]
-        if master.startswith("TIE"):
+        if master.startswith("TIE") or name in used:
             continue
         for pin in cell_pins:
             net = net_of[name, pin]
@@ -199,8 +213,10 @@ def main():
     parser = argparse.ArgumentParser(description="hold the spare cells of each DEF to the record made when they were fixed")
     parser.add_argument("--record", required=True, help="instance, master, x, y and orientation of every fixed cell")
     parser.add_argument("--config", default=str(Path(__file__).resolve().parent.parent / "flow" / "config.tcl"))
+    parser.add_argument("--used", help="a metal change's connection list; the spares that it names may be wired")
     parser.add_argument("defs", nargs="+")
     arguments = parser.parse_args()
+    used = read_used(arguments.used) if arguments.used else set()
 
     record = read_record(arguments.record)
     sizes, inputs = read_lefs(platform_of(arguments.config))
@@ -209,7 +225,7 @@ def main():
     failed = 0
     for path in arguments.defs:
         scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(path).read_text(errors="ignore")[:4000])[1])
-        faults = check_layout(path, record, sizes, inputs, scale)
+        faults = check_layout(path, record, sizes, inputs, scale, used)
         for fault in faults:
             print(f"FAIL  {fault}")
         print(f"spares: {len(faults)} faults in {path}" if faults else f"spares: every recorded cell in place in {path}")
