@@ -11,6 +11,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 AND_GATE = re.compile(r"^AND2x")
+AND_OR_GATE = re.compile(r"^AO22x")
+TIE_LOW = re.compile(r"^TIELO")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
@@ -119,13 +121,27 @@ def output_gate(netlist, index):
     if name in ("port", "undriven", "loop"):
         return None, f"chain {index}: {output} is not gated with scan_en, it comes from {name} {pin}"
     cell = netlist.cells[name]
-    if not AND_GATE.match(cell) or pin != "Y":
+    if not (AND_GATE.match(cell) or AND_OR_GATE.match(cell)) or pin != "Y":
         return None, f"chain {index}: {output} is not gated with scan_en, it comes from {cell} {name} pin {pin}"
     if inversions % 2:
         return None, f"chain {index}: {output} inverts the output of {cell} {name}"
 
+    # an AO22 serves as the AND when one of its products has an input tied low
+    gate_pins = ("A", "B")
+    if AND_OR_GATE.match(cell):
+        def tied_low(gate_pin):
+            (source, source_pin), source_inversions = netlist.source_of(netlist.pins[name].get(gate_pin, ""))
+            return (source not in ("port", "undriven", "loop") and TIE_LOW.match(netlist.cells[source])
+                    and source_inversions % 2 == 0)
+        if tied_low("B1") or tied_low("B2"):
+            gate_pins = ("A1", "A2")
+        elif tied_low("A1") or tied_low("A2"):
+            gate_pins = ("B1", "B2")
+        else:
+            return None, f"chain {index}: {cell} {name} at {output} has no product tied low, so it is no AND"
+
     enables, tails = [], []
-    for gate_pin in ("A", "B"):
+    for gate_pin in gate_pins:
         source, enable_inversions = netlist.source_of(netlist.pins[name].get(gate_pin, ""))
         if source == ("port", "scan_en"):
             enables.append((gate_pin, enable_inversions))
