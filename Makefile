@@ -96,6 +96,9 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_ROUTED := $(addprefix final.,odb def v gds)
+
+# the views are those of the shipped layout, metal revision 1 on the base
+HANDOFF_SOURCE ?= $(BUILD)/eco1/pnr
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 # constraints of each sign-off level and mode, with the core_clk period in ps that each must give;
@@ -119,9 +122,14 @@ REFERENCE_LEF ?= $(BUILD)/rel11/handoff/$(TOP).lef
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef release-1.1-lef
 
-handoff: $(HANDOFF_VIEWS) $(REFERENCE_LEF)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_spares.txt $(REFERENCE_LEF)
 	$(HANDOFF_CHECK)
 	$(HANDOFF_COMPARE)
+
+# every spare cell and revision tie with its master, function and place, those that metal
+# revision 1 uses marked
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_WORK)/routed.sha256 eco/metal1.connections scripts/spare_list.py
+	python3 scripts/spare_list.py $(HANDOFF_WORK)/final.def --connections eco/metal1.connections --out $@
 
 # release 1.0 is built from its commit in a clone of this repository, with the clone's own build
 # folder, and only its abstract is kept beside it
@@ -167,15 +175,15 @@ handoff-compare:
 
 $(HANDOFF_WORK)/routed.sha256: FORCE
 	@rm -rf $(HANDOFF_WORK)/incoming && mkdir -p $(HANDOFF_WORK)/incoming
-	cp -p $(addprefix $(PNR_DIR)/,$(HANDOFF_ROUTED)) $(HANDOFF_WORK)/incoming/
+	cp -p $(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_ROUTED)) $(HANDOFF_WORK)/incoming/
 	@for file in $(HANDOFF_ROUTED); do \
-	  cmp -s $(PNR_DIR)/$$file $(HANDOFF_WORK)/incoming/$$file || { echo "handoff: $(PNR_DIR)/$$file changed while copied"; exit 1; }; \
+	  cmp -s $(HANDOFF_SOURCE)/$$file $(HANDOFF_WORK)/incoming/$$file || { echo "handoff: $(HANDOFF_SOURCE)/$$file changed while copied"; exit 1; }; \
 	done
 	@cd $(HANDOFF_WORK)/incoming && if [ final.odb -nt final.def ] || [ final.def -nt final.v ] || [ final.v -nt final.gds ]; then \
-	  echo "handoff: $(PNR_DIR)/final.* are not from one run of the final stage"; exit 1; \
+	  echo "handoff: $(HANDOFF_SOURCE)/final.* are not from one run of the final stage"; exit 1; \
 	fi
 	@mv $(addprefix $(HANDOFF_WORK)/incoming/,$(HANDOFF_ROUTED)) $(HANDOFF_WORK)/ && rmdir $(HANDOFF_WORK)/incoming
-	$(call stamp,$(addprefix $(HANDOFF_WORK)/,$(HANDOFF_ROUTED)),$(PNR_DIR))
+	$(call stamp,$(addprefix $(HANDOFF_WORK)/,$(HANDOFF_ROUTED)),$(HANDOFF_SOURCE))
 
 # the views' constraints are the committed ones less the input drivers
 $(HANDOFF_WORK)/constraints/func.sdc: $(wildcard constraints/*.sdc)
@@ -310,6 +318,12 @@ revision-placed: $(PLACED_NETLIST) $(PLACED_DEF)
 revision-final: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
 	$(REVISION_CHECK) --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def
 
+# the reference netlist and the layout of metal revision 1, whose bit 0 reads its TIEHI
+.PHONY: revision-eco
+revision-eco: $(BUILD)/eco1/synth/$(TOP).v $(BUILD)/eco1/pnr/final.v $(BUILD)/eco1/pnr/final.def
+	$(REVISION_CHECK) --netlist $(BUILD)/eco1/synth/$(TOP).v
+	$(REVISION_CHECK) --netlist $(BUILD)/eco1/pnr/final.v --def $(BUILD)/eco1/pnr/final.def
+
 # a missing TIEHI, a register that reads another tie cell, and a pair placed apart
 revision-check-fails:
 	@mkdir -p $(SPARE_WORK)
@@ -355,7 +369,7 @@ flow-checks-fail: $(PLACED_DEF)
 # release check
 release-check: $(PLATFORM_MANIFEST) $(SYNTH_NETLIST)
 	python3 scripts/check_release.py --platform $(PLATFORM_DIR) $(SYNTH_NETLIST) \
-		$$(find $(PNR_DIR) -maxdepth 1 \( -name '*.v' -o -name '*.def' -o -name '*.gds' \) 2>/dev/null | sort)
+		$$(find $(PNR_DIR) $(BUILD)/eco1/pnr -maxdepth 1 \( -name 'final.v' -o -name '*.def' -o -name '*.gds' \) 2>/dev/null | sort)
 
 # each case holds the withdrawn shape, so the check must fail on it
 release-check-fails:
@@ -603,6 +617,10 @@ CONNECTIONS_CASE := tests/cases/connections
 
 connection-nets: $(PNR_DIR)/final.v
 	$(CONNECTION_NETS) --verbose
+	@count=$$($(CONNECTION_NETS)) || exit 1; \
+	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' signoff/l1pf_eco1_common.toml); \
+	if [ "$$count" != "$$bound" ]; then echo "the list touches $$count nets, the bound on nets routed again is '$$bound'"; exit 1; fi; \
+	echo "the bound on nets routed again equals the $$count nets that the list touches"
 
 # the planted list touches five nets of its small netlist; a list naming a missing instance and
 # one with an unparsed line must not be counted
@@ -743,25 +761,28 @@ signoff-ci-eco1: eco-source
 	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_eco1
 
 # the whole sign-off of both levels of metal revision 1, on the layout that the change makes
-signoff-eco1: eco-synth $(PNR_DIR)/final.v
-	nets=$$($(CONNECTION_NETS)) || exit 1; \
-	signoff run $(ECO_CONFIG) -D connection_nets=$$nets --out $(BUILD)/signoff/l1pf_eco1; first=$$?; \
-	signoff run $(ECO_FAST_CONFIG) -D connection_nets=$$nets --out $(BUILD)/signoff/l1pf_1ghz_eco1; second=$$?; \
+signoff-eco1: eco eco-synth connection-nets
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_eco1; first=$$?; \
+	signoff run $(ECO_FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz_eco1; second=$$?; \
 	test $$first -eq 0 -a $$second -eq 0
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz
 
-# the whole sign-off from a clean checkout: the layout to GDS, the command,
-# then the project's own checks of what it does not measure
+# the whole sign-off from a clean checkout: the base layout to GDS and both its levels, metal
+# revision 1 on it and both of its levels, then the project's own checks of what the command does
+# not measure, and the hand-off views of the shipped layout
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
-	flow-checks-fail handoff
+	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/l1pf; first=$$?; \
 	signoff run $(FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz; second=$$?; \
-	test $$first -eq 0 -a $$second -eq 0
+	$(MAKE) --no-print-directory eco eco-synth connection-nets; made=$$?; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_eco1; third=$$?; \
+	signoff run $(ECO_FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz_eco1; fourth=$$?; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$made -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \

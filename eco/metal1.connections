@@ -8,7 +8,7 @@
 disconnect spare_x4_y0_and2 A
 disconnect spare_x4_y0_and2 B
 connect spare_x4_y0_and2 A net3892
-connect spare_x4_y0_and2 B net4765
+connect spare_x4_y0_and2 B net5135
 connect spare_x4_y0_and2 Y eco_scan_out_0
 disconnect output3530 A
 connect output3530 A eco_scan_out_0
@@ -80,7 +80,7 @@ connect output3537 A eco_scan_out_7
 disconnect spare_x4_y0_ao22 A1
 disconnect spare_x4_y0_ao22 A2
 connect spare_x4_y0_ao22 A1 net4840
-connect spare_x4_y0_ao22 A2 net4765
+connect spare_x4_y0_ao22 A2 net5135
 connect spare_x4_y0_ao22 Y eco_scan_out_8
 disconnect output3538 A
 connect output3538 A eco_scan_out_8

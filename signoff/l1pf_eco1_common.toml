@@ -36,12 +36,8 @@ figure = "cells_moved"
 max = 0
 
 # no more nets routed again than the connection list touches: the nets that it names and the
-# base nets of the pins that it moves. make counts them from eco/metal1.connections and the
-# base's routed netlist and gives the count as connection_nets; a run without it fails here
-[vars]
-connection_nets = "connection_nets_not_given"
-
+# base nets of the pins that it moves, 42 for eco/metal1.connections on the base's routed
+# netlist. make connection-nets counts them again and fails where the count differs from this
 [[goal]]
-figure = "nets_rerouted_beyond_list"
-value = "nets_rerouted - $connection_nets"
-max = 0
+figure = "nets_rerouted"
+max = 42
