@@ -335,11 +335,13 @@ at f+1, or later behind beat 1 of a hit, from the north register or the skid.
 The write of the second beat of an entry frees the entry and makes the line
 valid, or invalid if it was marked for discard, at the same edge.
 
-After a core reset an 11-bit counter runs for 1,024 cycles, and C0 takes no
+After a core reset an 11-bit counter runs for 1,152 cycles, and C0 takes no
 candidate while it runs. No entry is bound in that time, and a fill that
 arrives for a request made before the reset names no live entry and is
 dropped. The L2 must answer within that time, which the integration notes
-require.
+require. The period ends when bits 10 and 7 of the count are both set. The
+base layout (metal revision 0) ended it on bit 10 alone, after 1,024 cycles,
+and metal revision 1 changed the end in metal (see Metal-only changes).
 
 Counters and APB registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,8 +350,13 @@ Counters and APB registers
 counter read loads the selected counter into a core-side holding register,
 which has no reset because the handshake qualifies it.
 
-``l1pf_apb_regs`` holds the configuration registers and the response
-registers. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are loaded at the
+``l1pf_apb_regs`` holds the configuration registers, the response
+registers and the REVISION register. The base revision in REVISION[15:8] is a
+constant of the RTL. Each bit of the metal revision in REVISION[7:0] comes
+from ``l1pf_metal_tie``, which instantiates a TIEHIx1 and a TIELOx1 and drives
+the bit from one of them as its parameter says. Synthesis and the layout keep
+both cells and the bit net, so the read multiplexer reads a net that can be
+moved from one cell of its pair to the other in metal. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are loaded at the
 edge at which a response starts, because the 5 ns input and output budgets at a
 10 ns period leave no time for a path from an APB input to an APB output.
 
@@ -623,6 +630,53 @@ The densest span, 515 pins over about 88 um beside the cluster, needs one pin
 every 0.17 um against the 0.048 um M4 track pitch.
 
 
+Spare cells
+  Spare cell groups stand on a 20.16 um grid over the standard-cell area, so
+  that a metal-only change finds gates near any logic. A stage after global
+  placement puts a group at each grid point that is not on a macro, its halo
+  or a blockage, 46 groups in all (8 of the 9 by 6 points fell on macros),
+  and fixes them in place before detailed placement. In the base layout the
+  farthest logic cell is 14.7 um from the centre of a group.
+
+  Each group holds the same mix, in two rows of about 3.1 by 0.54 um: two
+  INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, two NOR2x1, an AND2x2, an
+  OR2x2, an XOR2x1, an AO22x1 (with an inverter it serves as the multiplexer,
+  since the library has no MUX2), an AOI21x1, an OAI21x1 and a DFFHQNx1.
+  The gates take the threshold flavour that the placed logic uses most,
+  counted at insertion (RVT, 19,733 cells against 5,623 LVT and 2,653 SLVT),
+  and the flop stays LVT like every other register. Every input is tied to a
+  TIELOx1 of its row and every output is open. The flop's clock pin is on the
+  clock of the domain around it before the clock tree is built, so the tree
+  builder takes it as a sink: 45 groups on ``core_clk`` and the one nearest
+  the middle of the APB registers on ``apb_clk``.
+
+  =============================  ==========================================
+  Item                           Base layout
+  =============================  ==========================================
+  groups                         46, on a 20.16 um grid
+  spare cells                    690 (644 gates, 46 flops), 1.58% of the
+                                 43,675 placed cells
+  tie cells                      92
+  area                           73.1 um2, 77.1 um2 with the ties
+  farthest logic cell            14.7 um from a group
+  =============================  ==========================================
+
+  The spare gates, their tie cells and tie nets are dont_touch, so repair,
+  resizing, hold repair and the timing ECO stage leave them alone. The flops
+  are not dont_touch, because the tree builder must connect their clock pins,
+  and the fixed placement keeps them in place. No spare is on a scan chain. A
+  check after every stage from the spare stage on holds each spare to the
+  record made when it was fixed (master, place, orientation and ties) and
+  fails on a missing, moved, resized or untied spare.
+
+Revision tie pairs
+  The eight TIEHI and TIELO pairs of the metal revision stand side by side
+  beside the APB registers (x 154.7 to 160.1 um, y 4.05 to 7.02 um), both
+  cells dont_touch and fixed. The placer would put the unloaded cell of each
+  pair anywhere, so the spare stage moves it beside its partner. A netlist
+  check shows that each ``apb_prdata[k]`` register, k = 0 to 7, reads its bit
+  net and that both cells of each pair are there and placed together.
+
 Power grid
 ----------
 
@@ -660,6 +714,10 @@ Macro                                          M5 width  M5    M6    M7     Halo
 ``fakeram_256x64``                             0.312     4.32  5.4   5.4    1.08 um
 =============================================  ========  ====  ====  =====  =======
 
+The inter-warp table's grid has a 0.6 um halo on its top edge. With the full
+halo three core M7 straps above it ended 8 nm into an M8 VDD strap, too little
+for a via, and now they end on the whole strap and take their via there.
+
 The block is fed at points on its M9 straps where the shader core's grid reaches
 it, not along whole straps. The points lie on a 30 um square array starting
 15 um from the core's lower-left corner, each moved to the nearest M9 strap of
@@ -689,6 +747,82 @@ layout draws 107.0 mW and drops 10.0 mV, 1.59% and 11.6 mV, 1.83%. Most of the
 drop lies in the mesh between the feed points: with the M8 and M9 mesh taken
 as ideal, the router's estimate puts a tag macro at about 1.7 mV.
 
+
+Metal-only changes
+------------------
+
+A change made after the base layers are fixed (wells, implants, diffusion,
+poly and contacts, and so the cells, their places and their threshold
+flavours) may change only the wiring. It uses the spare cells and the tie
+pairs, adds, removes, moves or resizes no cell, swaps no flavour and leaves
+the fill, the supply layers M8 and M9 and the vias V7 and V8 as they are.
+
+The change is written as a list of connections (``connect INSTANCE PIN NET``
+and ``disconnect INSTANCE PIN``) on the names of the base's routed netlist.
+The RTL, model and testbench changes that it carries out are a patch applied
+to a copy of the sources, and synthesis of the copy gives the reference
+netlist that the changed layout must equal. The flow then works on the base's
+routed database:
+
+1. The list is applied. It is refused where it would add, remove, move or
+   resize a cell, touch a cell that is neither a spare nor a tie cell other
+   than to move one of its pins between nets, leave a net with two drivers
+   or with loads and no driver, or reach a supply net. The spares that it
+   uses lose dont_touch. The tie nets and tie cells keep it.
+2. The nets whose pins changed are routed in a scratch design read from the
+   DEF, in which every other net is held as special wiring, so that no other
+   wire, via or clock trunk moves.
+3. Their wiring is spliced into the base's DEF, and the final database,
+   netlist and GDS are written from it.
+4. The new DEF is compared with the base section by section, and the GDS
+   layer by layer. Everything but the changed nets must be identical. The
+   spare check holds every spare to the base's record, with the spares that
+   the list uses free of their ties.
+
+Metal revision 1
+  The first metal change makes two changes of function and sets the metal
+  revision to 1. It uses 11 of the 690 spare cells and the tie pair of
+  revision bit 0, moves 18 pins of the logic and the two tie pins of bit 0
+  between nets, and touches 42 nets of the base (41 routed again, one
+  removed).
+
+  ================================  ============================================
+  Change                            Cells and nets
+  ================================  ============================================
+  ``scan_out[n]`` held at 0 while   Each chain tail goes through a spare AND
+  ``scan_en`` is 0                  with the nearest net that carries
+                                    ``scan_en`` true, and on to the output
+                                    buffer of the port. Six AND2x2 and three
+                                    AO22x1, whose other product stays tied
+                                    low, from groups in the two rows nearest
+                                    the south edge
+  quiet period of 1,152 cycles      A spare OR2 and NOR2 beside the counter
+                                    give the new quiet flag and its
+                                    complement
+  metal revision 1                  Bit 0 moves from its TIELO to its TIEHI
+  ================================  ============================================
+
+  The count's flops have only inverted outputs, so the quiet flag, which is
+  not count bit 10, is the OR of the inverted bits 10 and 7, and its
+  complement their NOR. Synthesis reads the old flag as the inverted output
+  of bit 10 and its complement through an inverter. The gates that compute
+  count bits 0 to 9 and the candidate handshake move to the new nets. Bit
+  10's own gate keeps the count bit, because its next state is the same with
+  either end (it is set once the count reaches 1,024 and then holds), and the
+  scan link from bit 10 stays. Sign-off's equivalence check proves the result
+  equal to the reference netlist in every register.
+
+  The change routes 41 nets again and removes one, and its wires change the
+  shapes of M1 to M7 and V1 to V6, the masks that a metal revision cuts.
+  V7, M8, V8 and M9 are unchanged. The runs record gives the spares used and
+  the nets.
+
+Later metal revisions
+  A later change starts from the layout of the last one, takes spares from
+  the groups near its logic (the hand-off list gives every spare cell's
+  instance, master, function and place, and marks those in use), and sets
+  the next metal revision by moving further revision bits to the other cell
+  of their pair.
 
 Timing budgets
 --------------
