@@ -745,16 +745,23 @@ eco-checks-fail: $(PLATFORM_MANIFEST)
 # period and leaves mutants and coverage to the first level
 SIGNOFF_CONFIG := signoff/l1pf.toml
 FAST_CONFIG := signoff/l1pf_1ghz.toml
+ECO_CONFIG := signoff/l1pf_eco1.toml
+ECO_FAST_CONFIG := signoff/l1pf_1ghz_eco1.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 FAST_CI_CHECKS ?= lock,design,bench
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
-	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz
+# the three runs build their benches side by side, and each log is printed whole when all have
+# ended
+signoff-ci: eco-source
+	@mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 & first=$$!; \
+	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz > $(BUILD)/signoff_ci_1ghz.log 2>&1 & second=$$!; \
+	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_eco1 > $(BUILD)/signoff_ci_eco1.log 2>&1 & third=$$!; \
+	wait $$first; a=$$?; wait $$second; b=$$?; wait $$third; c=$$?; \
+	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_ci_1ghz.log $(BUILD)/signoff_ci_eco1.log; \
+	test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0
 
 # the design and bench checks of metal revision 1 on the patched copy
-ECO_CONFIG := signoff/l1pf_eco1.toml
-ECO_FAST_CONFIG := signoff/l1pf_1ghz_eco1.toml
 .PHONY: signoff-ci-eco1 signoff-eco1
 
 signoff-ci-eco1: eco-source
@@ -769,6 +776,8 @@ signoff-eco1: eco eco-synth connection-nets
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz
+	signoff run $(ECO_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_eco1
+	signoff run $(ECO_FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz_eco1
 
 # the whole sign-off from a clean checkout: the base layout to GDS and both its levels, metal
 # revision 1 on it and both of its levels, then the project's own checks of what the command does
@@ -792,7 +801,7 @@ signoff: route
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
-	signoff-ci signoff-ci-eco1 withdrawn-compare reset-xcheck reset-xcheck-fails \
+	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails \
 	eco-refusals eco-route-fails
