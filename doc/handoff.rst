@@ -3,7 +3,10 @@ l1pf hand-off views
 
 l1pf is handed to the shader core as a hard block of 187.92 by 125.28 um. It
 has 1,398 signal port bits, supply pins on M9 and 14 SRAM macros inside. One
-layout serves two speed grades, which sign-off checks as two levels.
+layout serves two speed grades, which sign-off checks as two levels. The
+layout handed off is metal revision 1 on base revision 1 (REVISION reads
+0x0000_0101), which sign-off checks as the levels ``l1pf_eco1`` and
+``l1pf_1ghz_eco1``.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -27,8 +30,9 @@ variable ``CORE_PERIOD_PS`` (1111 ps when it is unset). ``apb_clk`` runs at
 10 ns in both grades, and so does ``core_clk`` in the shift mode.
 
 ``make handoff`` writes the views of both grades into ``build/handoff`` from
-the routed database ``build/pnr/final.odb``, checks them against each other
-and compares the abstract with release 1.0's. It does not route. The routed
+the routed database of metal revision 1, ``build/eco1/pnr/final.odb``
+(``HANDOFF_SOURCE``), checks them against each other and compares the
+abstract with release 1.1's. It does not route. The routed
 files (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``) are first
 copied into ``build/handoff/work``, and every view is made from that copy. The
 copy is refused if a file changes while it is read, or if the four files are
@@ -38,7 +42,8 @@ files are made again.
 Every figure in this document comes from run release-1.0 unless another run
 is named. That run was ``make signoff`` in a fresh clone of the release
 commit, and its last step was ``make handoff`` with the release's own
-scripts (runs/release-1.0.rst).
+scripts (runs/release-1.0.rst). Release 1.2 keeps release 1.0's outline, pins
+and supply pins, which its comparison shows.
 
 
 Views
@@ -69,6 +74,10 @@ Views
    * - ``l1pf_1ghz_func.sdc``, ``l1pf_1ghz_shift.sdc``
      - Constraints of the functional and shift modes at 1.0 GHz (level
        ``l1pf_1ghz``), written after the clock tree
+   * - ``l1pf_spares.txt``
+     - Every spare cell and revision tie cell with its master, function and
+       place, and whether it is free, a tie, used by metal revision 1, or the
+       wired cell of a revision pair
 
 Integration takes ``l1pf.v`` for simulation, timing and equivalence, and
 ``l1pf_physical.v`` for LVS of the shader core. Both come from the copied
@@ -284,12 +293,13 @@ only if the check fails and reports each of them.
      - ``set_timing_derate`` names a TT library in ``get_lib_cells``
 
 
-Comparison with release 1.0
+Comparison with release 1.1
 ---------------------------
 
-The block must drop into the place that release 1.0's abstract took in the
-shader core. ``make handoff`` therefore ends with ``make handoff-compare``,
-which runs ``scripts/compare_lef.py`` on release 1.0's abstract and the new
+The block must drop into the place that release 1.1's abstract took in the
+shader core, which is release 1.0's. ``make handoff`` therefore ends with
+``make handoff-compare``, which runs ``scripts/compare_lef.py`` on release
+1.1's abstract and the new
 ``l1pf.lef``. It compares the abstracts' outline (size, origin and class),
 every signal pin's name, direction, use, layers and rectangles, and the
 supply pins VDD and VSS with their layers and rectangles. Coordinates are
@@ -298,24 +308,26 @@ Obstructions are compared layer by layer as well, but their differences are
 only reported, because they can change wherever the layout changes. A file
 that cannot be read fails the comparison too.
 
-``REFERENCE_LEF`` gives release 1.0's abstract, by default
-``build/rel10/handoff/l1pf.lef``. The file is built, never committed. Where it
+``REFERENCE_LEF`` gives release 1.1's abstract, by default
+``build/rel11/handoff/l1pf.lef``. The file is built, never committed. Where it
 is missing, ``make handoff`` (and so ``make signoff``) first runs ``make
-release-1.0-lef``, which clones the repository into ``build/rel10/source``,
-checks out the release commit 468a745 and runs its own ``make route`` and
-``make handoff`` there with the clone's empty build folder. This takes about
-five minutes. The same steps by hand:
+release-1.1-lef``, which clones the repository into ``build/rel11/source``,
+checks out the release commit cc5614f and runs its own ``make route`` and
+``make build/handoff/l1pf.lef`` there with the clone's empty build folder.
+This takes about three minutes. The same steps by hand:
 
 .. code-block:: sh
 
-   git clone <repository> l1pf-1.0
-   cd l1pf-1.0
-   git checkout 468a745
-   make route handoff
+   git clone <repository> l1pf-1.1
+   cd l1pf-1.1
+   git checkout cc5614f
+   make route build/handoff/l1pf.lef
 
 The abstract is then ``build/handoff/l1pf.lef`` in that clone, and it can be
 named on the command line, as in ``make handoff-compare
-REFERENCE_LEF=../l1pf-1.0/build/handoff/l1pf.lef``.
+REFERENCE_LEF=../l1pf-1.1/build/handoff/l1pf.lef``. Release 1.0's abstract is
+built the same way by ``make release-1.0-lef`` from commit 468a745, whose pin
+stage ``make pin-places`` reads.
 
 ``make handoff-compare-fails`` runs the comparison on two small abstracts in
 ``tests/cases/handoff``. ``l1pf_moved.lef`` differs from ``release_1.0.lef``

@@ -236,6 +236,36 @@ every chain of the final netlist and gives the inversion of each.
 Synchronizer and reset synchronizer flops are not on the chains. In
 functional mode ``scan_en`` must be held at 0.
 
+From metal revision 1 each ``scan_out[n]`` is the chain tail ANDed with
+``scan_en``, so the scan outputs are 0 in functional mode, known from the
+first clock edge and quiet while the function runs. In shift mode they carry
+the chains as before. In the base layout (metal revision 0) they followed the
+chain tails, which are functional flops without reset.
+
+
+Revisions and metal-only changes
+--------------------------------
+
+The REVISION register (APB 0x018) reads 0x0000_0101 in release 1.2: base
+revision 1 in bits 15:8 and metal revision 1 in bits 7:0. The base revision
+changes only with new base layers. Each metal revision bit is a net beside
+the APB registers wired to one cell of a TIEHI and TIELO pair that stands
+next to it, so a later metal revision changes wires only.
+
+The layout carries 46 groups of spare cells on a 20.16 um grid, each with two
+INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, two NOR2x1, an AND2x2, an
+OR2x2, an XOR2x1, an AO22x1, an AOI21x1, an OAI21x1 (RVT) and a DFFHQNx1
+(LVT), their inputs tied low and outputs open. The hand-off spare list gives
+every spare cell and tie cell with its master, function and place, and marks
+those that metal revision 1 uses (11 spare cells and the tie pair of bit 0).
+
+Metal revision 1 changed the shapes of M1 to M7 and V1 to V6. A later metal
+revision is made on the layout of revision 1 in the same way: its logic
+change is written as connections to spare cells near the logic and to the
+next revision bit's tie pair, only the nets that it touches are routed
+again, and the new masks are those of the layers whose shapes change. The
+base layers, V7, M8, V8 and M9 stay as they are.
+
 
 Memory release
 --------------
@@ -272,7 +302,7 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - Final layout
+     - Final layout, metal revision 1 on base revision 1
    * - LEF
      - Abstract with pins on the edges listed above and supplies on M9
    * - Liberty
@@ -283,6 +313,9 @@ Hand-off views
      - Final Verilog netlist with the scan chains stitched
    * - SPEF
      - Extracted parasitics per corner
+   * - Spare list
+     - Every spare cell and revision tie cell with its master, function and
+       place, those used by metal revision 1 marked
    * - SDC
      - Constraints of the functional and shift modes for each grade, 900 MHz
        (``l1pf_func.sdc``, ``l1pf_shift.sdc``) and 1.0 GHz
