@@ -526,13 +526,18 @@ withdrawn-compare-fails:
 	fi
 	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
 
-# floorplan pictures in doc/, drawn from the routed DEF: macros named, registers coloured by unit,
+# floorplan pictures in doc/, drawn from the routed DEF of metal revision 1: macros named, registers coloured by unit,
 # pins by interface; the committed pictures are made by this target
 PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_220121a SL_1x_220121a) $(MACROS),--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
-pictures: $(ROUTED)
-	python3 scripts/draw_floorplan.py $(PNR_DIR)/final.def doc/layout.png $(PICTURE_LEFS) --width 900 --title "l1pf, routed (wires not shown)"
-	python3 scripts/draw_floorplan.py $(PNR_DIR)/final.def doc/floorplan.png $(PICTURE_LEFS) --width 1800 --title "l1pf, routed (wires not shown)"
+PICTURE_DEF := $(BUILD)/eco1/pnr/final.def
+PICTURE_USED := --used eco/metal1.connections --used-label "used by metal rev. 1"
+
+pictures: $(PICTURE_DEF)
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout.png $(PICTURE_LEFS) $(PICTURE_USED) --width 900 \
+	  --title "l1pf release 1.2, metal revision 1, routed (wires not shown)"
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) $(PICTURE_USED) --width 1800 \
+	  --title "l1pf release 1.2, metal revision 1, routed (wires not shown)"
 
 # static drop estimate of the routed layout
 # sign-off's feed points and macro estimates, and the instance power of a sign-off power run;

@@ -28,6 +28,7 @@ MACRO_NAMES = {
 
 SPARE = re.compile(r"^spare_(x\d+_y\d+)_")
 SPARE_COLOUR = "#e6007e"
+USED_COLOUR = "#000000"
 REVISION = re.compile(r"^u_apb_regs\.g_metal_revision\[\d+\]\.u_tie\.")
 REVISION_COLOUR = "#00a000"
 
@@ -82,7 +83,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--title", default="")
+    parser.add_argument("--used", help="a metal change's connection list, whose spare groups are marked")
+    parser.add_argument("--used-label", default="the metal change")
     args = parser.parse_args()
+
+    used_groups = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split("#")[0].split()
+            if words and words[0] in ("connect", "disconnect") and len(words) > 1 and SPARE.match(words[1]):
+                used_groups.add(SPARE.match(words[1])[1])
 
     sizes = read_sizes(args.lef)
     die, components, pins = read_def(args.def_file)
@@ -137,10 +147,12 @@ def main():
                 break
         draw.append(f"fill {colour} rectangle {px(x):.2f},{py(y + tall):.2f} {px(x + width):.2f},{py(y):.2f}")
 
-    # spare map: each group ringed, so that the small cells show at any width
+    # spare map: each group ringed, so that the small cells show at any width;
+    # groups with cells that a metal change uses ringed in another colour
     ring = 1.5
-    for x0, y0, x1, y1 in groups.values():
-        draw.append(f"fill none stroke {SPARE_COLOUR} stroke-width 1.5")
+    for group, (x0, y0, x1, y1) in groups.items():
+        colour = USED_COLOUR if group in used_groups else SPARE_COLOUR
+        draw.append(f"fill none stroke {colour} stroke-width 1.5")
         draw.append(f"rectangle {px(x0 - ring):.1f},{py(y1 + ring):.1f} {px(x1 + ring):.1f},{py(y0 - ring):.1f}")
     draw.append("stroke none")
 
@@ -189,6 +201,10 @@ def main():
     if groups:
         draw.append(f"fill none stroke {SPARE_COLOUR} stroke-width 1.5 rectangle {x0},{y0} {x0 + 12},{y0 + 12} stroke none")
         draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} 'spare groups ({len(groups)})'")
+        y0 += 18
+    if used_groups:
+        draw.append(f"fill none stroke {USED_COLOUR} stroke-width 1.5 rectangle {x0},{y0} {x0 + 12},{y0 + 12} stroke none")
+        draw.append(f"fill #000000 text {x0 + 18},{y0 + 11} '{args.used_label} ({len(used_groups)})'")
         y0 += 18
     if revision:
         draw.append(f"fill {REVISION_COLOUR} rectangle {x0},{y0} {x0 + 12},{y0 + 12}")
