@@ -154,7 +154,7 @@ set tree_levels {}
 foreach inst [tree_buffers $clock_net] {
     if {[drives_registers $inst]} {
         set feed [[$inst findITerm A] getNet]
-        foreach level {1 2 3} {
+        foreach level {1 2 3 4} {
             dict lappend tree_levels $level $feed
             set feed [feed_of $feed]
         }
@@ -183,7 +183,31 @@ dict for {name pins} $macro_clocks {
     dict set macro_buffers $name [$driver getInst]
 }
 
-# the second round sees the loads that the first put on shared nets
+# each net tried for a macro's buffer: whether it leaves the macro under the
+# least lead at a corner, its miss of the target, and the net
+proc try_nets {name buffer pins targets nets} {
+    set tried {}
+    foreach net $nets {
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set miss 0
+        set behind 0
+        foreach scene {slow fast} target $targets {
+            set late [expr {[clock_arrival [get_pins $name/[lindex $pins 0]] $scene] - $target}]
+            set miss [expr {$miss + ($late > 0 ? 3 * $late : -$late)}]
+            if {$late > $::macro_lead - $::macro_least_lead} {
+                set behind 1
+            }
+        }
+        lappend tried [list $behind $miss $net]
+    }
+    return $tried
+}
+
+# the second round sees the loads that the first put on shared nets. Nets
+# of the fourth level are offered only to a macro that no net of the first
+# three leaves the least lead ahead at both corners: taken by every macro,
+# they pulled the macros 50 ps ahead at SS and cost 3 ps of hold at FF
 foreach round {1 2} {
     dict for {name buffer} $macro_buffers {
         set pins [dict get $macro_clocks $name]
@@ -192,24 +216,16 @@ foreach round {1 2} {
         set candidates {}
         dict for {level nets} $tree_levels {
             set nearest [lsort -real -index 1 [lmap net $nets { list $net {*}[nearest_pin $net $x $y] }]]
-            lappend candidates {*}[lmap entry [lrange $nearest 0 [expr {$per_level - 1}]] { lindex $entry 0 }]
+            dict set candidates $level [lmap entry [lrange $nearest 0 [expr {$per_level - 1}]] { lindex $entry 0 }]
         }
-        set tried {}
-        foreach net [lsort -unique $candidates] {
-            [$buffer findITerm A] connect $net
-            estimate_parasitics -placement
-            set miss 0
-            set behind 0
-            foreach scene {slow fast} target $targets {
-                set late [expr {[clock_arrival [get_pins $name/[lindex $pins 0]] $scene] - $target}]
-                set miss [expr {$miss + ($late > 0 ? 3 * $late : -$late)}]
-                if {$late > $macro_lead - $macro_least_lead} {
-                    set behind 1
-                }
-            }
-            lappend tried [list $behind $miss $net]
-        }
+        set near [lsort -unique [concat [dict get $candidates 1] [dict get $candidates 2] [dict get $candidates 3]]]
+        set tried [try_nets $name $buffer $pins $targets $near]
         set best [lindex [lsort -integer -index 0 [lsort -real -index 1 $tried]] 0]
+        if {[lindex $best 0]} {
+            set farther [lsort -unique [lmap net [dict get $candidates 4] { expr {$net in $near ? [continue] : $net} }]]
+            lappend tried {*}[try_nets $name $buffer $pins $targets $farther]
+            set best [lindex [lsort -integer -index 0 [lsort -real -index 1 $tried]] 0]
+        }
         [$buffer findITerm A] connect [lindex $best 2]
     }
 }
