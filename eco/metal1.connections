@@ -1,59 +1,61 @@
 # metal revision 1 on base revision 1
+# written by scripts/plan_metal1.py from the base's routed netlist and DEF
 #
 # scan outputs held low outside shift: each chain tail goes through a spare
 # AND (an AO22 with its other product tied low serves as one) with the
-# nearest scan_en net, and on to the port's output buffer, which stays
+# nearest net that carries scan_en true, and on to the port's output
+# buffer, which stays
 
 # scan_out[0]
-disconnect spare_x4_y0_and2 A
-disconnect spare_x4_y0_and2 B
-connect spare_x4_y0_and2 A net3892
-connect spare_x4_y0_and2 B net5135
-connect spare_x4_y0_and2 Y eco_scan_out_0
+disconnect spare_x4_y0_ao22 A1
+disconnect spare_x4_y0_ao22 A2
+connect spare_x4_y0_ao22 A1 net3892
+connect spare_x4_y0_ao22 A2 net4778
+connect spare_x4_y0_ao22 Y eco_scan_out_0
 disconnect output3530 A
 connect output3530 A eco_scan_out_0
 
 # scan_out[1]
-disconnect spare_x3_y0_ao22 A1
-disconnect spare_x3_y0_ao22 A2
-connect spare_x3_y0_ao22 A1 net4896
-connect spare_x3_y0_ao22 A2 net4768
-connect spare_x3_y0_ao22 Y eco_scan_out_1
+disconnect spare_x3_y0_and2 A
+disconnect spare_x3_y0_and2 B
+connect spare_x3_y0_and2 A net3895
+connect spare_x3_y0_and2 B net4766
+connect spare_x3_y0_and2 Y eco_scan_out_1
 disconnect output3531 A
 connect output3531 A eco_scan_out_1
 
 # scan_out[2]
-disconnect spare_x2_y0_and2 A
-disconnect spare_x2_y0_and2 B
-connect spare_x2_y0_and2 A net4844
-connect spare_x2_y0_and2 B net4592
-connect spare_x2_y0_and2 Y eco_scan_out_2
+disconnect spare_x2_y0_ao22 A1
+disconnect spare_x2_y0_ao22 A2
+connect spare_x2_y0_ao22 A1 _00622_
+connect spare_x2_y0_ao22 A2 net4592
+connect spare_x2_y0_ao22 Y eco_scan_out_2
 disconnect output3532 A
 connect output3532 A eco_scan_out_2
 
 # scan_out[3]
-disconnect spare_x0_y0_and2 A
-disconnect spare_x0_y0_and2 B
-connect spare_x0_y0_and2 A net4865
-connect spare_x0_y0_and2 B net4582
-connect spare_x0_y0_and2 Y eco_scan_out_3
+disconnect spare_x0_y1_ao22 A1
+disconnect spare_x0_y1_ao22 A2
+connect spare_x0_y1_ao22 A1 _03179_
+connect spare_x0_y1_ao22 A2 net4579
+connect spare_x0_y1_ao22 Y eco_scan_out_3
 disconnect output3533 A
 connect output3533 A eco_scan_out_3
 
 # scan_out[4]
-disconnect spare_x3_y0_and2 A
-disconnect spare_x3_y0_and2 B
-connect spare_x3_y0_and2 A net3900
-connect spare_x3_y0_and2 B net4768
-connect spare_x3_y0_and2 Y eco_scan_out_4
+disconnect spare_x3_y0_ao22 A1
+disconnect spare_x3_y0_ao22 A2
+connect spare_x3_y0_ao22 A1 net3900
+connect spare_x3_y0_ao22 A2 net4770
+connect spare_x3_y0_ao22 Y eco_scan_out_4
 disconnect output3534 A
 connect output3534 A eco_scan_out_4
 
 # scan_out[5]
 disconnect spare_x2_y1_and2 A
 disconnect spare_x2_y1_and2 B
-connect spare_x2_y1_and2 A net4866
-connect spare_x2_y1_and2 B net4595
+connect spare_x2_y1_and2 A net3893
+connect spare_x2_y1_and2 B net4571
 connect spare_x2_y1_and2 Y eco_scan_out_5
 disconnect output3535 A
 connect output3535 A eco_scan_out_5
@@ -77,11 +79,11 @@ disconnect output3537 A
 connect output3537 A eco_scan_out_7
 
 # scan_out[8]
-disconnect spare_x4_y0_ao22 A1
-disconnect spare_x4_y0_ao22 A2
-connect spare_x4_y0_ao22 A1 net4840
-connect spare_x4_y0_ao22 A2 net5135
-connect spare_x4_y0_ao22 Y eco_scan_out_8
+disconnect spare_x4_y0_and2 A
+disconnect spare_x4_y0_and2 B
+connect spare_x4_y0_and2 A net3894
+connect spare_x4_y0_and2 B net4778
+connect spare_x4_y0_and2 Y eco_scan_out_8
 disconnect output3538 A
 connect output3538 A eco_scan_out_8
 

@@ -36,8 +36,8 @@ figure = "cells_moved"
 max = 0
 
 # no more nets routed again than the connection list touches: the nets that it names and the
-# base nets of the pins that it moves, 42 for eco/metal1.connections on the base's routed
+# base nets of the pins that it moves, 43 for eco/metal1.connections on the base's routed
 # netlist. make connection-nets counts them again and fails where the count differs from this
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 43
