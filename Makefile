@@ -268,7 +268,7 @@ spares-final: $(ROUTED)
 
 # a spare moved, one resized and one with an input taken off its tie net, each against the record
 # of two groups; the same groups in place must pass
-spares-check-fails:
+spares-check-fails: $(PLATFORM_MANIFEST)
 	@mkdir -p $(SPARE_WORK)
 	@python3 scripts/check_spares.py --record $(SPARE_CASE)/record.txt $(SPARE_CASE)/in_place.def > $(SPARE_WORK)/in_place.log \
 	  || { cat $(SPARE_WORK)/in_place.log; echo "spares check failed $(SPARE_CASE)/in_place.def, which has every spare in place"; exit 1; }
@@ -290,7 +290,7 @@ spare-list: $(SPARE_LIST_DEF)
 
 # the planted connection list uses one spare gate and both cells of a revision pair, and names a
 # cell of the logic; a list with a line cut short must be refused
-spare-list-case:
+spare-list-case: $(PLATFORM_MANIFEST)
 	@mkdir -p $(SPARE_WORK)
 	python3 scripts/spare_list.py $(SPARE_CASE)/in_place.def --connections $(SPARE_CASE)/connections.txt --out $(SPARE_WORK)/case_list.txt
 	@grep '^  .* used ' $(SPARE_WORK)/case_list.txt
@@ -325,7 +325,7 @@ revision-eco: $(BUILD)/eco1/synth/$(TOP).v $(BUILD)/eco1/pnr/final.v $(BUILD)/ec
 	$(REVISION_CHECK) --netlist $(BUILD)/eco1/pnr/final.v --def $(BUILD)/eco1/pnr/final.def
 
 # a missing TIEHI, a register that reads another tie cell, and a pair placed apart
-revision-check-fails:
+revision-check-fails: $(PLATFORM_MANIFEST)
 	@mkdir -p $(SPARE_WORK)
 	@$(REVISION_CHECK) --netlist $(REVISION_CASE)/l1pf.v --def $(REVISION_CASE)/l1pf.def > $(SPARE_WORK)/revision_fails.log; status=$$?; \
 	cat $(SPARE_WORK)/revision_fails.log; \
