@@ -557,12 +557,24 @@ ir-estimate: $(PNR_DIR)/final.odb
 GROUPS_DIR := $(BUILD)/groups
 REPORT_DB ?= $(PNR_DIR)/final.odb
 REPORT_SPEF ?= $(BUILD)/signoff/l1pf_1ghz/parasitics/SS.spef
-.PHONY: report-groups
+.PHONY: report-groups report-macro-clocks
 
 report-groups:
 	@mkdir -p $(GROUPS_DIR)
 	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) $(GROUPS_CMD)
 	@grep -E '^(group|failing|worst|tns)' $(GROUPS_DIR)/groups.log
+
+# each macro's clock arrival against its launching registers, on a layout (REPORT_DB) and sign-off's
+# extraction of it at SS and FF (REPORT_SIGNOFF, a sign-off run's folder)
+REPORT_SIGNOFF ?= $(BUILD)/signoff/l1pf_1ghz
+
+report-macro-clocks:
+	@mkdir -p $(GROUPS_DIR)
+	@for corner in SS FF; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SIGNOFF)/parasitics/$$corner.spef \
+	    CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(MACRO_CLOCKS_CMD) || exit 1; \
+	  sed -n '/^macro clock arrival/,$$p' $(GROUPS_DIR)/macro_clocks_$$corner.log | grep -v '^\[' ; \
+	done
 
 # metal revision 1
 # the rtl, model and bench changes of the first metal-only change are a patch,

@@ -435,7 +435,12 @@ Macro clocks
   a BUFx12f of its own beside its clock pin, fed from the tree net that brings
   it closest to 20 ps ahead at SS and FF. The nets tried are the six nearest
   at each of the three levels above the leaf buffers, and one that leaves the
-  macro under 5 ps ahead at either corner is taken only where none other is. Flops and clock buffers are LVT, and SLVT is used
+  macro under 5 ps ahead at either corner is taken only where none other is.
+  Where none of them leaves the macro 5 ps ahead at both corners, the six
+  nearest nets of the fourth level are tried as well. In the base layout of
+  release 1.2 that took data macros 0 and 1 from 3.7 and 0.6 ps ahead at FF
+  to 23.6 and 14.9 ps. Offered to every macro, the fourth level pulled the
+  macros up to 54 ps ahead at SS and cost 3.4 ps of hold at FF. Flops and clock buffers are LVT, and SLVT is used
   only where a path needs it, at most 28% of cells.
 
 
@@ -636,7 +641,7 @@ Spare cells
   placement puts a group at each grid point that is not on a macro, its halo
   or a blockage, 46 groups in all (8 of the 9 by 6 points fell on macros),
   and fixes them in place before detailed placement. In the base layout the
-  farthest logic cell is 14.7 um from the centre of a group.
+  farthest logic cell is 14.5 um from the centre of a group.
 
   Each group holds the same mix, in two rows of about 3.1 by 0.54 um: two
   INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, two NOR2x1, an AND2x2, an
@@ -654,11 +659,11 @@ Spare cells
   Item                           Base layout
   =============================  ==========================================
   groups                         46, on a 20.16 um grid
-  spare cells                    690 (644 gates, 46 flops), 1.58% of the
-                                 43,675 placed cells
+  spare cells                    690 (644 gates, 46 flops), 1.59% of the
+                                 43,421 placed cells
   tie cells                      92
   area                           73.1 um2, 77.1 um2 with the ties
-  farthest logic cell            14.7 um from a group
+  farthest logic cell            14.5 um from a group
   =============================  ==========================================
 
   The spare gates, their tie cells and tie nets are dont_touch, so repair,
@@ -783,7 +788,7 @@ Metal revision 1
   The first metal change makes two changes of function and sets the metal
   revision to 1. It uses 11 of the 690 spare cells and the tie pair of
   revision bit 0, moves 18 pins of the logic and the two tie pins of bit 0
-  between nets, and touches 42 nets of the base (41 routed again, one
+  between nets, and touches 43 nets of the base (42 routed again, one
   removed).
 
   ================================  ============================================
@@ -792,10 +797,10 @@ Metal revision 1
   ``scan_out[n]`` held at 0 while   Each chain tail goes through a spare AND
   ``scan_en`` is 0                  with the nearest net that carries
                                     ``scan_en`` true, and on to the output
-                                    buffer of the port. Six AND2x2 and three
+                                    buffer of the port. Four AND2x2 and five
                                     AO22x1, whose other product stays tied
-                                    low, from groups in the two rows nearest
-                                    the south edge
+                                    low, from six groups in the two rows
+                                    nearest the south edge
   quiet period of 1,152 cycles      A spare OR2 and NOR2 beside the counter
                                     give the new quiet flag and its
                                     complement
@@ -812,7 +817,7 @@ Metal revision 1
   scan link from bit 10 stays. Sign-off's equivalence check proves the result
   equal to the reference netlist in every register.
 
-  The change routes 41 nets again and removes one, and its wires change the
+  The change routes 42 nets again and removes one, and its wires change the
   shapes of M1 to M7 and V1 to V6, the masks that a metal revision cuts.
   V7, M8, V8 and M9 are unchanged. The runs record gives the spares used and
   the nets.
