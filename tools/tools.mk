@@ -84,3 +84,7 @@ ECO_REFUSAL_CMD = PNR_DIR=$$out ECO_BASE_DB=$(ECO_CHECK_DB) ECO_BASE_DEF=$(ECO_C
 ECO_ROUTE_FAULTS_CMD = @mkdir -p $(BUILD)/eco_refusals && PNR_DIR=$(PNR_DIR) FAULTS_DB=$(ECO_CHECK_DB) \
 	laypnr -exit -no_init -no_splash -threads 4 -log $(BUILD)/eco_refusals/route_faults.log tests/flow/metal_faults.tcl \
 	> /dev/null || { tail -20 $(BUILD)/eco_refusals/route_faults.log; exit 1; }
+
+# macro clock arrivals on a given layout and extraction, one router session a corner
+MACRO_CLOCKS_CMD = laypnr -exit -no_init -no_splash -threads 4 -log $(GROUPS_DIR)/macro_clocks_$$corner.log \
+	flow/report_macro_clocks.tcl > /dev/null || { tail -20 $(GROUPS_DIR)/macro_clocks_$$corner.log; exit 1; }
