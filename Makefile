@@ -802,12 +802,16 @@ signoff-early: $(PLACED_DEF)
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
 	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
 
+# SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
+# later runs to)
+SIGNOFF_FLAGS ?=
+
 signoff: route
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/l1pf; first=$$?; \
-	signoff run $(FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz; second=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf; first=$$?; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_1ghz; second=$$?; \
 	$(MAKE) --no-print-directory eco eco-synth connection-nets; made=$$?; \
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_eco1; third=$$?; \
-	signoff run $(ECO_FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz_eco1; fourth=$$?; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_eco1; third=$$?; \
+	signoff run $(ECO_FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_1ghz_eco1; fourth=$$?; \
 	test $$first -eq 0 -a $$second -eq 0 -a $$made -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
