@@ -97,8 +97,10 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_ROUTED := $(addprefix final.,odb def v gds)
 
-# the views are those of the shipped layout, metal revision 1 on the base
+# the views are those of the shipped layout, metal revision 1 on the base, whose functional mode
+# has constraints of its own
 HANDOFF_SOURCE ?= $(BUILD)/eco1/pnr
+HANDOFF_FUNC ?= metal_func
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 # constraints of each sign-off level and mode, with the core_clk period in ps that each must give;
@@ -205,17 +207,17 @@ $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v _physical.v) &: $(HANDOFF_WORK)/routed
 # layout's own
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/routed.sha256 $(HANDOFF_WORK)/constraints/func.sdc \
 		flow/handoff_views.tcl flow/config.tcl
-	$(call handoff_session,views_$*,flow/handoff_views.tcl,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/constraints/func.sdc \
+	$(call handoff_session,views_$*,flow/handoff_views.tcl,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(HANDOFF_FUNC).sdc \
 	  CORE_PERIOD_PS=$(FLOW_PERIOD_PS))
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/l1pf_$(mode).sdc): $(HANDOFF_DIR)/l1pf_%.sdc: $(HANDOFF_DIR)/$(TOP)_SS.spef \
 		$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,sdc_l1pf_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf HANDOFF_MODE=$* HANDOFF_SPEF=$< \
+	$(call handoff_session,sdc_l1pf_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf HANDOFF_MODE=$* HANDOFF_FUNC=$(HANDOFF_FUNC) HANDOFF_SPEF=$< \
 	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_l1pf))
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/l1pf_1ghz_$(mode).sdc): $(HANDOFF_DIR)/l1pf_1ghz_%.sdc: $(HANDOFF_DIR)/$(TOP)_SS.spef \
 		$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,sdc_l1pf_1ghz_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf_1ghz HANDOFF_MODE=$* HANDOFF_SPEF=$< \
+	$(call handoff_session,sdc_l1pf_1ghz_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf_1ghz HANDOFF_MODE=$* HANDOFF_FUNC=$(HANDOFF_FUNC) HANDOFF_SPEF=$< \
 	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_l1pf_1ghz))
 
 # the case holds small views with seven planted faults, each of which must be found

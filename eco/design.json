@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/metal_func.sdc"
     ]
   },
   "goal": null,

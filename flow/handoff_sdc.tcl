@@ -22,10 +22,12 @@ read_spef $env(HANDOFF_SPEF)
 
 set clock_tree_built 1
 utl::teeStringBegin
-read_sdc $root/constraints/$mode.sdc
+# the functional mode of the layout handed off may have constraints of its own
+set constraints [expr {$mode eq "func" && [info exists env(HANDOFF_FUNC)] ? $env(HANDOFF_FUNC) : $mode}]
+read_sdc $root/constraints/$constraints.sdc
 set said [utl::teeStringEnd]
 if {[regexp {STA-0366|STA-0471|not found} $said]} {
-    error "constraints: $mode.sdc names objects that the design does not have"
+    error "constraints: $constraints.sdc names objects that the design does not have"
 }
 
 set written $env(HANDOFF_WORK)/${level}_$mode.sdc

@@ -54,10 +54,12 @@ connect _51393_ A1 eco_quiet_n
 disconnect _51406_ C2
 connect _51406_ C2 eco_quiet_n
 
-# metal revision 1: bit 0 moves from its TIELO to its TIEHI
+# metal revision 1: bit 0 moves from its TIELO to its TIEHI, and the TIELO
+# takes the TIEHI's empty net, so that both cells keep a connection
 disconnect u_apb_regs.g_metal_revision\\[0\\].u_tie.u_tie_low L
 disconnect u_apb_regs.g_metal_revision\\[0\\].u_tie.u_tie_high H
 connect u_apb_regs.g_metal_revision\\[0\\].u_tie.u_tie_high H u_apb_regs.metal_revision\\[0\\]
+connect u_apb_regs.g_metal_revision\\[0\\].u_tie.u_tie_low L _35058_
 """
 
 

@@ -4,7 +4,7 @@ design = "eco/design_1ghz.json"
 # modes, core_clk at 1000 ps in func; shift stays at 10 ns
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/metal_func.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]

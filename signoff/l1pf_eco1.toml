@@ -4,7 +4,7 @@ design = "eco/design.json"
 # modes, core_clk at 1111 ps in func
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/metal_func.sdc"]
 
 [[mode]]
 name = "shift"
