@@ -788,8 +788,8 @@ Metal revision 1
   The first metal change makes two changes of function and sets the metal
   revision to 1. It uses 11 of the 690 spare cells and the tie pair of
   revision bit 0, moves 18 pins of the logic and the two tie pins of bit 0
-  between nets, and touches 43 nets of the base (42 routed again, one
-  removed).
+  between nets, and touches 43 nets of the base, 42 of which are routed
+  again.
 
   ================================  ============================================
   Change                            Cells and nets
@@ -804,12 +804,14 @@ Metal revision 1
   quiet period of 1,152 cycles      A spare OR2 and NOR2 beside the counter
                                     give the new quiet flag and its
                                     complement
-  metal revision 1                  Bit 0 moves from its TIELO to its TIEHI
+  metal revision 1                  Bit 0 moves from its TIELO to its TIEHI,
+                                    and the TIELO takes the TIEHI's empty
+                                    net, so that no cell is left without a
+                                    connection
   ================================  ============================================
 
-  The count's flops have only inverted outputs, so the quiet flag, which is
-  not count bit 10, is the OR of the inverted bits 10 and 7, and its
-  complement their NOR. Synthesis reads the old flag as the inverted output
+  The count's flops have only inverted outputs, so the new quiet flag is the
+  OR of the inverted bits 10 and 7, and its complement their NOR. Synthesis reads the old flag as the inverted output
   of bit 10 and its complement through an inverter. The gates that compute
   count bits 0 to 9 and the candidate handshake move to the new nets. Bit
   10's own gate keeps the count bit, because its next state is the same with
@@ -817,10 +819,15 @@ Metal revision 1
   scan link from bit 10 stays. Sign-off's equivalence check proves the result
   equal to the reference netlist in every register.
 
-  The change routes 42 nets again and removes one, and its wires change the
-  shapes of M1 to M7 and V1 to V6, the masks that a metal revision cuts.
-  V7, M8, V8 and M9 are unchanged. The runs record gives the spares used and
-  the nets.
+  The change routes 42 nets again, and its wires change the shapes of M1 to
+  M7 and V1 to V6, the masks that a metal revision cuts. V7, M8, V8 and M9
+  are unchanged. The runs record gives the spares used and the nets.
+
+  With the scan outputs gated, no path reaches them in the functional mode,
+  where ``scan_en`` is 0, so the functional constraints of metal revision 1
+  (``constraints/metal_func.sdc``) leave out the base's false path to the
+  scan outputs, which would match nothing. The shift mode's constraints are
+  the base's.
 
 Later metal revisions
   A later change starts from the layout of the last one, takes spares from
