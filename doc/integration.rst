@@ -142,8 +142,8 @@ the block's M9 feed points within what the block leaves at the grade used.
      - 1.111 ns
      - 1.0 ns
    * - block power on the workload at SS
-     - 107.0 mW
-     - 118.8 mW
+     - 107.1 mW
+     - 119.0 mW
    * - block's drop, worse rail
      - 11.6 mV, 1.83%
      - 12.8 mV, 2.04%
