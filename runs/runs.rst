@@ -180,3 +180,57 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,172
      - release-1.1.rst
+   * - base-1.2a
+     - 5db0b2d
+     - GDS with spare cells and the REVISION ties; sign-off's timing, routing and logic checks at 1.0 GHz passed, data macro 0 3.7 ps ahead at FF
+     - +34.1 / 0 (1.0 GHz)
+     - +8.4 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - base-1.2.rst
+   * - cts-level4
+     - working tree after 91934c8
+     - GDS with a fourth level of tree nets offered to every macro clock buffer: rejected
+     - +22.1 / 0 (1.0 GHz, flow's extraction)
+     - +5.3 (FF, flow)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - base-1.2.rst
+   * - metal-1a
+     - ccfcea7
+     - metal revision 1 on base-1.2a: scan_en inverted on chains 0 and 8, failed equivalence, scan shift and reset check
+     - +27.3 / 0 (1.0 GHz, flow's extraction)
+     - +8.7 (FF, flow)
+     - -
+     - 0 router markers
+     - -
+     - metal-1.rst
+   * - signoff-7
+     - 91934c8
+     - whole sign-off of the base at 900 MHz: SIGNOFF PASS (the 1.0 GHz level's run was stopped for the release run)
+     - +144.1 / 0 (900 MHz)
+     - +7.8 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,307
+     - base-1.2.rst
+   * - release-1.2a
+     - a78e82a
+     - make signoff from a clean checkout: both base levels SIGNOFF PASS, metal revision 1 failed exceptions and cells_removed
+     - +144.1 / 0 (900 MHz), +33.1 / 0 (1.0 GHz)
+     - +7.8 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,307
+     - metal-1.rst
+   * - release-1.2
+     - 3e3e937
+     - the rest of make signoff in the same clone: metal revision 1 SIGNOFF PASS at both levels, own checks and hand-off views; signoff run --release of both (release record)
+     - +144.1 / 0 (900 MHz), +33.1 / 0 (1.0 GHz)
+     - +7.8 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,307
+     - release-1.2.rst
