@@ -25,7 +25,7 @@ corrected metal revision 1 and changed none of the base's inputs, and the
 rest of `make signoff` ran in that clone at 3e3e937: SIGNOFF PASS at both
 levels of metal revision 1 (`l1pf_eco1` and `l1pf_1ghz_eco1`), every check
 of the project's own passing, and the hand-off views. `signoff run
---release` then ran for both levels of metal revision 1 on that build.
+--release` then passed for both levels of metal revision 1 on that build.
 Release 1.1 (commit cc5614f) and release 1.0 (commit 468a745) stay buildable
 from their commits, as that record says. `signoff/pending` is empty.
 
