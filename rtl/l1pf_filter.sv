@@ -115,7 +115,7 @@ module l1pf_filter
       quiet_count <= quiet_count + 1'b1;
   end
 
-  assign quiet = !quiet_count[10];
+  assign quiet = quiet_count < 11'(QUIET_CYCLES);
 
   // C0. Every candidate in C1 or C2 is sure of an in-flight entry at C2.
   // Entries of C3 are already bound and counted in free_count.

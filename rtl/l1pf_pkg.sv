@@ -17,7 +17,7 @@ package l1pf_pkg;
   localparam int ID_BITS      = 5;
 
   // no request is issued for this many cycles after a core reset
-  localparam int QUIET_CYCLES = 1024;
+  localparam int QUIET_CYCLES = 1152;
 
   // probe operations
   localparam logic [1:0] OP_LOOKUP     = 2'd0;
@@ -63,7 +63,7 @@ package l1pf_pkg;
   localparam logic [31:0] ID_VALUE    = 32'h4C31_5046;
 
   // revision: the base layers' is fixed here, the metal one is wired to tie cells
-  localparam logic [7:0] BASE_REVISION  = 8'h01;
+  localparam logic [7:0] BASE_REVISION  = 8'h02;
   localparam logic [7:0] METAL_REVISION = 8'h00;
 
   // configuration word carried to the core clock
