@@ -8,8 +8,9 @@ reading of the first signed-off layout, and rows Q1 to Q6 from the review of
 the probe pipeline as changed for D1. Rows D4 to D7 come from a reading of
 release 1.0, and rows G1 to G5 from the review of the 1.0 GHz speed grade;
 both are in their own section below, as are rows H1 to H6 from a reading of
-release 1.1 and rows E1 to E5 from the review of the plan for metal-only
-changes. Each fix is part of the specification.
+release 1.1, rows E1 to E5 from the review of the plan for metal-only
+changes, rows J1 to J5 from a reading of release 1.2 and rows K1 to K5 from
+the review of the plan for base revision 2. Each fix is part of the specification.
 The bench runs named are those of the testbench.
 
 .. list-table::
@@ -438,8 +439,10 @@ recorded in ``runs/base-1.2.rst``, ``runs/metal-1.rst`` and
      - 4,668 of 42,201 placed cells are hold cells, most on scan shift links
        at FF.
      - low
-     - Not in release 1.2, left for an area and power recovery job.
-     - none yet
+     - Left open in release 1.2. Base revision 2 (release 1.3) stitches the
+       chains again after the tree and sets each stage's hold margin from a
+       measured gap (rows J3 and J4).
+     - hold cells by class in ``runs/hold-1.2.rst`` and ``runs/base-2.rst``
    * - E1
      - About 38 dont_touch spare flops on the two clocks stop the tree
        builder (ODB-0370), and the base never reaches routing.
@@ -485,3 +488,120 @@ recorded in ``runs/base-1.2.rst``, ``runs/metal-1.rst`` and
      - An AO22 with an inverter serves as the multiplexer, at x1 or x2
        drive.
      - the base's spare insertion and the hand-off list of spares
+
+
+Release 1.2 and the plan of base revision 2
+-------------------------------------------
+
+Rows J1 to J5 come from a reading of release 1.2 (release, base and metal
+revision records, sign-off configurations, the patch and its connection
+list, the constraints, the layout picture and the hold and setup paths) with
+no flow run. Rows K1 to K5 come from the review of the plan for release 1.3
+(base revision 2), which read the requirements, the plan, the earlier
+findings, the released flow scripts, constraints, sign-off configurations and
+run records, and the library's flop timing, with no flow run. Figures in the
+failing cases that the review estimated from the Liberty tables are marked
+as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The base levels of release 1.2 were signed off by a ``make signoff``
+       of a78e82a and metal revision 1 step by step at 3e3e937, so no single
+       run of the released commit signs it off.
+     - medium
+     - Release 1.3 is one uninterrupted ``make signoff`` of its commit from a
+       fresh clone. A fix found by that run means a new commit and a new
+       whole run.
+     - ``runs/release-1.3.rst``
+   * - J2
+     - The base RTL still ends the quiet period at 1,024 cycles and drives
+       the scan outputs from the chain tails. A new base built from main
+       would drop both of metal revision 1's fixes.
+     - medium
+     - Base revision 2: the quiet period ends after 1,152 cycles in the RTL,
+       the scan stage places an AND2 of the tail and ``scan_en`` at each
+       scan output, and REVISION reads 0x0000_0200.
+     - the bench on RTL and netlists, equivalence with only ``scan_in``
+       inserted, the reset X-check on the final netlist
+   * - J3
+     - The tree stage repairs hold to a 10 ps margin on placement estimates,
+       above the 8 ps uncertainty, with no measured reason, and the layout
+       ends at +7.8 ps at FF after 4,692 hold cells.
+     - low
+     - Each stage's margin is set from the measured gap between its
+       parasitics and sign-off's extraction, and sign-off keeps at least
+       +5 ps of hold at FF.
+     - the gap tables of ``runs/hold-1.2.rst`` and ``runs/base-2.rst``,
+       sign-off hold at FF
+   * - J4
+     - Snake-order links, stitched before the tree, join flops whose clock
+       paths split high in the tree, so the shift hold check sees skew and
+       unshared derates. Most of H6's cells pad these links.
+     - medium
+     - The chains are stitched again after the tree, in the order of a walk
+       of the tree.
+     - hold cells by class before and after, the scan shift check and the
+       order check with its planted case
+   * - J5
+     - One mutant survives in the base draw and one more in the patched
+       draw, each argued unreachable by reasoning alone.
+     - low
+     - A property proof for each survivor, or the survivor stays listed as
+       unproved.
+     - ``make proofs`` and ``runs/mutants-2.rst``
+   * - K1
+     - The layout flow reads the functional constraints with ``scan_en``
+       open. Without the false path it times the tail through the AND to the
+       scan outputs against the 5 ns output budget at 1 ns (about -4 ns),
+       and the route stage stops. Kept unconditionally, the line fails
+       sign-off's exceptions check, as metal revision 1 showed.
+     - high
+     - The setup false path to the scan outputs stands only in the branch
+       that the flow takes with ``scan_en`` open. Sign-off holds
+       ``scan_en`` at 0 and reads none.
+     - the route stage of an empty build, sign-off's exceptions check
+   * - K2
+     - Ordering links by clock arrival alone keeps the padding, since
+       arrivals across a chain differ by under a picosecond while unshared
+       derates cost about 12 ps (estimate). Long links add wire and about
+       30 ps at SS on functional nets (estimate).
+     - high
+     - The chains follow a walk of the tree, one leaf buffer's flops
+       together and sibling groups side by side, with the direction of each
+       link from its timed hold slack at FF.
+     - hold cells by class, scan link wire and setup at 1.0 GHz before and
+       after
+   * - K3
+     - About 900 of the 982 macro inputs may need a delay cell (estimate),
+       so a hold-cell target without a budget by class could be missed on
+       the classification alone.
+     - high
+     - Targets by class: scan-link cells at most a tenth of release 1.2's,
+       at most 2,000 in all. The macro clock leads at FF may be used as a
+       lever. A miss after three attempts stays open and the release goes
+       on.
+     - the budget by class in ``runs/base-2.rst``
+   * - K4
+     - The hold margin measured on release 1.2's layout does not predict the
+       new links, and hold inside the block reads 4 to 6 ps worse in flat
+       timing at the shader core.
+     - medium
+     - The gap is measured again per endpoint at FF on the new base's first
+       routed layout, and sign-off keeps at least +5 ps at FF, stated in the
+       integration notes.
+     - sign-off hold at FF, the correlation table of ``runs/base-2.rst``
+   * - K5
+     - With metal revision 1 gone from main, no real metal change is made
+       on the new base, whose scan nets and hold cells differ.
+     - medium
+     - A trial change (metal revision bit 0) made by ``make eco`` on base
+       revision 2 and signed off as level ``l1pf_metal_trial``, not shipped.
+     - the trial's whole sign-off in ``make signoff``

@@ -339,9 +339,9 @@ After a core reset an 11-bit counter runs for 1,152 cycles, and C0 takes no
 candidate while it runs. No entry is bound in that time, and a fill that
 arrives for a request made before the reset names no live entry and is
 dropped. The L2 must answer within that time, which the integration notes
-require. The period ends when bits 10 and 7 of the count are both set. The
-base layout (metal revision 0) ended it on bit 10 alone, after 1,024 cycles,
-and metal revision 1 changed the end in metal (see Metal-only changes).
+require. The counter stops when it reaches 1,152. Base revision 1 ended the
+period after 1,024 cycles, and its metal revision 1 moved the end to 1,152
+in metal. Base revision 2 has the longer period in its RTL.
 
 Counters and APB registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,7 @@ which has no reset because the handshake qualifies it.
 
 ``l1pf_apb_regs`` holds the configuration registers, the response
 registers and the REVISION register. The base revision in REVISION[15:8] is a
-constant of the RTL. Each bit of the metal revision in REVISION[7:0] comes
+constant of the RTL, 2 for this base, which reads 0x0000_0200. Each bit of the metal revision in REVISION[7:0] comes
 from ``l1pf_metal_tie``, which instantiates a TIEHIx1 and a TIELOx1 and drives
 the bit from one of them as its parameter says. Synthesis and the layout keep
 both cells and the bit net, so the read multiplexer reads a net that can be
