@@ -88,3 +88,9 @@ ECO_ROUTE_FAULTS_CMD = @mkdir -p $(BUILD)/eco_refusals && PNR_DIR=$(PNR_DIR) FAU
 # macro clock arrivals on a given layout and extraction, one router session a corner
 MACRO_CLOCKS_CMD = laypnr -exit -no_init -no_splash -threads 4 -log $(GROUPS_DIR)/macro_clocks_$$corner.log \
 	flow/report_macro_clocks.tcl > /dev/null || { tail -20 $(GROUPS_DIR)/macro_clocks_$$corner.log; exit 1; }
+
+# hold timing of a layout at FF, one router session: $(1) output name under HOLD_DIR, $(2) database,
+# $(3) parasitics (placement, global_route or a SPEF file)
+hold_run = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) HOLD_DB=$(2) HOLD_PARASITICS=$(3) HOLD_OUT=$(HOLD_DIR)/$(1) \
+	laypnr -exit -no_init -no_splash -threads 4 -log $(HOLD_DIR)/$(1).log flow/hold_cells.tcl > /dev/null
+hold_session = $(call hold_run,$(1),$(2),$(3)) || { tail -20 $(HOLD_DIR)/$(1).log; exit 1; }
