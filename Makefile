@@ -541,6 +541,74 @@ pictures: $(PICTURE_DEF)
 	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) $(PICTURE_USED) --width 1800 \
 	  --title "l1pf release 1.2, metal revision 1, routed (wires not shown)"
 
+# hold cells and power by group
+# the hold cells of a routed layout (HOLD_PNR) by what they pad, timed at FF on sign-off's
+# extraction (HOLD_SIGNOFF, the run of a base level); each stage's hold view of every endpoint
+# against that extraction; and sign-off's instance power by group at the levels of POWER_SIGNOFF.
+# Hold does not depend on the period, so every session runs at the flow's period
+HOLD_DIR := $(BUILD)/hold
+HOLD_PNR ?= $(PNR_DIR)
+HOLD_SIGNOFF ?= $(BUILD)/signoff/l1pf
+HOLD_UNDER ?= 30
+HOLD_CASES := tests/cases/hold
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_PNR ?= $(HOLD_PNR)
+POWER_ECO_PNR ?= $(BUILD)/eco1/pnr
+POWER_LEVELS ?= l1pf=$(POWER_SIGNOFF)/l1pf=$(POWER_PNR)/final.v l1pf_1ghz=$(POWER_SIGNOFF)/l1pf_1ghz=$(POWER_PNR)/final.v \
+	l1pf_eco1=$(POWER_SIGNOFF)/l1pf_eco1=$(POWER_ECO_PNR)/final.v \
+	l1pf_1ghz_eco1=$(POWER_SIGNOFF)/l1pf_1ghz_eco1=$(POWER_ECO_PNR)/final.v
+.PHONY: hold-timing hold-cells hold-gap power-groups hold-checks-fail
+
+# the final layout on sign-off's extraction, each stage's database on its own parasitics, and the
+# final layout on the tree and route stages' estimates, which isolates the parasitics from the
+# cells that later stages add
+hold-timing:
+	@mkdir -p $(HOLD_DIR)
+	$(call hold_session,signoff,$(HOLD_PNR)/final.odb,$(HOLD_SIGNOFF)/parasitics/FF.spef)
+	$(call hold_session,cts,$(HOLD_PNR)/cts.odb,placement)
+	$(call hold_session,route,$(HOLD_PNR)/route.odb,global_route)
+	$(call hold_session,eco,$(HOLD_PNR)/final.odb,$(HOLD_PNR)/eco.spef)
+	$(call hold_session,final_placement,$(HOLD_PNR)/final.odb,placement)
+	$(call hold_session,final_global_route,$(HOLD_PNR)/final.odb,global_route)
+
+hold-cells: hold-timing
+	python3 scripts/hold_classes.py $(HOLD_DIR)/signoff/hold_cells.tsv $(HOLD_DIR)/signoff/scan_links.tsv \
+	  --chains $(HOLD_PNR)/scan_chains.txt --netlist $(HOLD_PNR)/final.v --earlier $(HOLD_DIR)/cts/hold_cells.tsv \
+	  --out $(HOLD_DIR)/signoff > $(HOLD_DIR)/classes.txt || { cat $(HOLD_DIR)/classes.txt; exit 1; }
+	@cat $(HOLD_DIR)/classes.txt
+
+hold-gap: hold-timing
+	python3 scripts/hold_gap.py $(HOLD_DIR)/signoff/endpoints.tsv --under $(HOLD_UNDER) \
+	  $(foreach stage,cts route eco final_placement final_global_route,$(stage)=$(HOLD_DIR)/$(stage)/endpoints.tsv) \
+	  > $(HOLD_DIR)/gap.txt || { cat $(HOLD_DIR)/gap.txt; exit 1; }
+	@cat $(HOLD_DIR)/gap.txt
+
+power-groups:
+	@mkdir -p $(HOLD_DIR)
+	python3 scripts/power_groups.py $(POWER_LEVELS) > $(HOLD_DIR)/power.txt || { cat $(HOLD_DIR)/power.txt; exit 1; }
+	@cat $(HOLD_DIR)/power.txt
+
+# each must fail on its planted case, naming the fault: a hold cell whose worst path ends on a
+# register of no unit, a stage that lacks an endpoint, an instance that the netlist lacks, and an
+# extraction of another layout
+hold-checks-fail: $(PLACED_DB)
+	@mkdir -p $(HOLD_DIR)/cases
+	@python3 scripts/hold_classes.py $(HOLD_CASES)/cells.tsv $(HOLD_CASES)/links.tsv --chains $(HOLD_CASES)/chains.txt \
+	  --netlist $(HOLD_CASES)/cells.v --out $(HOLD_DIR)/cases > $(HOLD_DIR)/cases/classes.log 2>&1; \
+	status=$$?; cat $(HOLD_DIR)/cases/classes.log; \
+	test $$status -ne 0 && grep -qF 'hold cell hold2 cannot be classified: _104_ lies in no unit' $(HOLD_DIR)/cases/classes.log
+	@python3 scripts/hold_gap.py $(HOLD_CASES)/signoff_endpoints.tsv stage=$(HOLD_CASES)/stage_endpoints.tsv \
+	  > $(HOLD_DIR)/cases/gap.log 2>&1; \
+	status=$$?; cat $(HOLD_DIR)/cases/gap.log; \
+	test $$status -ne 0 && grep -qF 'lacks 1 endpoints that sign-off times, such as _104_/D' $(HOLD_DIR)/cases/gap.log
+	@python3 scripts/power_groups.py case=$(HOLD_CASES)/level=$(HOLD_CASES)/cells.v > $(HOLD_DIR)/cases/power.log 2>&1; \
+	status=$$?; cat $(HOLD_DIR)/cases/power.log; \
+	test $$status -ne 0 && grep -qF 'hold3 of $(HOLD_CASES)/level/power/instances.tsv is not in' $(HOLD_DIR)/cases/power.log
+	@if $(call hold_run,cases/spef,$(PLACED_DB),$(HOLD_CASES)/no_nets.spef) 2> /dev/null; then \
+	  echo "hold cells: the session took an extraction of no net"; exit 1; fi; \
+	grep -E 'loaded drivers have no parasitics' $(HOLD_DIR)/cases/spef.log | cut -c1-120
+	@echo "hold checks failed on every planted case, as they must"
+
 # static drop estimate of the routed layout
 # sign-off's feed points and macro estimates, and the instance power of a sign-off power run;
 # IR_SCALE scales its dynamic power to the clock of the layout (1000/900 for a 900 MHz run)
@@ -825,7 +893,8 @@ signoff: route
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
-	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
+	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail hold-checks-fail \
+	equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails \
 	eco-refusals eco-route-fails
 
