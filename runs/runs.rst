@@ -234,3 +234,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,307
      - release-1.2.rst
+   * - hold-1.2
+     - ee52355
+     - measurement on release 1.2's base layout and sign-off runs: hold cells by class, stage hold views against sign-off's FF extraction, power by group
+     - -
+     - +7.8 (FF, sign-off extraction)
+     - -
+     - -
+     - -
+     - hold-1.2.rst
