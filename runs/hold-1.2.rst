@@ -251,8 +251,9 @@ endpoint, the one that a margin must cover.
      - 10,133
 
 The tree stage's own rows lie below sign-off at the 10th percentile
-(-9.8 ps) because the route stage padded those endpoints further. Every
-view reads within 2 ps of sign-off at the median and 90th percentile. The
+(-9.8 ps) because the route stage padded those endpoints further. Over all
+endpoints every view reads within 2.1 ps of sign-off at the median and 90th
+percentile. The
 tails are wider: placement estimates read up to 32.7 ps high on a scan
 input, global-route estimates up to 17.2 ps, the ECO's extraction up to
 6.0 ps, and on macro inputs the ECO's extraction reads 2.4 ps high at the

@@ -136,6 +136,11 @@ link to a folder elsewhere.
 - `make report-groups` and `make report-macro-clocks` time the path groups of
   the 1.0 GHz review and each macro's clock lead on a layout and sign-off's
   extraction of it. `make ir-estimate` estimates the static drop in seconds.
+- `make hold-cells`, `make hold-gap` and `make power-groups` class a routed
+  layout's hold cells by what they pad, compare each stage's hold slack per
+  endpoint with sign-off's FF extraction, and group sign-off's instance
+  power (HOLD_PNR, HOLD_SIGNOFF and POWER_SIGNOFF name the layout and the
+  sign-off runs; record hold-1.2).
 - `make handoff` writes the hand-off views of metal revision 1 into
   `build/handoff` and checks them against each other: `l1pf.gds`,
   `l1pf.lef`, the netlists `l1pf.v` and `l1pf_physical.v`, the timing models
