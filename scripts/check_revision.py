@@ -144,7 +144,7 @@ class Netlist:
         return seen
 
 
-def check_netlist(path, top, directions, faults):
+def check_netlist(path, top, directions, faults, revision=None):
     ports, instances = read_netlist(path, top)
     netlist = Netlist(ports, instances, directions)
     for bit in range(BITS):
@@ -179,6 +179,10 @@ def check_netlist(path, top, directions, faults):
         spare = [name for name in cells if outputs[name] != net]
         if len(wired) != 1:
             faults.append(f"bit {bit}: {net} is driven by {len(wired)} of its tie cells")
+        elif revision is not None and not instances[wired[0]][0].startswith("TIEHI" if revision >> bit & 1 else "TIELO"):
+            wanted = "TIEHI" if revision >> bit & 1 else "TIELO"
+            faults.append(f"bit {bit}: {net} reads its {instances[wired[0]][0][:5]}, metal revision {revision:#04x} "
+                          f"wants its {wanted}")
         elif spare and outputs[spare[0]] is not None and netlist.loads.get(outputs[spare[0]]):
             faults.append(f"bit {bit}: {spare[0]} has loads on {outputs[spare[0]]}")
         else:
@@ -215,18 +219,22 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--top", default="l1pf")
+    parser.add_argument("--metal-revision", type=lambda text: int(text, 0),
+                        help="the value that the tie pairs must give, such as 0x01")
     arguments = parser.parse_args()
 
     platform = Path(os.environ.get("PLATFORM_DIR", ROOT / "build" / "platform" / "asap7"))
     directions, sizes = read_lefs(platform)
     faults = []
-    check_netlist(arguments.netlist, arguments.top, directions, faults)
+    check_netlist(arguments.netlist, arguments.top, directions, faults, arguments.metal_revision)
     if arguments.def_file:
         check_layout(arguments.def_file, sizes, faults)
     for fault in faults:
         print(f"FAIL  {fault}")
     inputs = arguments.netlist + (f" and {arguments.def_file}" if arguments.def_file else "")
-    print(f"revision: {len(faults)} faults in {inputs}" if faults else f"revision: every bit read and every pair in place in {inputs}")
+    value = "" if arguments.metal_revision is None else f", metal revision {arguments.metal_revision:#04x}"
+    print(f"revision: {len(faults)} faults in {inputs}" if faults
+          else f"revision: every bit read and every pair in place in {inputs}{value}")
     return 1 if faults else 0
 
 
