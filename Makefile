@@ -95,12 +95,11 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_ROUTED := $(addprefix final.,odb def v gds)
+HANDOFF_ROUTED := $(addprefix final.,odb def v gds) scan_chains.txt
 
-# the views are those of the shipped layout, metal revision 1 on the base, whose functional mode
-# has constraints of its own
-HANDOFF_SOURCE ?= $(BUILD)/eco1/pnr
-HANDOFF_FUNC ?= metal_func
+# the views are those of the base's routed layout; the trial metal change is not shipped
+HANDOFF_SOURCE ?= $(PNR_DIR)
+HANDOFF_FUNC ?= func
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 # constraints of each sign-off level and mode, with the core_clk period in ps that each must give;
@@ -112,11 +111,18 @@ HANDOFF_SHIFT_PERIOD := 10000
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc))
 handoff_clock = $(if $(filter %_shift.sdc,$(1)),$(HANDOFF_SHIFT_PERIOD),$(HANDOFF_PERIOD_$(notdir $(1:_func.sdc=))))
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _physical.v) $(HANDOFF_LIBS) \
+SCAN_VIEW := $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _physical.v) $(SCAN_VIEW) $(HANDOFF_LIBS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_SDCS)
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_WORK)/final.def $(addprefix --lib ,$(HANDOFF_LIBS)) \
 	$(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc):$(call handoff_clock,$(sdc)))
+
+# the scan chain definitions are traced again in the hand-off netlist, whose scan outputs are
+# gated with scan_en
+SCAN_VIEW_MODELS := $(HANDOFF_WORK)/cells.v
+SCAN_VIEW_CHECK = python3 scripts/scan_definitions.py check $(SCAN_VIEW) --netlist $(HANDOFF_DIR)/$(TOP).v \
+	--cell-models $(SCAN_VIEW_MODELS) --gated
 
 # release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes; outline, signal
 # pins and supply pins must equal it, and obstructions are reported
@@ -124,14 +130,48 @@ REFERENCE_LEF ?= $(BUILD)/rel11/handoff/$(TOP).lef
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef release-1.1-lef
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_spares.txt $(REFERENCE_LEF)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_spares.txt $(SCAN_VIEW_MODELS) $(REFERENCE_LEF)
 	$(HANDOFF_CHECK)
+	$(SCAN_VIEW_CHECK)
 	$(HANDOFF_COMPARE)
 
-# every spare cell and revision tie with its master, function and place, those that metal
-# revision 1 uses marked
-$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_WORK)/routed.sha256 eco/metal1.connections scripts/spare_list.py
-	python3 scripts/spare_list.py $(HANDOFF_WORK)/final.def --connections eco/metal1.connections --out $@
+# every spare cell and revision tie with its master, function and place, all of them free
+$(HANDOFF_DIR)/$(TOP)_spares.txt: $(HANDOFF_WORK)/routed.sha256 scripts/spare_list.py
+	python3 scripts/spare_list.py $(HANDOFF_WORK)/final.def --out $@
+
+# scan chain definitions for the tester, from the stitch record that came with the layout
+$(SCAN_VIEW): $(HANDOFF_WORK)/routed.sha256 scripts/scan_definitions.py
+	python3 scripts/scan_definitions.py write $(HANDOFF_WORK)/scan_chains.txt --top $(TOP) -o $@
+
+$(SCAN_VIEW_MODELS): $(HANDOFF_DIR)/$(TOP).v scripts/make_cell_models.py
+	python3 scripts/make_cell_models.py $< --lib-dir $(LIB_DIR) --model tb/cells/ICGx1_ASAP7_75t_L.v \
+	  $(addprefix --skip ,$(MACROS)) -o $@ > $@.log
+
+# a view with a chain's order broken, a length, clock and tail that the order does not give, and a
+# chain missing, against a small netlist of three chains; the view written from its record must pass
+SCAN_VIEW_CASE := tests/cases/scan_view
+.PHONY: scan-view-fails
+
+scan-view-fails:
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/scan_definitions.py write $(SCAN_VIEW_CASE)/scan_chains.txt --top $(TOP) -o $(HANDOFF_WORK)/case_view.txt
+	@python3 scripts/scan_definitions.py check $(HANDOFF_WORK)/case_view.txt --netlist $(SCAN_VIEW_CASE)/l1pf.v \
+	  --cell-models $(SCAN_VIEW_CASE)/cells.v --gated > $(HANDOFF_WORK)/case_view.log \
+	  || { cat $(HANDOFF_WORK)/case_view.log; echo "scan view check failed the view of $(SCAN_VIEW_CASE)/scan_chains.txt"; exit 1; }
+	@python3 scripts/scan_definitions.py check $(SCAN_VIEW_CASE)/broken_view.txt --netlist $(SCAN_VIEW_CASE)/l1pf.v \
+	  --cell-models $(SCAN_VIEW_CASE)/cells.v --gated > $(HANDOFF_WORK)/broken_view.log; status=$$?; \
+	cat $(HANDOFF_WORK)/broken_view.log; \
+	if [ $$status -ne 1 ]; then echo "scan view check did not fail on $(SCAN_VIEW_CASE)/broken_view.txt (exit $$status)"; exit 1; fi; \
+	for fault in 'chain 0: order departs from the netlist at position 2' 'chain 0: length 5, the order has 4' \
+	    'chain 1: clock core_clk, the netlist has apb_clk' 'chain 1: tail u_b2, the order ends at u_b3' \
+	    'chain 2: in the netlist, not in the view'; do \
+	  grep -qF "$$fault" $(HANDOFF_WORK)/broken_view.log || { echo "scan view check missed: $$fault"; exit 1; }; \
+	done
+	@if python3 scripts/scan_definitions.py check $(SCAN_VIEW_CASE)/unparsed_view.txt --netlist $(SCAN_VIEW_CASE)/l1pf.v \
+	    --cell-models $(SCAN_VIEW_CASE)/cells.v --gated > /dev/null 2>&1; then \
+	  echo "scan view check read $(SCAN_VIEW_CASE)/unparsed_view.txt"; exit 1; \
+	fi
+	@echo "scan view check passed the case's own view and failed on $(SCAN_VIEW_CASE)/broken_view.txt, as it must"
 
 # release 1.0 is built from its commit in a clone of this repository, with the clone's own build
 # folder, and only its abstract is kept beside it
@@ -320,20 +360,17 @@ revision-placed: $(PLACED_NETLIST) $(PLACED_DEF)
 revision-final: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
 	$(REVISION_CHECK) --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def
 
-# the reference netlist and the layout of metal revision 1, whose bit 0 reads its TIEHI
-.PHONY: revision-eco
-revision-eco: $(BUILD)/eco1/synth/$(TOP).v $(BUILD)/eco1/pnr/final.v $(BUILD)/eco1/pnr/final.def
-	$(REVISION_CHECK) --netlist $(BUILD)/eco1/synth/$(TOP).v
-	$(REVISION_CHECK) --netlist $(BUILD)/eco1/pnr/final.v --def $(BUILD)/eco1/pnr/final.def
-
-# a missing TIEHI, a register that reads another tie cell, and a pair placed apart
+# a missing TIEHI, a register that reads another tie cell, a pair placed apart, and bit 0 on its
+# TIELO where metal revision 0x01 is asked for
 revision-check-fails: $(PLATFORM_MANIFEST)
 	@mkdir -p $(SPARE_WORK)
-	@$(REVISION_CHECK) --netlist $(REVISION_CASE)/l1pf.v --def $(REVISION_CASE)/l1pf.def > $(SPARE_WORK)/revision_fails.log; status=$$?; \
+	@$(REVISION_CHECK) --metal-revision 0x01 --netlist $(REVISION_CASE)/l1pf.v --def $(REVISION_CASE)/l1pf.def \
+	  > $(SPARE_WORK)/revision_fails.log; status=$$?; \
 	cat $(SPARE_WORK)/revision_fails.log; \
 	if [ $$status -ne 1 ]; then echo "revision check did not fail on $(REVISION_CASE) (exit $$status)"; exit 1; fi; \
 	for fault in 'bit 2: u_apb_regs.g_metal_revision[2].u_tie.u_tie_high is missing' \
-	    'bit 5: u_apb_regs.metal_revision[5] does not reach' 'bit 3: tie cells at (158.868, 4.860) and (156.708, 4.860), not side by side'; do \
+	    'bit 5: u_apb_regs.metal_revision[5] does not reach' 'bit 3: tie cells at (158.868, 4.860) and (156.708, 4.860), not side by side' \
+	    'bit 0: u_apb_regs.metal_revision[0] reads its TIELO, metal revision 0x01 wants its TIEHI'; do \
 	  grep -qF "$$fault" $(SPARE_WORK)/revision_fails.log || { echo "revision check missed: $$fault"; exit 1; }; \
 	done
 	@echo "revision check failed on $(REVISION_CASE), as it must"
@@ -371,7 +408,7 @@ flow-checks-fail: $(PLACED_DEF)
 # release check
 release-check: $(PLATFORM_MANIFEST) $(SYNTH_NETLIST)
 	python3 scripts/check_release.py --platform $(PLATFORM_DIR) $(SYNTH_NETLIST) \
-		$$(find $(PNR_DIR) $(BUILD)/eco1/pnr -maxdepth 1 \( -name 'final.v' -o -name '*.def' -o -name '*.gds' \) 2>/dev/null | sort)
+		$$(find $(PNR_DIR) $(ECO_PNR_DIR) -maxdepth 1 \( -name 'final.v' -o -name '*.def' -o -name '*.gds' \) 2>/dev/null | sort)
 
 # each case holds the withdrawn shape, so the check must fail on it
 release-check-fails:
@@ -528,18 +565,16 @@ withdrawn-compare-fails:
 	fi
 	@echo "trace comparison failed on tests/cases/withdrawn, as it must"
 
-# floorplan pictures in doc/, drawn from the routed DEF of metal revision 1: macros named, registers coloured by unit,
+# floorplan pictures in doc/, drawn from the base's routed DEF: macros named, registers coloured by unit,
 # pins by interface; the committed pictures are made by this target
 PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_220121a SL_1x_220121a) $(MACROS),--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
-PICTURE_DEF := $(BUILD)/eco1/pnr/final.def
-PICTURE_USED := --used eco/metal1.connections --used-label "used by metal rev. 1"
+PICTURE_DEF := $(PNR_DIR)/final.def
+PICTURE_TITLE := l1pf release 1.3, base revision 2, routed (wires not shown)
 
 pictures: $(PICTURE_DEF)
-	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout.png $(PICTURE_LEFS) $(PICTURE_USED) --width 900 \
-	  --title "l1pf release 1.2, metal revision 1, routed (wires not shown)"
-	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) $(PICTURE_USED) --width 1800 \
-	  --title "l1pf release 1.2, metal revision 1, routed (wires not shown)"
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout.png $(PICTURE_LEFS) --width 900 --title "$(PICTURE_TITLE)"
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) --width 1800 --title "$(PICTURE_TITLE)"
 
 # static drop estimate of the routed layout
 # sign-off's feed points and macro estimates, and the instance power of a sign-off power run;
@@ -578,12 +613,13 @@ report-macro-clocks:
 	  sed -n '/^macro clock arrival/,$$p' $(GROUPS_DIR)/macro_clocks_$$corner.log | grep -v '^\[' ; \
 	done
 
-# metal revision 1
-# the rtl, model and bench changes of the first metal-only change are a patch,
-# applied to a copy of rtl/, model/ and tb/ whose files eco/design.json names
-ECO_DIR := $(BUILD)/eco1
+# trial metal change
+# metal revision bit 0 set on base revision 2, to prove the metal-change machinery; it is signed
+# off as its own level and never shipped. Its rtl and model changes are a patch, applied to a
+# copy of rtl/, model/ and tb/ whose files eco/design.json names
+ECO_DIR := $(BUILD)/trial
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_PATCH := eco/metal1.patch
+ECO_PATCH := eco/trial.patch
 .PHONY: eco-source
 
 eco-source: $(ECO_SOURCE)/applied.sha256
@@ -610,26 +646,26 @@ $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE)/applied.sha256 $(PLATFORM_MANIFEST
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
 	$(ECO_SYNTH_CMD)
 
-# the scan shift and reset checks of the change's final netlist, with every scan output gated;
-# the chains are the base's, so the base's stitch record holds
+# the scan shift and reset checks of the change's final netlist, whose scan outputs the base
+# gates; the chains are the base's, so the base's stitch record holds
 ECO_NETLIST ?= $(ECO_DIR)/pnr/final.v
 ECO_GATE_MODELS = --lib-dir $(LIB_DIR) --model $(ECO_SOURCE)/tb/cells/ICGx1_ASAP7_75t_L.v \
 	$(addprefix --macro ,$(wildcard $(ECO_SOURCE)/tb/macros/*.sv))
 .PHONY: eco-scan-shift eco-reset-xcheck
 
 eco-scan-shift: $(ECO_NETLIST)
-	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/eco1_scan \
+	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/trial_scan \
 	  -- $(SCAN_SIM_CMD)
 
 # the patched rtl, the reference netlist and the final netlist
 eco-reset-xcheck: $(ECO_SOURCE)/applied.sha256 $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_NETLIST)
 	python3 scripts/reset_xcheck.py --rtl $(ECO_RTL_FILES) $(wildcard $(ECO_SOURCE)/tb/cells/*.v) $(ECO_GATE_MODELS) \
 	  --bench tests/reset/reset_xcheck_tb.sv --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_NETLIST) --gated \
-	  --out $(DFT_DIR)/eco1_reset -- $(RESET_SIM_CMD)
+	  --out $(DFT_DIR)/trial_reset -- $(RESET_SIM_CMD)
 
 # the bound on the nets that the change routes again: those that its connection list touches in
 # the base's routed netlist, which sign-off takes as connection_nets
-ECO_CONNECTIONS := eco/metal1.connections
+ECO_CONNECTIONS := eco/trial.connections
 CONNECTION_NETS = python3 scripts/connection_nets.py $(ECO_CONNECTIONS) $(PNR_DIR)/final.v
 CONNECTIONS_CASE := tests/cases/connections
 .PHONY: connection-nets connection-nets-fails
@@ -637,7 +673,7 @@ CONNECTIONS_CASE := tests/cases/connections
 connection-nets: $(PNR_DIR)/final.v
 	$(CONNECTION_NETS) --verbose
 	@count=$$($(CONNECTION_NETS)) || exit 1; \
-	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' signoff/l1pf_eco1_common.toml); \
+	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' $(ECO_CONFIG)); \
 	if [ "$$count" != "$$bound" ]; then echo "the list touches $$count nets, the bound on nets routed again is '$$bound'"; exit 1; fi; \
 	echo "the bound on nets routed again equals the $$count nets that the list touches"
 
@@ -662,7 +698,7 @@ connection-nets-fails:
 # pins stay, where a held wire is in the way. The base is never built here:
 # make route (or a frozen copy) provides it
 ECO_BASE ?= $(PNR_DIR)
-ECO_LIST ?= eco/metal1.connections
+ECO_LIST ?= $(ECO_CONNECTIONS)
 ECO_PNR_DIR ?= $(ECO_DIR)/pnr
 ECO_FREE_NETS ?=
 ECO_DONE := $(ECO_PNR_DIR)/eco_done
@@ -703,6 +739,13 @@ $(ECO_DONE): $(ECO_PNR_DIR)/eco_inputs.sha256
 	  --include $(ECO_PNR_DIR)/gds_compare.txt --include $(ECO_PNR_DIR)/step_times.txt -o $(ECO_PNR_DIR)/eco_report.txt > /dev/null \
 	  || { tail -5 $(ECO_PNR_DIR)/eco_report.txt; exit 1; }
 	cp $< $@
+
+# the reference netlist and the layout of the trial, whose bit 0 reads its TIEHI
+ECO_REVISION := 0x01
+.PHONY: revision-eco
+revision-eco: $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.def
+	$(REVISION_CHECK) --metal-revision $(ECO_REVISION) --netlist $(ECO_SYNTH_DIR)/$(TOP).v
+	$(REVISION_CHECK) --metal-revision $(ECO_REVISION) --netlist $(ECO_PNR_DIR)/final.v --def $(ECO_PNR_DIR)/final.def
 
 # lists that would add, remove, move or resize a cell, or touch a cell that
 # is not a spare other than to move a pin, each applied to the placed design
@@ -764,8 +807,7 @@ eco-checks-fail: $(PLATFORM_MANIFEST)
 # period and leaves mutants and coverage to the first level
 SIGNOFF_CONFIG := signoff/l1pf.toml
 FAST_CONFIG := signoff/l1pf_1ghz.toml
-ECO_CONFIG := signoff/l1pf_eco1.toml
-ECO_FAST_CONFIG := signoff/l1pf_1ghz_eco1.toml
+ECO_CONFIG := signoff/l1pf_metal_trial.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 FAST_CI_CHECKS ?= lock,design,bench
 
@@ -775,32 +817,29 @@ signoff-ci: eco-source
 	@mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 & first=$$!; \
 	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz > $(BUILD)/signoff_ci_1ghz.log 2>&1 & second=$$!; \
-	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_eco1 > $(BUILD)/signoff_ci_eco1.log 2>&1 & third=$$!; \
+	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_trial > $(BUILD)/signoff_ci_trial.log 2>&1 & third=$$!; \
 	wait $$first; a=$$?; wait $$second; b=$$?; wait $$third; c=$$?; \
-	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_ci_1ghz.log $(BUILD)/signoff_ci_eco1.log; \
+	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_ci_1ghz.log $(BUILD)/signoff_ci_trial.log; \
 	test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0
 
-# the design and bench checks of metal revision 1 on the patched copy
-.PHONY: signoff-ci-eco1 signoff-eco1
+# the design and bench checks of the trial on the patched copy
+.PHONY: signoff-ci-trial signoff-trial
 
-signoff-ci-eco1: eco-source
-	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_eco1
+signoff-ci-trial: eco-source
+	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_trial
 
-# the whole sign-off of both levels of metal revision 1, on the layout that the change makes
-signoff-eco1: eco eco-synth connection-nets
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_eco1; first=$$?; \
-	signoff run $(ECO_FAST_CONFIG) --out $(BUILD)/signoff/l1pf_1ghz_eco1; second=$$?; \
-	test $$first -eq 0 -a $$second -eq 0
+# the whole sign-off of the trial, on the layout that the change makes
+signoff-trial: eco eco-synth connection-nets
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_metal_trial
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz
-	signoff run $(ECO_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_eco1
-	signoff run $(ECO_FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz_eco1
+	signoff run $(ECO_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_trial
 
-# the whole sign-off from a clean checkout: the base layout to GDS and both its levels, metal
-# revision 1 on it and both of its levels, then the project's own checks of what the command does
-# not measure, and the hand-off views of the shipped layout
+# the whole sign-off from a clean checkout: the base layout to GDS and both its levels, the trial
+# metal change on it and its level, then the project's own checks of what the command does not
+# measure, and the hand-off views of the base
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
 	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
 
@@ -812,9 +851,8 @@ signoff: route
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf; first=$$?; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_1ghz; second=$$?; \
 	$(MAKE) --no-print-directory eco eco-synth connection-nets; made=$$?; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_eco1; third=$$?; \
-	signoff run $(ECO_FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_1ghz_eco1; fourth=$$?; \
-	test $$first -eq 0 -a $$second -eq 0 -a $$made -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_metal_trial; third=$$?; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$made -eq 0 -a $$third -eq 0
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
@@ -823,7 +861,7 @@ signoff: route
 
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
-	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
+	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail scan-view-fails \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails \

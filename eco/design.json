@@ -1,28 +1,28 @@
 {
   "top": "l1pf",
   "files": [
-    "build/eco1/source/rtl/l1pf_pkg.sv",
-    "build/eco1/source/rtl/l1pf_sync.sv",
-    "build/eco1/source/rtl/l1pf_reset_sync.sv",
-    "build/eco1/source/rtl/l1pf_cdc_handshake.sv",
-    "build/eco1/source/rtl/l1pf_clock_gate.sv",
-    "build/eco1/source/rtl/l1pf_metal_tie.sv",
-    "build/eco1/source/rtl/l1pf_sram_1r1w.sv",
-    "build/eco1/source/rtl/l1pf_sram_sp.sv",
-    "build/eco1/source/rtl/l1pf_intake.sv",
-    "build/eco1/source/rtl/l1pf_warp_trainer.sv",
-    "build/eco1/source/rtl/l1pf_iw_trainer.sv",
-    "build/eco1/source/rtl/l1pf_stream.sv",
-    "build/eco1/source/rtl/l1pf_throttle.sv",
-    "build/eco1/source/rtl/l1pf_stream_engine.sv",
-    "build/eco1/source/rtl/l1pf_filter.sv",
-    "build/eco1/source/rtl/l1pf_inflight.sv",
-    "build/eco1/source/rtl/l1pf_tag_array.sv",
-    "build/eco1/source/rtl/l1pf_data_array.sv",
-    "build/eco1/source/rtl/l1pf_probe.sv",
-    "build/eco1/source/rtl/l1pf_counters.sv",
-    "build/eco1/source/rtl/l1pf_apb_regs.sv",
-    "build/eco1/source/rtl/l1pf.sv"
+    "build/trial/source/rtl/l1pf_pkg.sv",
+    "build/trial/source/rtl/l1pf_sync.sv",
+    "build/trial/source/rtl/l1pf_reset_sync.sv",
+    "build/trial/source/rtl/l1pf_cdc_handshake.sv",
+    "build/trial/source/rtl/l1pf_clock_gate.sv",
+    "build/trial/source/rtl/l1pf_metal_tie.sv",
+    "build/trial/source/rtl/l1pf_sram_1r1w.sv",
+    "build/trial/source/rtl/l1pf_sram_sp.sv",
+    "build/trial/source/rtl/l1pf_intake.sv",
+    "build/trial/source/rtl/l1pf_warp_trainer.sv",
+    "build/trial/source/rtl/l1pf_iw_trainer.sv",
+    "build/trial/source/rtl/l1pf_stream.sv",
+    "build/trial/source/rtl/l1pf_throttle.sv",
+    "build/trial/source/rtl/l1pf_stream_engine.sv",
+    "build/trial/source/rtl/l1pf_filter.sv",
+    "build/trial/source/rtl/l1pf_inflight.sv",
+    "build/trial/source/rtl/l1pf_tag_array.sv",
+    "build/trial/source/rtl/l1pf_data_array.sv",
+    "build/trial/source/rtl/l1pf_probe.sv",
+    "build/trial/source/rtl/l1pf_counters.sv",
+    "build/trial/source/rtl/l1pf_apb_regs.sv",
+    "build/trial/source/rtl/l1pf.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,11 +52,11 @@
   "bench": {
     "top": "l1pf_tb",
     "files": [
-      "build/eco1/source/model/l1pf_model_pkg.sv",
-      "build/eco1/source/tb/l1pf_tb_pkg.sv",
-      "build/eco1/source/tb/l1pf_tb.sv",
-      "build/eco1/source/tb/macros/*.sv",
-      "build/eco1/source/tb/cells/*.v"
+      "build/trial/source/model/l1pf_model_pkg.sv",
+      "build/trial/source/tb/l1pf_tb_pkg.sv",
+      "build/trial/source/tb/l1pf_tb.sv",
+      "build/trial/source/tb/macros/*.sv",
+      "build/trial/source/tb/cells/*.v"
     ],
     "inc": [],
     "data": [],
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/source/model/l1pf_model_pkg.sv",
+  "model": "build/trial/source/model/l1pf_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",
@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/metal_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

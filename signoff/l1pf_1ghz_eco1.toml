@@ -1,13 +1,0 @@
-include = ["signoff/l1pf_1ghz.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_eco1_common.toml"]
-design = "eco/design_1ghz.json"
-
-# modes, core_clk at 1000 ps in func; shift stays at 10 ns
-[[mode]]
-name = "func"
-sdc = ["constraints/metal_func.sdc"]
-vars = { CORE_PERIOD_PS = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1000" }
