@@ -106,11 +106,11 @@ link to a folder elsewhere.
 
 - `make ci` is the test command, and `.ci/run` calls it: sign-off's lock,
   design, bench, mutant and coverage checks of the base and the design and
-  bench checks of metal revision 1's patched copy, side by side, the failing
-  cases of every project check, the layout through detailed placement with
-  its floorplan, spare, revision, flavour and flow checks, equivalence of the
-  placed netlist with the RTL, sign-off's early checks of all four levels on
-  the placed layout, the scan shift and reset simulations in both modes, and
+  bench checks of the trial metal change's patched copy, side by side, the
+  failing cases of every project check, the layout through detailed
+  placement with its floorplan, spare, revision, flavour and flow checks,
+  equivalence of the placed netlist with the RTL, sign-off's early checks of
+  all three levels on the placed layout, the scan shift and reset simulations in both modes, and
   the comparison with the withdrawn shape. Its last line counts the steps
   that passed and failed.
 - `make route` builds the base's routed layout and GDS. The clock trees,
@@ -118,32 +118,37 @@ link to a folder elsewhere.
   which times setup at SS and hold at SS, TT and FF, repairs what still
   fails and changes nothing where timing is met. The spare cells are checked
   against their record after every stage.
-- `make eco` makes metal revision 1 on the base's routed database: it applies
-  `eco/metal1.connections` (written by `scripts/plan_metal1.py`), routes only
-  the changed nets with every other net held, splices them into the base's
-  DEF, compares the result with the base and writes
-  `build/eco1/pnr/eco_report.txt`. `make eco-source` and `make eco-synth`
-  apply `eco/metal1.patch` to a copy of the sources and synthesize the
-  reference netlist.
+- `make eco` makes the trial metal change on the base's routed database,
+  which sets metal revision bit 0 and is never shipped: it applies
+  `eco/trial.connections`, routes only the changed nets with every other net
+  held, splices them into the base's DEF, compares the result with the base
+  and writes `build/trial/pnr/eco_report.txt`. `make eco-source` and
+  `make eco-synth` apply `eco/trial.patch` to a copy of the sources and
+  synthesize the reference netlist, and `make connection-nets` holds the
+  bound on nets routed again in `signoff/l1pf_metal_trial.toml` to the list.
 - `make signoff` builds everything from a clean checkout, runs the whole
-  sign-off of both base levels, makes metal revision 1, runs the whole
-  sign-off of both its levels, then the project's own checks and the
-  hand-off views of metal revision 1. The hand-off step builds release 1.1
-  from its commit in a clone under `build/rel11` (`make release-1.1-lef`) to
-  compare the abstracts.
-- `make pictures` draws the floorplan pictures in `doc/` from metal revision
-  1's layout, with the spare groups and those that it uses.
+  sign-off of both base levels, makes the trial metal change and runs the
+  whole sign-off of its level `l1pf_metal_trial`, then the project's own
+  checks, those of the trial's netlists among them, and the hand-off views
+  of the base. The hand-off step builds release 1.1 from its commit in a
+  clone under `build/rel11` (`make release-1.1-lef`) to compare the
+  abstracts.
+- `make pictures` draws the floorplan pictures in `doc/` from the base's
+  routed layout, with the spare groups.
 - `make report-groups` and `make report-macro-clocks` time the path groups of
   the 1.0 GHz review and each macro's clock lead on a layout and sign-off's
   extraction of it. `make ir-estimate` estimates the static drop in seconds.
-- `make handoff` writes the hand-off views of metal revision 1 into
+- `make handoff` writes the hand-off views of the base into
   `build/handoff` and checks them against each other: `l1pf.gds`,
   `l1pf.lef`, the netlists `l1pf.v` and `l1pf_physical.v`, the timing models
   `l1pf_SS.lib`, `l1pf_TT.lib` and `l1pf_FF.lib`, the parasitics of each
   corner, the constraints of each grade (`l1pf_func.sdc` and
   `l1pf_shift.sdc` at 900 MHz, `l1pf_1ghz_func.sdc` and
-  `l1pf_1ghz_shift.sdc` at 1.0 GHz) and the spare list `l1pf_spares.txt`.
-  It then compares the abstract's outline and pins with release 1.1's.
+  `l1pf_1ghz_shift.sdc` at 1.0 GHz), the spare list `l1pf_spares.txt` and
+  the scan chain definitions `l1pf_scan_chains.txt` (each chain's clock,
+  length, head, tail and order, written from the stitch record and traced
+  again in `l1pf.v`). It then compares the abstract's outline and pins with
+  release 1.1's.
 
 ## Documents
 
