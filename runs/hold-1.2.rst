@@ -12,7 +12,10 @@ sign-off's, and what the groups of cells draw, on release 1.2's base build
 
     R=/var/cache/l1pf/s4/release/build
     make hold-cells hold-gap HOLD_PNR=$R/pnr HOLD_SIGNOFF=$R/signoff/l1pf
-    make power-groups HOLD_PNR=$R/pnr POWER_SIGNOFF=$R/signoff POWER_ECO_PNR=$R/eco1/pnr
+    make power-groups POWER_LEVELS="l1pf=$R/signoff/l1pf=$R/pnr/final.v \
+      l1pf_1ghz=$R/signoff/l1pf_1ghz=$R/pnr/final.v \
+      l1pf_eco1=$R/signoff/l1pf_eco1=$R/eco1/pnr/final.v \
+      l1pf_1ghz_eco1=$R/signoff/l1pf_1ghz_eco1=$R/eco1/pnr/final.v"
 
 Every session times the fast corner with the functional constraints and
 scan_en left open, as the layout stages do, so the shift paths are timed at
