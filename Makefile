@@ -821,6 +821,34 @@ signoff: route
 	done; \
 	test $$failed -eq 0
 
+# property proofs of the mutants that survive sign-off's draw, each a miter of the rtl and a copy
+# with tests/cases/mutants/NAME.patch applied, proved by tests/formal/NAME.sby for every input
+# sequence. They stay out of ci: they need sby, Yosys with read_slang, yosys-abc and z3, and take
+# about half a minute together. An undecided or timed-out task fails.
+.PHONY: proofs proofs-fails
+PROOF_DIR := $(BUILD)/formal
+PROOFS := throttle_issued_saturation stream_ahead_reset
+PROVE := python3 scripts/run_proof.py
+PLANTED_PROOFS := stream_ahead_reset:stream_score_reset throttle_issued_saturation:throttle_saturation_1
+
+proofs:
+	@failed=0; \
+	for proof in $(PROOFS); do \
+	  $(PROVE) --proof tests/formal/$$proof.sby --patch tests/cases/mutants/$$proof.patch \
+	    --out $(PROOF_DIR)/$$proof || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# mutants that the same miters must show observable, each with a counterexample
+proofs-fails:
+	@failed=0; \
+	for pair in $(PLANTED_PROOFS); do \
+	  proof=$${pair%%:*}; planted=$${pair##*:}; \
+	  $(PROVE) --proof tests/formal/$$proof.sby --patch tests/cases/mutants/$$planted.patch \
+	    --out $(PROOF_DIR)/planted_$$planted --expect-fail || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
 # every step runs, and the last line counts them
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
