@@ -234,3 +234,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,307
      - release-1.2.rst
+   * - proofs-1
+     - f815f27, proofs at 3c84a7a
+     - sign-off mutants of base revision 2 (28 of 30, 20 of 20) and make proofs: both survivors proved unobservable
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-2.rst
