@@ -556,7 +556,7 @@ as estimates.
      - low
      - A property proof for each survivor, or the survivor stays listed as
        unproved.
-     - ``make proofs`` and ``runs/mutants-2.rst``
+     - ``make proofs`` and ``runs/proofs-1.rst``
    * - K1
      - The layout flow reads the functional constraints with ``scan_en``
        open. Without the false path it times the tail through the AND to the
