@@ -17,9 +17,9 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan enable
+# held low in functional mode; the layout flow sets scan_en_free to leave it
+# open, so that repair also sees the shift paths and pads their hold
 if {![info exists ::scan_en_free]} {
-    # held low in functional mode; the layout flow sets scan_en_free to leave
-    # it open, so that repair also sees the shift paths and pads their hold
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -29,6 +29,12 @@ source [file join [file dirname [info script]] l1pf.sdc]
 # nothing shifts while scan_en is low, so scan data has no setup to meet in
 # this mode; the shift mode times it, and the hold checks stay here
 set_false_path -setup -from [get_ports scan_in*]
-# the last flop of each chain is also functional, but its scan output port
-# is only read by the tester in shift mode
-set_false_path -setup -to [get_ports scan_out*]
+
+# every scan output is its chain tail ANDed with scan_en, so with scan_en held
+# low no path reaches them and they take no exception. With scan_en open the
+# layout would time the tail through the gate at the functional period
+# against the 5 ns output budget; the tester reads them only in shift mode,
+# which times them at its own period
+if {[info exists ::scan_en_free]} {
+    set_false_path -setup -to [get_ports scan_out*]
+}

@@ -56,6 +56,24 @@ proc remove_unloaded {net} {
     odb::dbNet_destroy $net
 }
 
+# output gate
+# each scan output is its chain tail ANDed with scan_en, so that it stays at 0
+# outside shift as the rtl drives it; the gate takes the commonest flavour of
+# the logic, and stands at the port where its output buffer will go
+set flavours {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|DFF|SDF|ICG|DHL|DLL)} $master]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set flavour [lindex [lsort -stride 2 -index 1 -integer -decreasing $flavours] 0]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavour]
+puts "scan: logic cells by flavour $flavours; output gates are [$gate_master getName]"
+set scan_enable [[$block findBTerm scan_en] getNet]
+set core [$block getCoreArea]
+
 # stitch
 # SDFH has only QN, so every flop inverts the shifted data once
 set record [open $build/scan_chains.txt w]
@@ -79,7 +97,20 @@ foreach index [lsort -integer [dict keys $chains]] {
     set tied [$output getNet]
     $output disconnect
     remove_unloaded $tied
-    $output connect $previous
+    if {[$block findNet "scan_out\[$index\]"] ne "NULL"} {
+        error "scan: scan_out\[$index\] keeps a driver from synthesis"
+    }
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    [pin_of $gate A] connect $previous
+    [pin_of $gate B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out\[$index\]"]
+    [pin_of $gate Y] connect $gated
+    $output connect $gated
+    set pin [$output getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts $record "chain $index [lindex $chain_clocks $index] [llength $flops]"
     foreach inst $flops {
         puts $record "  [$inst getName]"
@@ -87,5 +118,6 @@ foreach index [lsort -integer [dict keys $chains]] {
     puts "scan: chain $index on [lindex $chain_clocks $index], [llength $flops] flops"
 }
 close $record
+global_connect
 
 save_stage scan_stitch

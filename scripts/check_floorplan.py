@@ -28,6 +28,7 @@ SIDES = [
     ("apb_rst_n", "bottom"),
 ]
 ASYNCHRONOUS_PORTS = ["core_rst_n", "apb_rst_n"]
+GATE_REACH = 2.0
 DATA = "fakeram_256x64"
 TAG = "fakeregfile_32x46"
 WARP_TRAINER = "fakeregfile_128x64"
@@ -432,18 +433,24 @@ def check_chains(layout, masters):
 
     chained = defaultdict(int)
     problems = []
+    gates = {}
     for index, clock in enumerate(CHAIN_CLOCKS):
         port = f"scan_in[{index}]"
         if port not in layout["pins"]:
             problems.append(f"no {port}")
             continue
+        gate, fault = output_gate(netlist, layout, masters, index)
+        if fault:
+            problems.append(fault)
+            continue
+        gates[index] = gate
         net = layout["pins"][port]["net"]
         length = 0
         clocks = set()
         while True:
             loads = netlist.loads(net)
             shifts = [(inst, pin) for inst, pin in loads if pin == "SI" and inst in scan]
-            if ("PIN", f"scan_out[{index}]") in loads and not shifts:
+            if (gate["name"], gate["tail"]) in loads and not shifts:
                 break
             if len(shifts) != 1:
                 problems.append(f"chain {index} breaks after {length} flops")
@@ -466,6 +473,39 @@ def check_chains(layout, masters):
           f"problems: {problems[:3]}; unstitched: {sorted(missed)[:3]}")
     check("synchronizers off chains", not kept_off and not (first_stages & scan),
           f"{len(first_stages)} first stages, none swapped or stitched; on chains: {sorted(kept_off)[:3]}")
+    apart = {index: gate["apart"] for index, gate in gates.items() if gate["apart"] > GATE_REACH}
+    check("scan output gates", len(gates) == len(CHAIN_CLOCKS) and not apart,
+          f"{len(gates)} of {len(CHAIN_CLOCKS)} scan outputs are their chain tail ANDed with scan_en ahead of the "
+          f"port buffer, the farthest gate {max((g['apart'] for g in gates.values()), default=0):.1f} um from its "
+          f"buffer (at most {GATE_REACH} um); apart: {apart}")
+
+
+def output_gate(netlist, layout, masters, index):
+    """the AND at a scan output, its pin on the chain tail and its distance from the port buffer"""
+    port = f"scan_out[{index}]"
+    if port not in layout["pins"]:
+        return None, f"no {port}"
+    found = netlist.driver(layout["pins"][port]["net"])
+    repeaters = []
+    while found and found[0] != "PIN" and is_repeater(netlist.components[found[0]]["master"]):
+        repeaters.append(found[0])
+        found = netlist.source(found[0], "A")
+    if not found or found[0] == "PIN" or not netlist.components[found[0]]["master"].startswith("AND2"):
+        return None, f"{port} is not driven by an AND, but by {found}"
+    name = found[0]
+    if not repeaters or netlist.components[repeaters[0]]["master"].startswith("INV"):
+        return None, f"{port} has no buffer between its gate {name} and the port"
+    inverters = sum(netlist.components[inst]["master"].startswith(("INV", "CKINV")) for inst in repeaters)
+    if inverters % 2:
+        return None, f"{port} inverts the output of its gate {name}"
+    enables = [pin for pin in ("A", "B") if netlist.source(name, pin) == ("PIN", "scan_en")]
+    if len(enables) != 1:
+        return None, f"{port}: gate {name} has scan_en on {len(enables)} inputs"
+    gate_box = box_of(netlist.components[name], masters)
+    buffer_box = box_of(netlist.components[repeaters[-1]], masters)
+    apart = max(0.0, max(gate_box[0], buffer_box[0]) - min(gate_box[2], buffer_box[2])) + \
+        max(0.0, max(gate_box[1], buffer_box[1]) - min(gate_box[3], buffer_box[3]))
+    return {"name": name, "tail": "B" if enables[0] == "A" else "A", "apart": apart}, None
 
 
 def main():
