@@ -29,7 +29,7 @@ EQ_JOB := tools/eqcheck.yaml
 # through links, so it runs in the real folder with every input one folder below
 REF_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(MACRO_LIBS)
 REF_CMD = gatesyn ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) $(if $(NUM_STREAMS),-G NUM_STREAMS=$(NUM_STREAMS)) \
-	--remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 EQ_CMD = cd -P $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
 
