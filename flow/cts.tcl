@@ -238,6 +238,404 @@ read_constraints
 estimate_parasitics -placement
 report_corners
 
+# scan chains along the tree
+# the placement stitched the chains before the tree stood, so a link could
+# join flops whose clock paths part high in the tree, and the derates on the
+# unshared paths cost its hold. The chains are stitched again in the order
+# of a walk of the tree: the flops of each leaf net together, leaves taken
+# beside their siblings, nearest first. Only scan inputs and the inputs of
+# the output gates change
+proc clock_parent {net} {
+    lassign [driver_of $net] kind driver
+    if {$kind ne "pin"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        return [[pin_of $inst CLK] getNet]
+    }
+    if {[is_repeater $inst]} {
+        return [[$inst getFirstInput] getNet]
+    }
+    error "scan order: the clock net [$net getName] is driven by [$inst getName]"
+}
+
+set scan_flops {}
+set leaf_flops {}
+set parent_of {}
+set children {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    lappend scan_flops $inst
+    set net [[pin_of $inst CLK] getNet]
+    dict lappend leaf_flops $net $inst
+    while {![dict exists $parent_of $net]} {
+        set parent [clock_parent $net]
+        dict set parent_of $net $parent
+        if {$parent eq ""} break
+        dict lappend children $parent $net
+        set net $parent
+    }
+}
+
+proc flop_xy {inst} {
+    lassign [[pin_of $inst CLK] getAvgXY] ok x y
+    list $x $y
+}
+
+# sums of x, y and count of the flops under a tree net
+proc spread_of {net} {
+    global spread leaf_flops children
+    if {[dict exists $spread $net]} {
+        return [dict get $spread $net]
+    }
+    lassign {0 0 0} sx sy count
+    if {[dict exists $leaf_flops $net]} {
+        foreach inst [dict get $leaf_flops $net] {
+            lassign [flop_xy $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr count
+        }
+    }
+    if {[dict exists $children $net]} {
+        foreach child [dict get $children $net] {
+            lassign [spread_of $child] cx cy cn
+            set sx [expr {$sx + $cx}]
+            set sy [expr {$sy + $cy}]
+            incr count $cn
+        }
+    }
+    dict set spread $net [list $sx $sy $count]
+    return [list $sx $sy $count]
+}
+
+# walk under a net from the current place: the nearest of its own flops or
+# child subtrees first, flops of one leaf in a nearest-neighbour run
+proc walk_tree {net} {
+    global leaf_flops children walk_x walk_y walk_order
+    set items {}
+    if {[dict exists $leaf_flops $net]} {
+        set sx 0
+        set sy 0
+        foreach inst [dict get $leaf_flops $net] {
+            lassign [flop_xy $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength [dict get $leaf_flops $net]]
+        lappend items [list flops $net [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+    if {[dict exists $children $net]} {
+        foreach child [dict get $children $net] {
+            lassign [spread_of $child] sx sy count
+            lappend items [list tree $child [expr {$sx / $count}] [expr {$sy / $count}]]
+        }
+    }
+    while {[llength $items]} {
+        set best 0
+        set nearest inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 2] - $walk_x) + abs([lindex $item 3] - $walk_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $index
+            }
+            incr index
+        }
+        lassign [lindex $items $best] kind what
+        set items [lreplace $items $best $best]
+        if {$kind eq "tree"} {
+            walk_tree $what
+            continue
+        }
+        set left [dict get $leaf_flops $what]
+        while {[llength $left]} {
+            set best 0
+            set nearest inf
+            set index 0
+            foreach inst $left {
+                lassign [flop_xy $inst] x y
+                set distance [expr {abs($x - $walk_x) + abs($y - $walk_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set best $index
+                }
+                incr index
+            }
+            set inst [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend walk_order $inst
+            lassign [flop_xy $inst] walk_x walk_y
+        }
+    }
+}
+
+# each clock's walk, cut into its chains of equal length
+set spread {}
+set chains {}
+foreach clock [lsort -unique $chain_clocks] {
+    set indexes [lsearch -all $chain_clocks $clock]
+    set root [[$block findBTerm $clock] getNet]
+    set port [[$block findBTerm "scan_in\[[lindex $indexes 0]\]"] getBBox]
+    set walk_x [$port xMin]
+    set walk_y [$port yMin]
+    set walk_order {}
+    walk_tree $root
+    set size [expr {([llength $walk_order] + [llength $indexes] - 1) / [llength $indexes]}]
+    set start 0
+    foreach index $indexes {
+        dict set chains $index [lrange $walk_order $start [expr {$start + $size - 1}]]
+        incr start $size
+    }
+}
+set walked [tcl::mathop::+ {*}[lmap flops [dict values $chains] { llength $flops }]]
+if {$walked != [llength $scan_flops]} {
+    error "scan order: the walks reach $walked of [llength $scan_flops] scan flops"
+}
+
+# the leaf runs of each chain, which may be walked either way
+set chain_groups {}
+dict for {index flops} $chains {
+    set groups {}
+    set group {}
+    set leaf ""
+    foreach inst $flops {
+        set net [[pin_of $inst CLK] getNet]
+        if {$net ne $leaf && [llength $group]} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $inst
+        set leaf $net
+    }
+    lappend groups $group
+    dict set chain_groups $index $groups
+}
+
+# the net that feeds each chain, behind the scan input's port buffer
+set chain_heads {}
+foreach index [dict keys $chains] {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+        set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    }
+    dict set chain_heads $index $net
+}
+
+# hold slack of every scan link at the fast corner, and the link lengths
+set link_margin 10
+set si_pins [get_pins -quiet [lmap inst $scan_flops { string cat [$inst getName] /SI }]]
+proc si_name {inst} {
+    string cat [string map {\\ {}} [$inst getName]] /SI
+}
+proc link_slacks {} {
+    estimate_parasitics -placement
+    set slacks {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -to $::si_pins -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    foreach inst $::scan_flops {
+        if {![dict exists $slacks [si_name $inst]]} {
+            error "scan order: no hold path to [$inst getName]/SI"
+        }
+    }
+    return $slacks
+}
+proc link_summary {slacks} {
+    set short 0
+    set worst inf
+    set shortfall 0
+    foreach inst $::scan_flops {
+        set slack [dict get $slacks [si_name $inst]]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < $::link_margin} {
+            incr short
+            set shortfall [expr {$shortfall + $::link_margin - $slack}]
+        }
+    }
+    format "%d links under %d ps, %.0f ps short in all, worst %.1f ps" $short $::link_margin $shortfall $worst
+}
+proc link_length {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0
+    foreach inst $::scan_flops {
+        set net [[pin_of $inst SI] getNet]
+        lassign [driver_of $net] kind driver
+        if {$kind eq "pin"} {
+            lassign [$driver getAvgXY] ok x0 y0
+            lassign [[pin_of $inst SI] getAvgXY] ok x1 y1
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+    }
+    expr {double($length) / $dbu}
+}
+set placed_slacks [link_slacks]
+puts [format "scan order: placement order, %s, %.0f um between flops" [link_summary $placed_slacks] [link_length]]
+
+# the chains with each leaf run walked forward (0) or back (1)
+proc stitch {orientations} {
+    dict for {index groups} $::chain_groups {
+        set net [dict get $::chain_heads $index]
+        foreach group $groups flip [dict get $orientations $index] {
+            foreach inst [expr {$flip ? [lreverse $group] : $group}] {
+                [pin_of $inst SI] connect $net
+                set net [[pin_of $inst QN] getNet]
+            }
+        }
+        [[[ord::get_db_block] findInst scan_out_gate_$index] findITerm A] connect $net
+    }
+}
+
+proc stitch_pattern {pattern} {
+    set orientations {}
+    dict for {index groups} $::chain_groups {
+        set flips {}
+        for {set group 0} {$group < [llength $groups]} {incr group} {
+            lappend flips [switch $pattern {
+                forward { expr 0 }
+                back { expr 1 }
+                odd { expr {$group % 2} }
+                even { expr {1 - $group % 2} }
+            }]
+        }
+        dict set orientations $index $flips
+    }
+    stitch $orientations
+}
+
+# repeaters that fed only the links as placed go
+set loose [lmap inst $scan_flops { [pin_of $inst SI] getNet }]
+foreach index [dict keys $chains] {
+    lappend loose [[[$block findInst scan_out_gate_$index] findITerm A] getNet]
+}
+proc dangling_nets {} {
+    set found 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] == 0} {
+            incr found
+        }
+    }
+    return $found
+}
+set dangling [dangling_nets]
+set cells [llength [$block getInsts]]
+stitch_pattern forward
+foreach net [lsort -unique $loose] {
+    remove_unloaded $net
+}
+puts "scan order: [expr {$cells - [llength [$block getInsts]]}] repeaters that fed only the placed links removed"
+
+# four stitches time every link that a choice of directions can make: all
+# runs forward, all back, and alternating both ways round
+set patterns {forward back odd even}
+foreach pattern $patterns {
+    stitch_pattern $pattern
+    dict set pattern_slacks $pattern [link_slacks]
+}
+
+proc shortfall {pattern inst} {
+    set slack [dict get $::pattern_slacks $pattern [si_name $inst]]
+    expr {max(0.0, $::link_margin - $slack)}
+}
+proc run_cost {group flip} {
+    set cost 0.0
+    set flops [expr {$flip ? [lreverse $group] : $group}]
+    foreach inst [lrange $flops 1 end] {
+        set cost [expr {$cost + [shortfall [expr {$flip ? "back" : "forward"}] $inst]}]
+    }
+    return $cost
+}
+
+# directions of least hold shortfall along each chain
+set orientations {}
+dict for {index groups} $chain_groups {
+    set first [lindex $groups 0]
+    set cost {}
+    set choices {}
+    foreach flip {0 1} {
+        set entry [expr {$flip ? [lindex $first end] : [lindex $first 0]}]
+        lappend cost [expr {[shortfall [expr {$flip ? "back" : "forward"}] $entry] + [run_cost $first $flip]}]
+        lappend choices $flip
+    }
+    for {set group 1} {$group < [llength $groups]} {incr group} {
+        set run [lindex $groups $group]
+        set next_cost {}
+        set next_choices {}
+        foreach flip {0 1} {
+            set entry [expr {$flip ? [lindex $run end] : [lindex $run 0]}]
+            set best inf
+            foreach before {0 1} {
+                if {$before == $flip} {
+                    set pattern [expr {$flip ? "back" : "forward"}]
+                } else {
+                    set pattern [expr {$before == ($group - 1) % 2 ? "odd" : "even"}]
+                }
+                set total [expr {[lindex $cost $before] + [shortfall $pattern $entry]}]
+                if {$total < $best} {
+                    set best $total
+                    set from $before
+                }
+            }
+            lappend next_cost [expr {$best + [run_cost $run $flip]}]
+            lappend next_choices [concat [lindex $choices $from] $flip]
+        }
+        set cost $next_cost
+        set choices $next_choices
+    }
+    dict set orientations $index [lindex $choices [expr {[lindex $cost 0] <= [lindex $cost 1] ? 0 : 1}]]
+}
+stitch $orientations
+set stitched {}
+dict for {index groups} $chain_groups {
+    set flops {}
+    foreach group $groups flip [dict get $orientations $index] {
+        lappend flops {*}[expr {$flip ? [lreverse $group] : $group}]
+    }
+    dict set stitched $index $flops
+}
+set tree_slacks [link_slacks]
+puts [format "scan order: tree order, %s, %.0f um between flops" [link_summary $tree_slacks] [link_length]]
+foreach pattern $patterns {
+    puts "scan order: $pattern, [link_summary [dict get $pattern_slacks $pattern]]"
+}
+
+if {[dangling_nets] > $dangling} {
+    error "scan order: [expr {[dangling_nets] - $dangling}] nets were left without loads"
+}
+
+# links by the tree level at which their two clock paths part
+set kinds {}
+dict for {index flops} $stitched {
+    foreach first [lrange $flops 0 end-1] second [lrange $flops 1 end] {
+        set a [[pin_of $first CLK] getNet]
+        set b [[pin_of $second CLK] getNet]
+        if {$a eq $b} {
+            dict incr kinds leaf
+        } elseif {[dict get $parent_of $a] eq [dict get $parent_of $b]} {
+            dict incr kinds siblings
+        } else {
+            dict incr kinds farther
+        }
+    }
+}
+puts "scan order: links within a leaf, between sibling leaves and farther apart: $kinds"
+
+# record
+set record [open $build/scan_chains.txt w]
+dict for {index flops} $stitched {
+    puts $record "chain $index [lindex $chain_clocks $index] [llength $flops]"
+    foreach inst $flops {
+        puts $record "  [$inst getName]"
+    }
+    puts "scan order: chain $index on [lindex $chain_clocks $index], [llength $flops] flops in [llength [dict get $chain_groups $index]] leaf runs"
+}
+close $record
+
 # setup, then hold at both corners
 # the platform's *xp* pattern bars the HB delay cells; hold repair may use
 # them, which takes about half as many cells as buffers alone

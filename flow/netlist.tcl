@@ -86,3 +86,20 @@ proc synchronizer_stages {asynchronous_ports} {
     }
     list $first $second
 }
+
+# a net left without loads, with the repeaters and tie cells that drove
+# only it, up to the first other cell
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![is_repeater $inst] && ![regexp {^TIE} [[$inst getMaster] getName]]} return
+        set input [$inst getFirstInput]
+        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $inst
+        if {$upstream ne "NULL"} {
+            remove_unloaded $upstream
+        }
+    }
+    odb::dbNet_destroy $net
+}

@@ -40,22 +40,6 @@ foreach clock [lsort -unique $chain_clocks] {
     }
 }
 
-# the tie and buffers that held a scan output low until now
-proc remove_unloaded {net} {
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![is_repeater $inst] && ![regexp {^TIE} [[$inst getMaster] getName]]} return
-        set input [$inst getFirstInput]
-        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $inst
-        if {$upstream ne "NULL"} {
-            remove_unloaded $upstream
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
 # output gate
 # each scan output is its chain tail ANDed with scan_en, so that it stays at 0
 # outside shift as the rtl drives it; the gate takes the commonest flavour of
@@ -76,7 +60,7 @@ set core [$block getCoreArea]
 
 # stitch
 # SDFH has only QN, so every flop inverts the shifted data once
-set record [open $build/scan_chains.txt w]
+set record [open $build/scan_chains_placed.txt w]
 foreach index [lsort -integer [dict keys $chains]] {
     set flops [dict get $chains $index]
     set input [$block findBTerm "scan_in\[$index\]"]
