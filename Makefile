@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: pictures vt-check-fails vt-final withdrawn-compare withdrawn-compare-fails flow-checks-fail ci-scan-shift signoff
-.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails
+.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails scan-order scan-order-fails
 .PHONY: all platform release-check release-check-fails synth floorplan place place-check vt-check equivalence \
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
 
@@ -382,7 +382,8 @@ release-check-fails:
 	done
 	@echo "release check failed on every case in tests/cases/release, as it must"
 
-# equivalence of the last netlist of the layout with the rtl, scan held off
+# equivalence of the last netlist of the layout with the rtl, scan held off, so that the gated scan
+# outputs must be 0 as the rtl drives them
 EQ_DIR := $(BUILD)/eq
 EQ_NETLIST ?= $(PLACED_NETLIST)
 
@@ -395,7 +396,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_DIR)/in $@
 	mkdir -p $(EQ_DIR)/in
 	$(REF_CMD)
-	python3 scripts/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
 	cp $(EQ_JOB) $(EQ_DIR)/job.yaml
 	$(EQ_CMD)
@@ -422,11 +423,15 @@ bench-verilator: $(VERILATED)
 bench-simulator:
 	python3 scripts/run_bench.py --logs $(BENCH_DIR)/simulator -- $(SIM_CMD)
 
-# scan shift on the last netlist of the layout: each chain traced against the stitch record, then
-# flushed in shift mode; final.v once routing has run, else the placed netlist
+# scan shift on the last netlist of the layout: each chain traced to its output gate and against the
+# stitch record, then flushed in shift mode; final.v once routing has run, else the placed netlist.
+# The clock tree stage stitches the chains again, so a netlist from it on takes that stage's record
+# and the placed netlist the placement's
 DFT_DIR := $(BUILD)/dft
 SCAN_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/detail_place.v)
-SCAN_RECORD := $(PNR_DIR)/scan_chains.txt
+ROUTED_SCAN_RECORD := $(PNR_DIR)/scan_chains.txt
+PLACED_SCAN_RECORD := $(PNR_DIR)/scan_chains_placed.txt
+SCAN_RECORD ?= $(if $(filter $(PLACED_NETLIST) $(PNR_DIR)/detail_place.v,$(SCAN_NETLIST)),$(PLACED_SCAN_RECORD),$(ROUTED_SCAN_RECORD))
 SCAN_SWAP := tests/cases/scan/swap_in_chain.txt
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 GATE_MODELS := --lib-dir $(LIB_DIR) --model tb/cells/ICGx1_ASAP7_75t_L.v $(addprefix --macro ,$(MACRO_MODELS))
@@ -445,13 +450,14 @@ scan-shift-fails:
 	fi
 	@echo "scan shift failed on $(SCAN_SWAP), as it must"
 
-# four-state reset runs of the rtl and the synthesized netlist from an unknown start
+# four-state reset runs of the rtl, the synthesized netlist and the last netlist of the layout from an
+# unknown start; the scan outputs must be known too
 RESET_DIR := $(DFT_DIR)/reset
-RESET_NETLISTS ?= $(SYNTH_NETLIST)
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(SCAN_NETLIST)
 RESET_BREAK := tests/cases/reset/apb_pready_no_reset.patch
 RESET_INPUTS = --rtl $(RTL_FILES) $(wildcard tb/cells/*.v) $(GATE_MODELS) --bench tests/reset/reset_xcheck_tb.sv
 
-reset-xcheck: $(SYNTH_NETLIST)
+reset-xcheck: $(RESET_NETLISTS)
 	python3 scripts/reset_xcheck.py $(RESET_INPUTS) $(addprefix --netlist ,$(RESET_NETLISTS)) --out $(RESET_DIR) \
 		-- $(RESET_SIM_CMD)
 
@@ -465,29 +471,19 @@ reset-xcheck-fails:
 	fi
 	@echo "reset check failed on $(RESET_BREAK), as it must"
 
-# metal revision 1 ANDs every scan output with scan_en; both checks take --gated for its netlist.
-# Copies of the placed netlist with every output gated so, and with the output of the planted
-# case left as it is: both checks must pass the first and fail the second
-GATED_DIR := $(DFT_DIR)/gated
+# a copy of the placed netlist with the output gate of the planted case's chain bypassed: the trace
+# and the reset check must each fail on it
+BYPASS_DIR := $(DFT_DIR)/bypass
 SCAN_UNGATED := tests/cases/scan/ungated_output.txt
-GATE_SCAN = python3 tests/scan/gate_scan_outputs.py
-SCAN_GATED_INPUTS = --record $(SCAN_RECORD) $(GATE_MODELS) --bench tests/scan/scan_shift_tb.sv --gated
-.PHONY: scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails
+.PHONY: scan-shift-ungated-fails reset-xcheck-ungated-fails
 
-$(GATED_DIR)/gated.v: $(PLACED_NETLIST) tests/scan/gate_scan_outputs.py
+$(BYPASS_DIR)/ungated.v: $(PLACED_NETLIST) tests/scan/bypass_scan_gate.py $(SCAN_UNGATED)
 	@mkdir -p $(@D)
-	$(GATE_SCAN) $< -o $@ > $@.log
+	python3 tests/scan/bypass_scan_gate.py $< $(SCAN_UNGATED) -o $@ > $@.log
 
-$(GATED_DIR)/ungated.v: $(PLACED_NETLIST) tests/scan/gate_scan_outputs.py $(SCAN_UNGATED)
-	@mkdir -p $(@D)
-	$(GATE_SCAN) $< --ungated $(SCAN_UNGATED) -o $@ > $@.log
-
-scan-shift-gated: $(GATED_DIR)/gated.v
-	python3 scripts/scan_shift.py --netlist $< $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/scan_gated -- $(SCAN_SIM_CMD)
-
-scan-shift-gated-fails: $(GATED_DIR)/ungated.v
-	@python3 scripts/scan_shift.py --netlist $< $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/scan_ungated \
-	  -- $(SCAN_SIM_CMD) | tee $(DFT_DIR)/scan_ungated.log; status=$${PIPESTATUS[0]}; \
+scan-shift-ungated-fails: $(BYPASS_DIR)/ungated.v
+	@python3 scripts/scan_shift.py --netlist $< --record $(PLACED_SCAN_RECORD) $(GATE_MODELS) --bench tests/scan/scan_shift_tb.sv \
+	  --out $(DFT_DIR)/scan_ungated -- $(SCAN_SIM_CMD) | tee $(DFT_DIR)/scan_ungated.log; status=$${PIPESTATUS[0]}; \
 	chain=$$(grep -v '^#' $(SCAN_UNGATED) | tr -d ' '); \
 	if [ $$status -ne 1 ] || ! grep -qF "FAULT chain $$chain: scan_out[$$chain] is not gated with scan_en" \
 	    $(DFT_DIR)/scan_ungated.log; then \
@@ -495,17 +491,33 @@ scan-shift-gated-fails: $(GATED_DIR)/ungated.v
 	fi
 	@echo "scan shift failed on $(SCAN_UNGATED), as it must"
 
-reset-xcheck-gated: $(GATED_DIR)/gated.v
-	python3 scripts/reset_xcheck.py $(RESET_INPUTS) --netlist $< --gated --out $(RESET_DIR)_gated -- $(RESET_SIM_CMD)
-
-reset-xcheck-gated-fails: $(GATED_DIR)/ungated.v
-	@python3 scripts/reset_xcheck.py $(RESET_INPUTS) --netlist $< --gated --out $(RESET_DIR)_ungated \
+reset-xcheck-ungated-fails: $(BYPASS_DIR)/ungated.v
+	@python3 scripts/reset_xcheck.py $(RESET_INPUTS) --netlist $< --out $(RESET_DIR)_ungated \
 	  -- $(RESET_SIM_CMD) | tee $(DFT_DIR)/reset_ungated.log; status=$${PIPESTATUS[0]}; \
 	chain=$$(grep -v '^#' $(SCAN_UNGATED) | tr -d ' '); \
 	if [ $$status -ne 1 ] || ! grep -qF "scan_out[$$chain] is x" $(DFT_DIR)/reset_ungated.log; then \
 	  echo "reset check did not fail on $(SCAN_UNGATED) (exit $$status)"; exit 1; \
 	fi
 	@echo "reset check failed on $(SCAN_UNGATED), as it must"
+
+# chain order: every link of the routed chains joins flops of one leaf net or of sibling leaves, but
+# for a bounded few, and the layout follows the record; the planted record interleaves three leaves
+SCAN_ORDER_DEF ?= $(PNR_DIR)/final.def
+SCAN_ORDER_CASE := tests/cases/scan
+
+scan-order: $(SCAN_ORDER_DEF)
+	python3 scripts/check_scan_order.py $(SCAN_ORDER_DEF) --record $(ROUTED_SCAN_RECORD)
+
+scan-order-fails:
+	@mkdir -p $(DFT_DIR)
+	@python3 scripts/check_scan_order.py $(SCAN_ORDER_CASE)/order_small.def --record $(SCAN_ORDER_CASE)/order_interleaved.txt \
+	  > $(DFT_DIR)/order_fails.log; status=$$?; \
+	cat $(DFT_DIR)/order_fails.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'leaf clk1 comes back at flop 3 f2' $(DFT_DIR)/order_fails.log \
+	    || ! grep -qF '3 links join flops whose leaves are not siblings' $(DFT_DIR)/order_fails.log; then \
+	  echo "scan order check did not fail on $(SCAN_ORDER_CASE)/order_interleaved.txt (exit $$status)"; exit 1; \
+	fi
+	@echo "scan order check failed on $(SCAN_ORDER_CASE)/order_interleaved.txt, as it must"
 
 # requirement 7: the workload with the eight-macro array and with a model of
 # the withdrawn shape gives the same outputs in every cycle
@@ -618,13 +630,14 @@ ECO_GATE_MODELS = --lib-dir $(LIB_DIR) --model $(ECO_SOURCE)/tb/cells/ICGx1_ASAP
 .PHONY: eco-scan-shift eco-reset-xcheck
 
 eco-scan-shift: $(ECO_NETLIST)
-	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) $(SCAN_GATED_INPUTS) --out $(DFT_DIR)/eco1_scan \
+	python3 scripts/scan_shift.py --netlist $(ECO_NETLIST) --record $(ROUTED_SCAN_RECORD) $(GATE_MODELS) \
+	  --bench tests/scan/scan_shift_tb.sv --out $(DFT_DIR)/eco1_scan \
 	  -- $(SCAN_SIM_CMD)
 
 # the patched rtl, the reference netlist and the final netlist
 eco-reset-xcheck: $(ECO_SOURCE)/applied.sha256 $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_NETLIST)
 	python3 scripts/reset_xcheck.py --rtl $(ECO_RTL_FILES) $(wildcard $(ECO_SOURCE)/tb/cells/*.v) $(ECO_GATE_MODELS) \
-	  --bench tests/reset/reset_xcheck_tb.sv --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_NETLIST) --gated \
+	  --bench tests/reset/reset_xcheck_tb.sv --netlist $(ECO_SYNTH_DIR)/$(TOP).v --netlist $(ECO_NETLIST) \
 	  --out $(DFT_DIR)/eco1_reset -- $(RESET_SIM_CMD)
 
 # the bound on the nets that the change routes again: those that its connection list touches in
@@ -801,7 +814,7 @@ signoff-early: $(PLACED_DEF)
 # the whole sign-off from a clean checkout: the base layout to GDS and both its levels, metal
 # revision 1 on it and both of its levels, then the project's own checks of what the command does
 # not measure, and the hand-off views of the shipped layout
-SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift reset-xcheck withdrawn-compare \
+SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift scan-order reset-xcheck withdrawn-compare \
 	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
 
 # SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
@@ -826,7 +839,7 @@ CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-fina
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
 	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail equivalence signoff-early \
-	ci-scan-shift scan-shift-fails scan-shift-gated scan-shift-gated-fails reset-xcheck-gated reset-xcheck-gated-fails \
+	ci-scan-shift scan-shift-fails scan-shift-ungated-fails reset-xcheck-ungated-fails scan-order-fails \
 	eco-refusals eco-route-fails
 
 ci-scan-shift: $(PLACED_NETLIST)

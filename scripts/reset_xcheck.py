@@ -57,9 +57,6 @@ def main():
     parser.add_argument("--macro", action="append", default=[], type=pathlib.Path, help="a macro model")
     parser.add_argument("--bench", required=True, type=pathlib.Path)
     parser.add_argument("--patch", type=pathlib.Path, help="a change applied to a copy of the rtl")
-    parser.add_argument("--gated", action="store_true",
-                        help="a metal revision's rtl and netlists, whose scan outputs are gated with scan_en, so "
-                             "scan_out must be known too")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--timeout", type=float, default=600)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="the simulation command, after --")
@@ -86,22 +83,20 @@ def main():
         for netlist in args.netlist:
             runs[str(netlist)] = [str(cells)] + [str(macro) for macro in args.macro] + [str(netlist)]
 
-    # the bench must say that it watched the scan outputs, so that a plusarg it ignores is no pass
-    plusargs = ["+scan_out"] if args.gated else []
-    watched = "scan outputs checked" if args.gated else "scan outputs not checked"
-    outputs = "every control and scan output" if args.gated else "every control output"
+    # the bench must say that it watched the scan outputs, so that an older bench is no pass
+    watched = "scan outputs checked"
 
     faults = []
     for name, files in runs.items():
         log = args.out / (re.sub(r"[^\w.-]", "_", name) + ".log")
-        text, status = step([*command, *files, str(args.bench), *plusargs], log, args.timeout)
+        text, status = step([*command, *files, str(args.bench)], log, args.timeout)
         lines = [line.strip() for line in text.splitlines() if line.strip()]
         verdicts = [line for line in lines if re.fullmatch(r"RESET (PASS|FAIL)", line)]
         unknown = [line for line in lines if line.startswith("X ")]
         if watched not in lines:
             give_up(f"the {name} run did not say '{watched}' ({log})", text)
         if verdicts == ["RESET PASS"] and status == 0 and not unknown:
-            print(f"pass  {name}: {outputs} known once its reset acted")
+            print(f"pass  {name}: every control and scan output known once its reset acted")
         elif verdicts == ["RESET FAIL"] and unknown:
             print(f"FAIL  {name}")
             print("\n".join(f"      {line}" for line in unknown))

@@ -155,7 +155,7 @@ def output_gate(netlist, index):
     return (name, netlist.pins[name][tails[0]], inversions), None
 
 
-def trace(netlist, chain_count, gated=False):
+def trace(netlist, chain_count):
     faults = []
     chains = {}
     for index in range(chain_count):
@@ -164,13 +164,12 @@ def trace(netlist, chain_count, gated=False):
         if net not in netlist.outputs:
             faults.append(f"chain {index}: no port {net}")
             continue
-        # a metal revision gates every scan output, and the chain is traced on from the gate's other input
-        if gated:
-            found, fault = output_gate(netlist, index)
-            if fault:
-                faults.append(fault)
-            else:
-                gate, net, inverters = found
+        # every scan output is gated, and the chain is traced on from the gate's other input
+        found, fault = output_gate(netlist, index)
+        if fault:
+            faults.append(fault)
+        else:
+            gate, net, inverters = found
         while True:
             (name, pin), inversions = netlist.source_of(net)
             inverters += inversions
@@ -225,7 +224,7 @@ def command_trace(args):
     netlist = Netlist(args.netlist, args.cell_models)
     record = read_record(args.record) if args.record else None
     chain_count = max(record) + 1 if record else len([n for n in netlist.outputs if n.startswith("scan_out[")])
-    chains, faults = trace(netlist, chain_count, args.gated)
+    chains, faults = trace(netlist, chain_count)
     if record:
         faults += compare(chains, record)
 
@@ -274,8 +273,7 @@ def command_trace(args):
         print(f"FAULT {fault}")
     if faults:
         sys.exit(1)
-    gates = ", each scan output gated with scan_en" if args.gated else ""
-    print(f"trace passed: {chain_count} chains match {args.record or 'the netlist'}{gates}")
+    print(f"trace passed: {chain_count} chains match {args.record or 'the netlist'}, each scan output gated with scan_en")
 
 
 def command_swap(args):
@@ -312,8 +310,6 @@ def main():
     tracing.add_argument("netlist", type=pathlib.Path)
     tracing.add_argument("--cell-models", required=True, type=pathlib.Path, help="cell models, for pin directions")
     tracing.add_argument("--record", type=pathlib.Path, help="the chain order that the stitch stage wrote")
-    tracing.add_argument("--gated", action="store_true",
-                         help="every scan output is the chain tail ANDed with scan_en, as in a metal revision")
     tracing.add_argument("--out", required=True, type=pathlib.Path)
     tracing.set_defaults(run=command_trace)
 

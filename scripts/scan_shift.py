@@ -40,8 +40,6 @@ def main():
     parser.add_argument("--macro", action="append", default=[], type=pathlib.Path, help="a macro model")
     parser.add_argument("--bench", required=True, type=pathlib.Path)
     parser.add_argument("--swap", type=pathlib.Path, help="a case naming two flops whose scan inputs are swapped")
-    parser.add_argument("--gated", action="store_true",
-                        help="a metal revision's netlist, whose scan outputs are the chain tails ANDed with scan_en")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--timeout", type=float, default=1200)
     parser.add_argument("command", nargs=argparse.REMAINDER, help="the simulation command, after --")
@@ -62,8 +60,7 @@ def main():
             shutil.copyfile(args.record, record)
     except OSError as error:
         give_up(str(error))
-    gated = ", scan outputs gated" if args.gated else ""
-    print(f"netlist {args.netlist}" + (f", stitch record {args.record}" if record else "") + gated)
+    print(f"netlist {args.netlist}" + (f", stitch record {args.record}" if record else ""))
 
     if args.swap:
         text, status = step([sys.executable, SCRIPTS / "scan_chains.py", "swap", netlist, args.swap,
@@ -85,7 +82,6 @@ def main():
     words = [sys.executable, SCRIPTS / "scan_chains.py", "trace", netlist, "--cell-models", cells,
              "--out", args.out]
     words += ["--record", record] if record else []
-    words += ["--gated"] if args.gated else []
     text, status = step(words, args.out / "trace.log", 300)
     if status not in (0, FAULT) or not (args.out / "scan_chains_pkg.sv").exists():
         give_up("the chains could not be traced", text)
@@ -110,8 +106,7 @@ def main():
         return
     failed = [number for number, state in chains if state == "FAIL"]
     if not traced:
-        ungated = " or leaves a scan output ungated" if args.gated else ""
-        print(f"trace FAILED: the netlist departs from the stitch record{ungated}")
+        print("trace FAILED: the netlist departs from the stitch record or leaves a scan output ungated")
     if not flushed:
         print(f"flush FAILED on chain {', '.join(failed)}")
     sys.exit(FAULT)

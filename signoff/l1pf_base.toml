@@ -5,8 +5,11 @@ def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
 # scan
+# scan_out is not listed: each scan output is its chain tail ANDed with scan_en, so with scan_en
+# held at 0 it is 0 in functional mode, as the rtl drives it, and equivalence and the rtl checks
+# compare it like any other output
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched by location after the first global placement, so the synthesized netlist has no chains"
+reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement and again after the clock tree, so the synthesized netlist has no chains; scan_out is not inserted, because its AND with scan_en makes it 0 in functional mode as the rtl drives it"

@@ -88,13 +88,9 @@ module reset_xcheck_tb;
                                        "scan_out[0]"};
   string apb_names [APB_OUTPUTS] = '{"apb_pready", "apb_pslverr", "scan_out[8]"};
 
-  // the scan outputs count only where a metal revision gates them with scan_en (+scan_out); otherwise
-  // they are masked to 0 here, since the chains end on data flops without reset
-  localparam logic [CORE_OUTPUTS-1:0] CORE_SCAN = {7'b0, 8'hff};
-  localparam logic [APB_OUTPUTS-1:0] APB_SCAN = 3'b001;
-  bit check_scan_out = 1'b0;
-  wire [CORE_OUTPUTS-1:0] core_watched = check_scan_out ? core_outputs : core_outputs & ~CORE_SCAN;
-  wire [APB_OUTPUTS-1:0] apb_watched = check_scan_out ? apb_outputs : apb_outputs & ~APB_SCAN;
+  // the scan outputs are ANDed with scan_en, which the bench holds low, so they count like any other
+  wire [CORE_OUTPUTS-1:0] core_watched = core_outputs;
+  wire [APB_OUTPUTS-1:0] apb_watched = apb_outputs;
 
   string phase = "start";
   int core_edges = -1;
@@ -166,8 +162,7 @@ module reset_xcheck_tb;
   endtask
 
   initial begin
-    check_scan_out = $test$plusargs("scan_out");
-    $display("scan outputs %s", check_scan_out ? "checked" : "not checked");
+    $display("scan outputs checked");
     settle(5);
     $display("before any reset: core outputs %b, apb outputs %b", core_outputs, apb_outputs);
     phase = "core reset alone";
