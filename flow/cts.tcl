@@ -377,12 +377,12 @@ set spread {}
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
     set indexes [lsearch -all $chain_clocks $clock]
-    set root [[$block findBTerm $clock] getNet]
+    set tree_root [[$block findBTerm $clock] getNet]
     set port [[$block findBTerm "scan_in\[[lindex $indexes 0]\]"] getBBox]
     set walk_x [$port xMin]
     set walk_y [$port yMin]
     set walk_order {}
-    walk_tree $root
+    walk_tree $tree_root
     set size [expr {([llength $walk_order] + [llength $indexes] - 1) / [llength $indexes]}]
     set start 0
     foreach index $indexes {
