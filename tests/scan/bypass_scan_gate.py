@@ -43,7 +43,7 @@ def main():
     # every load of the gate's output takes the chain tail instead
     edits = []
     for match in INSTANCE.finditer(text):
-        if match is found[0] or match[1] in ("module", "input", "output", "wire", "assign"):
+        if match.start() == found[0].start() or match[1] in ("module", "input", "output", "wire", "assign"):
             continue
         for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+ |[^()\s]*)\s*\)", match[3]):
             if plain(pin[2]) == plain(gated):
@@ -54,7 +54,7 @@ def main():
         text = text[:start] + raw(tail) + text[end:]
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(text)
-    print(f"scan_out[{chain}]: {gate} bypassed, {len(edits)} loads of {plain(gated)} moved to {plain(tail)}")
+    print(f"scan_out[{chain}]: {gate} bypassed, {len(edits)} load(s) of {plain(gated)} moved to {plain(tail)}")
 
 
 if __name__ == "__main__":
