@@ -351,6 +351,7 @@ proc walk_tree {net} {
             continue
         }
         set left [dict get $leaf_flops $what]
+        set run {}
         while {[llength $left]} {
             set best 0
             set nearest inf
@@ -366,10 +367,45 @@ proc walk_tree {net} {
             }
             set inst [lindex $left $best]
             set left [lreplace $left $best $best]
-            lappend walk_order $inst
+            lappend run [list $inst {*}[flop_xy $inst]]
             lassign [flop_xy $inst] walk_x walk_y
         }
+        set run [untangle $run]
+        lappend walk_order {*}[lmap entry $run { lindex $entry 0 }]
+        lassign [lrange [lindex $run end] 1 2] walk_x walk_y
     }
+}
+
+# a run shortened by reversing stretches of it while that helps (2-opt),
+# its first flop kept
+proc untangle {run} {
+    set count [llength $run]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            lassign [lindex $run $i] - ax ay
+            lassign [lindex $run $i+1] - bx by
+            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                lassign [lindex $run $j] - cx cy
+                set before $ab
+                set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+                if {$j + 1 < $count} {
+                    lassign [lindex $run $j+1] - dx dy
+                    set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+                    set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+                }
+                if {$after < $before} {
+                    set run [concat [lrange $run 0 $i] [lreverse [lrange $run $i+1 $j]] [lrange $run $j+1 end]]
+                    lassign [lindex $run $i+1] - bx by
+                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+                    set improved 1
+                }
+            }
+        }
+    }
+    return $run
 }
 
 # each clock's walk, cut into its chains of equal length
@@ -425,7 +461,8 @@ foreach index [dict keys $chains] {
     dict set chain_heads $index $net
 }
 
-# hold slack of every scan link at the fast corner, and the link lengths
+# hold slack of every scan link at the fast corner, and the link lengths;
+# a link counts as short by what it lacks of the hold repair's margin below
 set link_margin 10
 set si_pins [get_pins -quiet [lmap inst $scan_flops { string cat [$inst getName] /SI }]]
 proc si_name {inst} {
@@ -474,7 +511,7 @@ proc link_length {} {
     expr {double($length) / $dbu}
 }
 set placed_slacks [link_slacks]
-puts [format "scan order: placement order, %s, %.0f um between flops" [link_summary $placed_slacks] [link_length]]
+puts [format "scan order: placement order, %s, %.0f um of links" [link_summary $placed_slacks] [link_length]]
 
 # the chains with each leaf run walked forward (0) or back (1)
 proc stitch {orientations} {
@@ -530,8 +567,11 @@ foreach net [lsort -unique $loose] {
 }
 puts "scan order: [expr {$cells - [llength [$block getInsts]]}] repeaters that fed only the placed links removed"
 
-# four stitches time every link that a choice of directions can make: all
-# runs forward, all back, and alternating both ways round
+# directions
+# each run's direction is chosen from timed slack, because the clock
+# arrivals within a leaf differ by a fraction of a ps and the wire and load
+# of each link matter more. Four stitches time every link that a choice of
+# directions can make: all runs forward, all back, and alternating both ways
 set patterns {forward back odd even}
 foreach pattern $patterns {
     stitch_pattern $pattern
@@ -599,7 +639,7 @@ dict for {index groups} $chain_groups {
     dict set stitched $index $flops
 }
 set tree_slacks [link_slacks]
-puts [format "scan order: tree order, %s, %.0f um between flops" [link_summary $tree_slacks] [link_length]]
+puts [format "scan order: tree order, %s, %.0f um of links" [link_summary $tree_slacks] [link_length]]
 foreach pattern $patterns {
     puts "scan order: $pattern, [link_summary [dict get $pattern_slacks $pattern]]"
 }
