@@ -102,7 +102,7 @@ def command_check(args):
     count = len([name for name in netlist.outputs if name.startswith("scan_out[")])
     if not count:
         raise ValueError(f"{args.netlist} has no scan_out port")
-    traced, faults = trace(netlist, count, args.gated)
+    traced, faults = trace(netlist, count)
     faults += compare(view, traced)
     for index, chain in sorted(view.items()):
         print(f"chain {index}  {chain['clock']:9} {chain['length']:>5} flops  head {chain['head']}  tail {chain['tail']}")
@@ -129,7 +129,6 @@ def main():
     checking.add_argument("view", type=pathlib.Path)
     checking.add_argument("--netlist", required=True, type=pathlib.Path)
     checking.add_argument("--cell-models", required=True, type=pathlib.Path, help="cell models, for pin directions")
-    checking.add_argument("--gated", action="store_true", help="every scan output is the chain tail ANDed with scan_en")
     checking.set_defaults(run=command_check)
 
     args = parser.parse_args()
