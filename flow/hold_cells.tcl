@@ -255,6 +255,15 @@ foreach bterm [$block getBTerms] {
 foreach capture $captures {
     lassign $capture name object pin capture_inst
     lassign [source_above [$object getNet]] source nets repeaters holds
+
+    # a scan output's link runs from the chain tail into its gate with scan_en
+    if {[string match port:scan_out* $name] && [string match scan_out_gate_*/Y $source]} {
+        set gate [$block findInst [file dirname $source]]
+        lassign [source_above [[$gate findITerm A] getNet]] source more more_repeaters more_holds
+        lappend nets {*}$more
+        incr repeaters $more_repeaters
+        incr holds $more_holds
+    }
     if {$source eq ""} {
         error "scan links: nothing drives $name"
     }
