@@ -65,6 +65,17 @@ set spare_flop DFFHQNx1_ASAP7_75t_L
 set spare_tie TIELOx1
 set spare_record spares.txt
 
+# hold repair, ps of slack above the 8 ps uncertainty at every corner
+# each stage aims at the 5 ps that sign-off keeps at FF for the shader core,
+# plus the 90th percentile of the amount by which its parasitics read hold
+# above sign-off's extraction at FF, over the ends under 30 ps (run base-2a:
+# tree +1.8 ps, global routes +1.5, the ECO's extraction +1.4). The ECO stage
+# repairs only the ends under its floor
+set hold_margin_tree 7
+set hold_margin_route 7
+set hold_floor_eco 6
+set hold_margin_eco 7
+
 # scan
 set asynchronous_ports {core_rst_n apb_rst_n}
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_clk}

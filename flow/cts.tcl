@@ -110,13 +110,13 @@ proc mean_arrival {registers scene} {
 # macros on the register tree
 # each macro gets a strong buffer of its own beside its clock pin, fed one to
 # three levels above the leaf buffers; of the six tree nets nearest to it at
-# each level, the buffer takes the one that clocks the macro closest to 20 ps
-# ahead of the registers that launch into it, at both corners, where a late
-# macro counts three times. That pays part of the macros' 50 ps of hold and
-# starts their read data early. A net that leaves the macro less than 5 ps
-# ahead at either corner is taken only where no other is. The nearest nets
-# overall are nearly all first-level ones, and from those alone data macros 0
-# to 2 stayed under 5 ps ahead at the fast corner
+# each level, the buffer takes the one that clocks the macro closest to its
+# lead ahead of the registers that launch into it, at both corners, where a
+# late macro counts three times. That pays part of the macros' 50 ps of hold
+# and starts their read data early. A net that leaves the macro less than
+# 5 ps ahead at either corner is taken only where no other is. The nearest
+# nets overall are nearly all first-level ones, and from those alone data
+# macros 0 to 2 stayed under 5 ps ahead at the fast corner
 proc tree_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -164,7 +164,12 @@ dict for {level nets} $tree_levels {
     dict set tree_levels $level [lsort -unique $nets]
 }
 set tree_nets [lsort -unique [concat {*}[dict values $tree_levels]]]
-set macro_lead 20
+# leads of 40 ps at FF and 60 ps at SS took the hold cells on macro inputs
+# from 672 to 492 against 30 and 45 (runs base-2a and base-2b), and setup
+# into the macros keeps over 100 ps at 1.0 GHz. At 50 and 75 ps they fell to
+# 73, but the upper tree nets' new loads made the input port registers later
+# and added 632 cells there (run base-2c)
+set macro_lead {slow 60 fast 40}
 set macro_least_lead 5
 set per_level 6
 set dbu [$block getDbUnitsPerMicron]
@@ -195,24 +200,25 @@ proc try_nets {name buffer pins targets nets} {
         foreach scene {slow fast} target $targets {
             set late [expr {[clock_arrival [get_pins $name/[lindex $pins 0]] $scene] - $target}]
             set miss [expr {$miss + ($late > 0 ? 3 * $late : -$late)}]
-            if {$late > $::macro_lead - $::macro_least_lead} {
+            if {$late > [dict get $::macro_lead $scene] - $::macro_least_lead} {
                 set behind 1
             }
         }
-        lappend tried [list $behind $miss $net]
+        lappend tried [list $behind $miss $net $late]
     }
     return $tried
 }
 
 # the second round sees the loads that the first put on shared nets. Nets
 # of the fourth level are offered only to a macro that no net of the first
-# three leaves the least lead ahead at both corners: taken by every macro,
+# three leaves the least lead ahead at both corners, or brings within 5 ps of
+# its lead at FF: taken by every macro against the release 1.2 lead of 20 ps,
 # they pulled the macros 50 ps ahead at SS and cost 3 ps of hold at FF
 foreach round {1 2} {
     dict for {name buffer} $macro_buffers {
         set pins [dict get $macro_clocks $name]
         lassign [$buffer getLocation] x y
-        set targets [lmap scene {slow fast} { expr {[mean_arrival [dict get $macro_registers $name] $scene] - $macro_lead} }]
+        set targets [lmap scene {slow fast} { expr {[mean_arrival [dict get $macro_registers $name] $scene] - [dict get $macro_lead $scene]} }]
         set candidates {}
         dict for {level nets} $tree_levels {
             set nearest [lsort -real -index 1 [lmap net $nets { list $net {*}[nearest_pin $net $x $y] }]]
@@ -221,7 +227,7 @@ foreach round {1 2} {
         set near [lsort -unique [concat [dict get $candidates 1] [dict get $candidates 2] [dict get $candidates 3]]]
         set tried [try_nets $name $buffer $pins $targets $near]
         set best [lindex [lsort -integer -index 0 [lsort -real -index 1 $tried]] 0]
-        if {[lindex $best 0]} {
+        if {[lindex $best 0] || [lindex $best 3] > 5} {
             set farther [lsort -unique [lmap net [dict get $candidates 4] { expr {$net in $near ? [continue] : $net} }]]
             lappend tried {*}[try_nets $name $buffer $pins $targets $farther]
             set best [lindex [lsort -integer -index 0 [lsort -real -index 1 $tried]] 0]
@@ -682,7 +688,7 @@ close $record
 repair_timing -setup
 set before [get_cells *]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin_tree
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 report_added_cells $before hold
 

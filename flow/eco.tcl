@@ -106,11 +106,9 @@ set before [corner_timing]
 # scan_en high and in its 10 ns period, which hold does not depend on, so
 # one repair covers the hold of both modes and setup binds in this one
 
-# hold repair takes the ends under 1 ps, since this extraction read hold up
-# to 0.5 ps above sign-off's on the release 1.0 layout, and aims them at the
-# 10 ps that the tree and route stages keep
-set hold_floor 1
-set hold_margin 10
+# hold repair on this extraction
+set hold_floor $hold_floor_eco
+set hold_margin $hold_margin_eco
 
 set setup_misses [lindex [dict get $before slow max] 2]
 set hold_misses [hold_ends_under $hold_floor]

@@ -36,7 +36,7 @@ report_corners
 repair_timing -setup
 set before [get_cells *]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin_route
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 report_added_cells $before "hold on global routes"
 detailed_placement
