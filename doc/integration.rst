@@ -35,9 +35,10 @@ Grade                      ``core_clk`` period  L2 answers old requests within
 =========================  ===================  ==============================
 
 Both bounds are at least the 1.14 us of release 1.1 at 900 MHz, so one L2
-that met that bound serves both grades. Release 1.1 and the base layout of
-release 1.2 (metal revision 0) had a quiet period of 1,024 cycles, 1.14 us at
-900 MHz and 1.02 us at 1.0 GHz.
+that met that bound serves both grades. Release 1.1 and base revision 1
+without its metal revision had a quiet period of 1,024 cycles, 1.14 us at
+900 MHz and 1.02 us at 1.0 GHz. Base revision 2 has the 1,152 cycles in its
+base layers.
 
 The block can drop ``l2_req_valid`` without a transfer when its core domain
 enters reset. The L2 must then forget that request.
@@ -236,18 +237,26 @@ every chain of the final netlist and gives the inversion of each.
 Synchronizer and reset synchronizer flops are not on the chains. In
 functional mode ``scan_en`` must be held at 0.
 
-From metal revision 1 each ``scan_out[n]`` is the chain tail ANDed with
-``scan_en``, so the scan outputs are 0 in functional mode, known from the
-first clock edge and quiet while the function runs. In shift mode they carry
-the chains as before. In the base layout (metal revision 0) they followed the
-chain tails, which are functional flops without reset.
+Each ``scan_out[n]`` is the chain tail ANDed with ``scan_en`` by an AND2
+in the base layers, so the scan outputs are 0 in functional mode, known
+from the first clock edge and quiet while the function runs. In shift mode
+they carry the chains. Release 1.2 had the same gating from spare cells in
+metal revision 1.
+
+The chains of base revision 2 follow the clock tree, not the placement, so
+their order differs from release 1.2's, and test patterns must be made
+again. The hand-off view ``l1pf_scan_chains.txt`` gives each chain's clock,
+length, scan ports, head, tail and the order of its flops from ``scan_in``
+to ``scan_out``. The flops have only inverted outputs, so the data is
+inverted once at each flop, and ``make scan-shift`` gives the resulting
+inversion of each chain.
 
 
 Revisions and metal-only changes
 --------------------------------
 
-The REVISION register (APB 0x018) reads 0x0000_0101 in release 1.2: base
-revision 1 in bits 15:8 and metal revision 1 in bits 7:0. The base revision
+The REVISION register (APB 0x018) reads 0x0000_0200 in release 1.3: base
+revision 2 in bits 15:8 and metal revision 0 in bits 7:0. The base revision
 changes only with new base layers. Each metal revision bit is a net beside
 the APB registers wired to one cell of a TIEHI and TIELO pair that stands
 next to it, so a later metal revision changes wires only.
@@ -256,15 +265,17 @@ The layout carries 46 groups of spare cells on a 20.16 um grid, each with two
 INVx1, an INVx2, a BUFx2, a BUFx4, a NAND2x1, two NOR2x1, an AND2x2, an
 OR2x2, an XOR2x1, an AO22x1, an AOI21x1, an OAI21x1 (RVT) and a DFFHQNx1
 (LVT), their inputs tied low and outputs open. The hand-off spare list gives
-every spare cell and tie cell with its master, function and place, and marks
-those that metal revision 1 uses (11 spare cells and the tie pair of bit 0).
+every spare cell and tie cell with its master, function and place. In base
+revision 2 all of them are free.
 
-Metal revision 1 changed the shapes of M1 to M7 and V1 to V6. A later metal
-revision is made on the layout of revision 1 in the same way: its logic
+A metal revision of base revision 2 is made on its routed layout: the logic
 change is written as connections to spare cells near the logic and to the
 next revision bit's tie pair, only the nets that it touches are routed
 again, and the new masks are those of the layers whose shapes change. The
-base layers, V7, M8, V8 and M9 stay as they are.
+base layers, V7, M8, V8 and M9 stay as they are. Release 1.3 proves this
+path with a trial that sets metal revision bit 0 and is signed off as level
+``l1pf_metal_trial`` but not shipped. Release 1.2's metal revision 1 changed
+M1 to M7 and V1 to V6 of base revision 1 in the same way.
 
 
 Memory release
@@ -302,7 +313,7 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - Final layout, metal revision 1 on base revision 1
+     - Final layout of base revision 2, metal revision 0
    * - LEF
      - Abstract with pins on the edges listed above and supplies on M9
    * - Liberty
@@ -315,7 +326,9 @@ Hand-off views
      - Extracted parasitics per corner
    * - Spare list
      - Every spare cell and revision tie cell with its master, function and
-       place, those used by metal revision 1 marked
+       place
+   * - Scan chains
+     - Each chain's clock, length, ports, head, tail and order
    * - SDC
      - Constraints of the functional and shift modes for each grade, 900 MHz
        (``l1pf_func.sdc``, ``l1pf_shift.sdc``) and 1.0 GHz

@@ -417,9 +417,25 @@ Scan
   stitched by location after the first global placement into nine chains,
   ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``core_clk`` and chain 8 on
   ``apb_clk``, so no chain mixes clocks. Synchronizer and reset synchronizer
-  flops stay off the chains. ``scan_en`` is set by case analysis in the
-  sign-off modes and left free in the flow's constraints, so that shift
-  paths get hold repair.
+  flops stay off the chains. The same stage places an AND2x2 of each chain
+  tail and ``scan_en`` beside the output buffer of its scan output, so the
+  scan outputs are 0 outside shift, as the RTL drives them. ``scan_en`` is
+  set by case analysis in the sign-off modes and left free in the flow's
+  constraints, so that shift paths get hold repair.
+
+  Once the clock tree stands, and before its timing repair, the tree stage
+  stitches the chains again in the order of a walk of the tree. The walk
+  takes the flops of one leaf buffer or clock gate together, in a short
+  run, and goes on to the nearest subtree, so consecutive leaf runs are
+  siblings that share all but their last tree level. A link then shares
+  nearly all of its two clock paths, and common path pessimism removal
+  takes the derates off it. The direction of each run is chosen from the
+  hold slack of its links at FF, timed after the tree, since arrivals
+  within a chain differ by under a picosecond while unshared derates cost
+  about 12 ps. The chains are cut from the walk at equal lengths for each
+  clock. Only scan input nets and the first input of each scan output's
+  AND change, and the tree is not touched. The chain record of the tree
+  stage is the one that the scan checks and the hand-off use.
 
 Clock gates
   ``l1pf_clock_gate`` instantiates ``ICGx1_ASAP7_75t_L`` with its test enable
@@ -785,50 +801,28 @@ routed database:
    spare check holds every spare to the base's record, with the spares that
    the list uses free of their ties.
 
-Metal revision 1
-  The first metal change makes two changes of function and sets the metal
-  revision to 1. It uses 11 of the 690 spare cells and the tie pair of
-  revision bit 0, moves 18 pins of the logic and the two tie pins of bit 0
-  between nets, and touches 43 nets of the base, 42 of which are routed
-  again.
+Metal revision 1 of base revision 1
+  Release 1.2 shipped the first metal change, on base revision 1. It held
+  the scan outputs at 0 outside shift with spare ANDs, ended the quiet
+  period after 1,152 cycles with a spare OR2 and NOR2, and set metal
+  revision 1. It used 11 of the 690 spare cells and the tie pair of
+  revision bit 0 and routed 42 nets again. Base revision 2 has both changes
+  of function in its RTL, and release 1.2 builds from its own commit.
 
-  ================================  ============================================
-  Change                            Cells and nets
-  ================================  ============================================
-  ``scan_out[n]`` held at 0 while   Each chain tail goes through a spare AND
-  ``scan_en`` is 0                  with the nearest net that carries
-                                    ``scan_en`` true, and on to the output
-                                    buffer of the port. Four AND2x2 and five
-                                    AO22x1, whose other product stays tied
-                                    low, from six groups in the two rows
-                                    nearest the south edge
-  quiet period of 1,152 cycles      A spare OR2 and NOR2 beside the counter
-                                    give the new quiet flag and its
-                                    complement
-  metal revision 1                  Bit 0 moves from its TIELO to its TIEHI,
-                                    and the TIELO takes the TIEHI's empty
-                                    net, so that no cell is left without a
-                                    connection
-  ================================  ============================================
-
-  The count's flops have only inverted outputs, so the new quiet flag is the
-  OR of the inverted bits 10 and 7, and its complement their NOR. Synthesis reads the old flag as the inverted output
-  of bit 10 and its complement through an inverter. The gates that compute
-  count bits 0 to 9 and the candidate handshake move to the new nets. Bit
-  10's own gate keeps the count bit, because its next state is the same with
-  either end (it is set once the count reaches 1,024 and then holds), and the
-  scan link from bit 10 stays. Sign-off's equivalence check proves the result
-  equal to the reference netlist in every register.
-
-  The change routes 42 nets again, and its wires change the shapes of M1 to
-  M7 and V1 to V6, the masks that a metal revision cuts. V7, M8, V8 and M9
-  are unchanged. The runs record gives the spares used and the nets.
-
-  With the scan outputs gated, no path reaches them in the functional mode,
-  where ``scan_en`` is 0, so the functional constraints of metal revision 1
-  (``constraints/metal_func.sdc``) leave out the base's false path to the
-  scan outputs, which would match nothing. The shift mode's constraints are
-  the base's.
+The trial change on base revision 2
+  Base revision 2 is proved to take a metal change by a trial that is not
+  shipped. It sets metal revision bit 0, so that REVISION reads
+  0x0000_0201, by the patch ``eco/trial.patch`` and the connection list
+  ``eco/trial.connections``. The list moves the bit net from its TIELO to
+  its TIEHI and gives the TIELO a net of its own
+  (``trial_tie_low_0``), so that no cell is left without a connection. It
+  names only the tie cells, the bit net and its own net, which are the
+  same in every build of the base, and touches three nets.
+  ``make signoff`` makes the change on the base's routed layout and signs
+  it off at 900 MHz as level ``l1pf_metal_trial``, with the base's limits,
+  a frozen table against the base and the change's goals: no cell added,
+  removed, moved or resized, and no more nets routed again than the list
+  touches.
 
 Later metal revisions
   A later change starts from the layout of the last one, takes spares from
