@@ -446,18 +446,31 @@ Clock gates
 Macro clocks
   The 14 macros need 50 ps of hold on all inputs at all corners. Their clock
   pins hang on the ``core_clk`` register tree, not on a separate tree, and
-  are clocked a little ahead of the flops that launch into them. That gives
-  hold margin at the macro inputs and time on the read paths. Each macro has
-  a BUFx12f of its own beside its clock pin, fed from the tree net that brings
-  it closest to 20 ps ahead at SS and FF. The nets tried are the six nearest
-  at each of the three levels above the leaf buffers, and one that leaves the
-  macro under 5 ps ahead at either corner is taken only where none other is.
-  Where none of them leaves the macro 5 ps ahead at both corners, the six
-  nearest nets of the fourth level are tried as well. In the base layout of
-  release 1.2 that took data macros 0 and 1 from 3.7 and 0.6 ps ahead at FF
-  to 23.6 and 14.9 ps. Offered to every macro, the fourth level pulled the
-  macros up to 54 ps ahead at SS and cost 3.4 ps of hold at FF. Flops and clock buffers are LVT, and SLVT is used
-  only where a path needs it, at most 28% of cells.
+  are clocked ahead of the flops that launch into them. That gives hold
+  margin at the macro inputs and time on the read paths. Each macro has a
+  BUFx12f of its own beside its clock pin, fed from the tree net that brings
+  it closest to 40 ps ahead at FF and 60 ps ahead at SS. The nets tried are
+  the six nearest at each of the three levels above the leaf buffers, and
+  one that leaves the macro under 5 ps ahead at either corner is taken only
+  where none other is. Where none of them leaves the macro 5 ps ahead at
+  both corners, or within 5 ps of its lead at FF, the six nearest nets of
+  the fourth level are tried as well. Setup into the macros keeps over
+  100 ps at 1.0 GHz with these leads. Larger leads (50 ps at FF) removed
+  nearly every hold cell on the macro inputs but loaded the upper tree nets
+  and made the input port registers later, which cost more cells than they
+  saved. Flops and clock buffers are LVT, and SLVT is used only where a path
+  needs it, at most 28% of cells.
+
+Hold repair
+  The tree stage repairs hold on placement estimates and the route stage on
+  global-route estimates, both to 7 ps above the 8 ps uncertainty, and the
+  ECO stage repairs the ends under 6 ps on its own extraction to 7 ps. Each
+  figure is the 5 ps that sign-off keeps at FF, which the shader core's flat
+  timing needs, plus the 90th percentile of the amount by which the stage
+  reads hold above sign-off's extraction at FF over the ends under 30 ps,
+  measured on base revision 2's first routed layout: 1.8 ps on placement
+  estimates, 1.5 ps on global routes and 1.4 ps on the ECO's extraction.
+  Release 1.2 repaired every stage to 10 ps with no measured reason.
 
 
 Resets
