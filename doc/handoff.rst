@@ -4,9 +4,9 @@ l1pf hand-off views
 l1pf is handed to the shader core as a hard block of 187.92 by 125.28 um. It
 has 1,398 signal port bits, supply pins on M9 and 14 SRAM macros inside. One
 layout serves two speed grades, which sign-off checks as two levels. The
-layout handed off is metal revision 1 on base revision 1 (REVISION reads
-0x0000_0101), which sign-off checks as the levels ``l1pf_eco1`` and
-``l1pf_1ghz_eco1``.
+layout handed off is base revision 2 at metal revision 0 (REVISION reads
+0x0000_0200), which sign-off checks as the levels ``l1pf`` and
+``l1pf_1ghz``.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -30,8 +30,8 @@ variable ``CORE_PERIOD_PS`` (1111 ps when it is unset). ``apb_clk`` runs at
 10 ns in both grades, and so does ``core_clk`` in the shift mode.
 
 ``make handoff`` writes the views of both grades into ``build/handoff`` from
-the routed database of metal revision 1, ``build/eco1/pnr/final.odb``
-(``HANDOFF_SOURCE``), checks them against each other and compares the
+the base's routed database, ``build/pnr/final.odb`` (``HANDOFF_SOURCE``),
+checks them against each other and compares the
 abstract with release 1.1's. It does not route. The routed
 files (``final.odb``, ``final.def``, ``final.v`` and ``final.gds``) are first
 copied into ``build/handoff/work``, and every view is made from that copy. The
@@ -42,8 +42,8 @@ files are made again.
 Every figure in this document comes from run release-1.0 unless another run
 is named. That run was ``make signoff`` in a fresh clone of the release
 commit, and its last step was ``make handoff`` with the release's own
-scripts (runs/release-1.0.rst). Release 1.2 keeps release 1.0's outline, pins
-and supply pins, which its comparison shows.
+scripts (runs/release-1.0.rst). Release 1.3 keeps release 1.0's outline, pins
+and supply pins, which its comparison with release 1.1's abstract shows.
 
 
 Views
@@ -76,8 +76,11 @@ Views
        ``l1pf_1ghz``), written after the clock tree
    * - ``l1pf_spares.txt``
      - Every spare cell and revision tie cell with its master, function and
-       place, and whether it is free, a tie, used by metal revision 1, or the
-       wired cell of a revision pair
+       place, and whether it is free, a tie or the wired cell of a revision
+       pair
+   * - ``l1pf_scan_chains.txt``
+     - Each scan chain's clock, length, scan input and output, head and
+       tail, and its flops in order from ``scan_in`` to ``scan_out``
 
 Integration takes ``l1pf.v`` for simulation, timing and equivalence, and
 ``l1pf_physical.v`` for LVS of the shader core. Both come from the copied
@@ -291,6 +294,16 @@ only if the check fails and reports each of them.
      - ``set_driving_cell`` names ``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``
    * - ``l1pf_1ghz_func.sdc``
      - ``set_timing_derate`` names a TT library in ``get_lib_cells``
+
+The scan chain view is written from the chain record of the tree stage by
+``scripts/scan_definitions.py`` and then checked against the hand-off
+netlist: each chain is traced from its scan output back through the AND
+with ``scan_en`` and the flops' scan inputs to ``scan_in``, and its clock,
+length, head, tail and order must equal the view's. ``make
+scan-view-fails`` gives the check a view of a small netlist with a chain's
+order broken, a wrong length, clock and tail, and a chain missing. It
+passes only if each of the five faults is reported, and if a view that it
+cannot read fails the check.
 
 
 Comparison with release 1.1
