@@ -414,8 +414,8 @@ The macros have no power model of their own beyond the Liberty internal
 power of their typical view. Sign-off charges each macro that Liberty power
 on the workload's activity and adds the specification's estimate to it, 3 mW
 for each ``fakeram_256x64`` and 4 mW for each register file at 900 MHz, and
-3.34 and 4.45 mW at 1.0 GHz. The figures below are from run release-1.2,
-the two levels of metal revision 1 on the one layout, and are estimates
+3.34 and 4.45 mW at 1.0 GHz. The figures below are from run release-1.3,
+the two levels of base revision 2 on the one layout, and are estimates
 until measured macro power views replace them.
 
 .. list-table:: Macro power charged by sign-off on the workload
@@ -443,8 +443,8 @@ until measured macro power views replace them.
      - 50.6 and 48 mW, 98.6 mW in all
      - 56.0 and 53.4 mW, 109.5 mW in all
 
-The standard cells add 8.5 mW at 900 MHz and 9.5 mW at 1.0 GHz, so the
-block draws 107.1 mW and 119.0 mW, of which the macros are about 92%.
+The standard cells add 8.4 mW at 900 MHz and 9.4 mW at 1.0 GHz, so the
+block draws 107.0 mW and 118.8 mW, of which the macros are about 92%.
 
 The drop is conservative by the Liberty share, since the estimate is meant to
 be the whole macro power and sign-off counts both.

@@ -143,8 +143,8 @@ the block's M9 feed points within what the block leaves at the grade used.
      - 1.111 ns
      - 1.0 ns
    * - block power on the workload at SS
-     - 107.1 mW
-     - 119.0 mW
+     - 107.0 mW
+     - 118.8 mW
    * - block's drop, worse rail
      - 11.6 mV, 1.83%
      - 12.8 mV, 2.04%
@@ -180,6 +180,12 @@ Each input is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and each output to
 carry 4 fF. The resets are asynchronous pins and carry no budget. In shift
 mode ``scan_in`` and ``scan_out`` have 5 ns each way at 10 ns, and every other
 port keeps its functional budget.
+
+Hold inside the block is closed with at least 5 ps of slack at FF beyond the
+8 ps uncertainty, because the block's internal hold paths read 4 to 6 ps
+worse in flat timing of the shader core than in the block alone. Release 1.3
+keeps +7.3 ps at FF in both modes and at both grades, on paths from the
+APB inputs into the configuration registers.
 
 
 Pins

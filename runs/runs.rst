@@ -252,3 +252,30 @@ produce. The records beside this table give the cause and the fix.
      - -
      - -
      - proofs-1.rst
+   * - base-2a
+     - 43d6578 with margins of 7 ps and macro leads of 30 ps at FF
+     - GDS, sign-off slack at 1.0 GHz, hold classes and stage gaps: 2,499 hold cells, the gap that sets the margins
+     - +57.5 / 0 (1.0 GHz)
+     - +8.7 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - base-2.rst
+   * - base-2b
+     - 4675b94
+     - GDS, sign-off slack at 1.0 GHz, hold classes: macro leads of 40 ps at FF, 2,011 hold cells
+     - +16.8 / 0 (1.0 GHz)
+     - +7.3 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - base-2.rst
+   * - base-2c
+     - 4675b94 with macro leads of 50 ps at FF
+     - GDS, sign-off slack at 1.0 GHz, hold classes: 73 cells on macro inputs but 2,226 in all, not kept
+     - +17.8 / 0 (1.0 GHz)
+     - +7.3 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - base-2.rst
