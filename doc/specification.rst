@@ -838,11 +838,11 @@ The trial change on base revision 2
   touches.
 
 Later metal revisions
-  A later change starts from the layout of the last one, takes spares from
-  the groups near its logic (the hand-off list gives every spare cell's
-  instance, master, function and place, and marks those in use), and sets
-  the next metal revision by moving further revision bits to the other cell
-  of their pair.
+  A metal revision of base revision 2 starts from the base's routed layout,
+  or from that of the last metal revision, takes spares from the groups
+  near its logic (the hand-off list gives every spare cell's instance,
+  master, function and place), and sets the next metal revision by moving
+  revision bits to the other cell of their pair.
 
 Timing budgets
 --------------
