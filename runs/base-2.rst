@@ -227,7 +227,7 @@ Before and after
      - 277,566 um, 402,863
    * - utilization at the floorplan, after routing
      - 55.5%, 59.0%
-     - 55.7%, 58.0%
+     - 55.5%, 58.0%
    * - SLVT share
      - 3.6%
      - 3.4%

@@ -4,65 +4,69 @@ l1pf is the L1 stream prefetcher of a GPU shader core. It watches the warp
 memory instructions that the LSU issues, learns strides per warp and across
 warps, requests lines ahead of demand from the L2 and holds them in a
 128-line prefetch buffer, which L1 misses probe. It is built flat on ASAP7
-with an APB slave at 100 MHz (apb_clk): 24 streams, 34,469 logic cells after
-synthesis (43,421 placed), and 14 SRAM macros, the data array on eight
+with an APB slave at 100 MHz (apb_clk): 24 streams, 34,387 logic cells after
+synthesis (40,480 placed), and 14 SRAM macros, the data array on eight
 fakeram_256x64 after the memory release withdrew the 256x128 shape. One
 netlist and one layout serve two speed grades of core_clk, 900 MHz and
-1.0 GHz, in release 1.0's outline and pins. The layout carries 46 groups of
-spare cells and a metal-programmable revision, so that later fixes can be
-made in metal alone, and the shipped layout is the first such change, metal
-revision 1 on base revision 1.
+1.0 GHz, in release 1.0's outline and pins. The layout is base revision 2:
+46 groups of spare cells and a metal-programmable revision in the base
+layers, the scan outputs held at 0 outside shift, and the scan chains
+stitched along the clock tree.
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.2** is commit 3e3e937; later commits change documents and records
-only. The figures below come from run release-1.2 (`runs/release-1.2.rst`).
-`make signoff` was started in a fresh clone of commit a78e82a with an empty
-build folder. It built the base layout and signed it off at both grades
-(levels `l1pf` and `l1pf_1ghz`, SIGNOFF PASS), made metal revision 1, and
-the first sign-off of metal revision 1 failed two checks. Commit 3e3e937
-corrected metal revision 1 and changed none of the base's inputs, and the
-rest of `make signoff` ran in that clone at 3e3e937: SIGNOFF PASS at both
-levels of metal revision 1 (`l1pf_eco1` and `l1pf_1ghz_eco1`), every check
-of the project's own passing, and the hand-off views. `signoff run
---release` then passed for both levels of metal revision 1 on that build.
-Release 1.1 (commit cc5614f) and release 1.0 (commit 468a745) stay buildable
-from their commits, as that record says. `signoff/pending` is empty.
+**Release 1.3** is commit 3658704; later commits change documents and
+records only. The figures below come from run release-1.3
+(`runs/release-1.3.rst`): one uninterrupted `make signoff` of 3658704 in a
+fresh clone with an empty build folder built base revision 2, signed it off
+at both grades (levels `l1pf` and `l1pf_1ghz`, SIGNOFF PASS), made the
+trial metal change on it and signed that off as level `l1pf_metal_trial`
+(SIGNOFF PASS), and ran every check of the project's own and the hand-off
+views. `signoff run --release` then passed for `l1pf` and `l1pf_1ghz` on
+that build. The trial change (metal revision bit 0) proves that the base
+takes a metal-only change and is not shipped. Releases 1.2 (3e3e937), 1.1
+(cc5614f) and 1.0 (468a745) stay buildable from their commits, as the
+release record says. `signoff/pending` is empty.
 
 ## Targets and results
 
 Macro timing and power rest on typical-only macro views and on the
 specification's macro power estimates, so the IR drop, the power and the
-slack of paths through the macros are estimates.
+slack of paths through the macros are estimates. Release 1.2's figures are
+those of its shipped layout, metal revision 1 on base revision 1 (run
+release-1.2).
 
-| Target | Limit | 900 MHz, metal revision 1 (`l1pf_eco1`) | 1.0 GHz, metal revision 1 (`l1pf_1ghz_eco1`) | Base (`l1pf`, `l1pf_1ghz`) | Status |
+| Target | Limit | 900 MHz (`l1pf`) | 1.0 GHz (`l1pf_1ghz`) | Release 1.2, 900 MHz and 1.0 GHz | Status |
 |---|---|---|---|---|---|
-| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +144.1 ps, TNS 0 | +33.1 ps, TNS 0 | +144.1 ps and +33.1 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +16.6 / +13.8 / +7.8 ps | the same | +16.3 / +13.8 / +7.8 ps | met |
+| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +144.1 and +33.1 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +16.6 / +13.8 / +7.8 ps | met |
+| hold kept at FF for the shader core's flat timing | at least +5 ps | +7.3 ps | +7.3 ps | +7.8 ps | met |
 | port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | constraint and slack checks pass | pass | met |
-| SLVT share | at most 28% | 3.6% of the routed cells (`make vt-final`) | the same layout | the same | met |
+| SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 3.6% | met |
 | signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | routing check passes | pass | met |
-| utilization at the floorplan, 3:2 outline | 56% | 55.5% (`make place-check`), 59.0% after routing | the same layout | the same | met |
+| utilization at the floorplan, 3:2 outline | 56% | 55.5% (`make place-check`), 58.0% after routing | the same layout | 55.5%, 59.0% | met |
 | outline, die area, width and height | 23,543 um2, 187.92 x 125.28 um | 187.92 x 125.28 um | the same | the same | met |
-| pins and supply pins as in release 1.1 (`make handoff-compare`) | equal | 0 differences | the same layout | the same | met |
-| static IR drop per rail at SS | 3% and 2.25% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | 1.59% VDD, 1.83% VSS; 1.77% VDD, 2.04% VSS | met (estimate) |
-| power on the workload at SS | none | 107.1 mW | 119.0 mW | 107.2 mW and 118.9 mW | estimate |
+| pins and supply pins as in release 1.1 (`make handoff-compare`) | equal | 0 differences | the same layout | 0 differences | met |
+| static IR drop per rail at SS | 3% and 2.25% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | the same | met (estimate) |
+| power on the workload at SS | below release 1.2's | 106.96 mW, standard cells 8.40 mW | 118.82 mW, standard cells 9.37 mW | 107.09 and 118.97 mW, 8.51 and 9.50 mW | met (estimate) |
+| hold cells (`make area-final`, classes by `make hold-cells`) | at most 2,000 | 2,011 of 40,480 placed cells | the same layout | 4,692 of 43,421 | missed by 11 |
+| hold cells on scan links, chain heads and tails | at most a tenth of release 1.2's (210) | 25 | the same layout | 2,098 | met |
 | train_rate | at least 1.00 | 1.00 | 1.00 | 1.00 | met |
 | line_rate, fills and hits waiting | at least 0.50 | 0.51 | 0.51 | 0.51 | met |
 | drain_rate, hits alone | at least 0.50 | 0.50 | 0.50 | 0.50 | met |
 | fill_rate, fills alone | at least 0.50 | 0.50 | 0.50 | 0.50 | met |
 | request_rate, eight streams | one request per cycle | 1.00 | 1.00 | 1.00 | met |
 | probe_to_data_cycles | at most 6 | 5 | 5 | 5 | met |
-| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 20,901 cycles identical on the base RTL | the same | the same | met |
+| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 21,261 cycles identical | the same RTL | 20,901 cycles | met |
 | no withdrawn shape in the platform copy, netlists or layouts (`make release-check`) | none | none | the same | none | met |
 | router markers, judged DRC markers, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | met |
-| mutants caught, all and control | 85% and 70% | 93.3% and 100% (patched RTL) | the same | 96.7% and 100% | met |
-| line and branch coverage | 90% | 99.8% and 99.1% (patched RTL) | the same | 99.8% and 99.1% | met |
-| logic cells after synthesis | at most 72,000 | 34,405 (reference netlist) | the same | 34,469 | met |
-| cells added, removed, moved or resized by the metal change | none | 0, 0, 0, 0 | 0, 0, 0, 0 | - | met |
-| nets routed again by the metal change | at most the 43 that its list touches | 42 | 42 | - | met |
-| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.59%, farthest logic cell 14.5 um from a group | the same | the same | met |
-| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead; data macro 0 at least 3.9 ps at FF | data macro 0 27.0 ps ahead at FF, least 5.5 ps | the same tree | the same | met |
+| mutants caught, all and control | 85% and 70% | 93.3% and 100%, both survivors proved unobservable (`make proofs`) | the same RTL | 93.3% and 100% | met |
+| line and branch coverage | 90% | 99.8% and 99.1% | the same RTL | 99.8% and 99.1% | met |
+| logic cells after synthesis | at most 72,000 | 34,387 | the same netlist | 34,405 | met |
+| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.7%, farthest logic cell 14.4 um from a group | the same layout | 690, 1.59%, 14.5 um | met |
+| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead; data macro 0 at least 3.9 ps at FF | data macro 0 52.8 ps ahead at FF, least 23.3 ps at FF and 45.2 ps at SS | the same tree | 27.0 ps, least 5.5 ps | met |
+| trial metal change: cells added, removed, moved or resized | none | 0, 0, 0, 0 (`l1pf_metal_trial`) | - | metal revision 1: 0, 0, 0, 0 | met |
+| trial metal change: nets routed again | at most the 3 that its list touches | 1 (`l1pf_metal_trial`) | - | metal revision 1: 42 of 43 | met |
 
 The plan's size of about 50,000 cells was an estimate made before synthesis.
 The sizing run corrected it to 35,538 logic cells at 24 streams, the top of
@@ -70,32 +74,37 @@ the accepted range, and no logic was added to reach the estimate.
 
 ## Closed and open
 
-Closed in release 1.2: spare cell groups over the standard-cell area and a
-metal-programmable REVISION register in the base layers (findings H1, E1,
-E2, E5), the route stage's thread setting (H4), the grid warning over the
-inter-warp table (H5), and the first metal-only change on the base (E3,
-E4): the scan outputs are held at 0 outside shift (H2) and the quiet period
-after a core reset is 1,152 cycles (H3), so one L2 that meets release 1.1's
-900 MHz bound serves both grades. Data macro 0, 3.9 ps ahead of its
-registers at FF in release 1.1, is now 27.0 ps ahead.
+Closed in release 1.3 (base revision 2, records base-2, hold-1.2 and
+proofs-1): metal revision 1's quiet period and REVISION are in the RTL and
+the scan outputs are gated by the scan stage in the base layers (J2), with
+the flow's false path to the scan outputs kept only where the flow leaves
+`scan_en` open (K1). The chains are stitched again along the clock tree
+(J4, K2), which took the hold cells on scan links from 2,098 to 25, and the
+hold margins of each stage are set from the measured gap to sign-off (J3,
+K4), with +7.3 ps kept at FF. The macros are clocked further ahead (K3),
+the base takes a trial metal change signed off as `l1pf_metal_trial` (K5),
+both surviving mutants are proved unobservable (J5), and the release is one
+run of its commit (J1). Hold cells fell from 4,692 to 2,011 (H6), and the
+standard-cell and block power fell at both grades.
 
 Still open, each listed with its figures in the run records:
 
-- Hold cells are 11% of the placed cells, most on scan shift links at FF
-  (4,692 of 43,421), left for an area and power recovery job (H6).
+- The job's own target of at most 2,000 hold cells is missed by 11 after
+  three attempts (record base-2). 1,154 of the 2,011 cells pad the input
+  ports, whose minimum input delay of 0 ps against the mean clock arrival
+  leaves the capturing registers' late derate to be paid in delay cells.
+  Clocking those registers ahead of the mean is the next lever and was not
+  tried.
+- Setup at 1.0 GHz is +16.8 ps, against release 1.2's +33.1 ps, on the
+  event counters' carry chains, which synthesis made longer.
 - The macro power and the typical-only macro views are estimates until
   measured views replace them.
 - The GDS holds the 14 macros as empty cells, since the platform has no macro
   layout. The integrator merges them.
-- One mutant survives in the base's draw, a throttle count's saturation
-  that no single stream reaches in an epoch; the patched copy's draw leaves
-  that one and the reset value of an invalid stream's count of lines ahead,
-  which no output can show.
-- The base layout (metal revision 0) is not shipped; its scan outputs follow
-  the chain tails in functional mode.
-- The release run is not one uninterrupted `make signoff` of 3e3e937 from an
-  empty build folder: its base part ran at a78e82a, whose base inputs are
-  the same, and its metal revision part at 3e3e937 (`runs/release-1.2.rst`).
+- Survivor 1's proof joins two property proofs by an argument written in
+  the proof file, which is not itself machine-checked (record proofs-1).
+- The chain order changed, so test patterns made for release 1.2 do not
+  apply; the hand-off gives the new chain definitions.
 
 ## Building
 
@@ -143,6 +152,10 @@ link to a folder elsewhere.
   endpoint with sign-off's FF extraction, and group sign-off's instance
   power (HOLD_PNR, HOLD_SIGNOFF and POWER_SIGNOFF name the layout and the
   sign-off runs; record hold-1.2).
+- `make proofs` proves with sby that each mutant surviving sign-off's draw
+  shows at no output, and `make proofs-fails` that the same proofs find two
+  planted mutants (record proofs-1). Both stay outside CI.
+- `make scan-order` holds the routed chains to the walk of the clock tree.
 - `make handoff` writes the hand-off views of the base into
   `build/handoff` and checks them against each other: `l1pf.gds`,
   `l1pf.lef`, the netlists `l1pf.v` and `l1pf_physical.v`, the timing models
