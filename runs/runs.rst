@@ -279,3 +279,12 @@ produce. The records beside this table give the cause and the fix.
      - 0 router markers
      - -
      - base-2.rst
+   * - release-1.3
+     - 3658704
+     - one make signoff of the commit in a fresh clone: base revision 2 SIGNOFF PASS at both levels, the trial metal change SIGNOFF PASS, own checks and hand-off views; signoff run --release of both levels (release record)
+     - +127.8 / 0 (900 MHz), +16.8 / 0 (1.0 GHz)
+     - +7.3 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,088
+     - release-1.3.rst

@@ -5,38 +5,38 @@ l1pf,bench_line_rate,0.51
 l1pf,bench_probe_to_data_cycles,5
 l1pf,bench_request_rate,1
 l1pf,bench_train_rate,1
-l1pf,cell_area_um2,6306.74
+l1pf,cell_area_um2,6088
 l1pf,core_area_um2,21947
 l1pf,die_area_um2,23542.6
-l1pf,excepted_endpoints,378
-l1pf,exceptions,10
-l1pf,hold_slack_ns,0.007835
+l1pf,excepted_endpoints,369
+l1pf,exceptions,9
+l1pf,hold_slack_ns,0.007263
 l1pf,max_delays_ns,1.111
 l1pf,period_ns,1.111
-l1pf,power_mw,107.159
-l1pf,setup_slack_ns,0.144068
-l1pf,synth_cells,34496
+l1pf,power_mw,106.958
+l1pf,setup_slack_ns,0.127803
+l1pf,synth_cells,34414
 l1pf,timed_endpoints,35832
-l1pf,wire_length_um,280562
+l1pf,wire_length_um,277566
 l1pf_1ghz,bench_drain_rate,0.5
 l1pf_1ghz,bench_fill_rate,0.5
 l1pf_1ghz,bench_line_rate,0.51
 l1pf_1ghz,bench_probe_to_data_cycles,5
 l1pf_1ghz,bench_request_rate,1
 l1pf_1ghz,bench_train_rate,1
-l1pf_1ghz,cell_area_um2,6306.74
+l1pf_1ghz,cell_area_um2,6088
 l1pf_1ghz,core_area_um2,21947
 l1pf_1ghz,die_area_um2,23542.6
-l1pf_1ghz,excepted_endpoints,378
-l1pf_1ghz,exceptions,10
-l1pf_1ghz,hold_slack_ns,0.007835
+l1pf_1ghz,excepted_endpoints,369
+l1pf_1ghz,exceptions,9
+l1pf_1ghz,hold_slack_ns,0.007263
 l1pf_1ghz,max_delays_ns,1
 l1pf_1ghz,period_ns,1
-l1pf_1ghz,power_mw,118.937
-l1pf_1ghz,setup_slack_ns,0.033068
-l1pf_1ghz,synth_cells,34496
+l1pf_1ghz,power_mw,118.821
+l1pf_1ghz,setup_slack_ns,0.016803
+l1pf_1ghz,synth_cells,34414
 l1pf_1ghz,timed_endpoints,35832
-l1pf_1ghz,wire_length_um,280562
+l1pf_1ghz,wire_length_um,277566
 l1pf_1ghz_eco1,bench_drain_rate,0.5
 l1pf_1ghz_eco1,bench_fill_rate,0.5
 l1pf_1ghz_eco1,bench_line_rate,0.51
@@ -75,3 +75,22 @@ l1pf_eco1,setup_slack_ns,0.144068
 l1pf_eco1,synth_cells,34432
 l1pf_eco1,timed_endpoints,35832
 l1pf_eco1,wire_length_um,280612
+l1pf_metal_trial,bench_drain_rate,0.5
+l1pf_metal_trial,bench_fill_rate,0.5
+l1pf_metal_trial,bench_line_rate,0.51
+l1pf_metal_trial,bench_probe_to_data_cycles,5
+l1pf_metal_trial,bench_request_rate,1
+l1pf_metal_trial,bench_train_rate,1
+l1pf_metal_trial,cell_area_um2,6088
+l1pf_metal_trial,core_area_um2,21947
+l1pf_metal_trial,die_area_um2,23542.6
+l1pf_metal_trial,excepted_endpoints,369
+l1pf_metal_trial,exceptions,9
+l1pf_metal_trial,hold_slack_ns,0.007263
+l1pf_metal_trial,max_delays_ns,1.111
+l1pf_metal_trial,period_ns,1.111
+l1pf_metal_trial,power_mw,106.958
+l1pf_metal_trial,setup_slack_ns,0.127803
+l1pf_metal_trial,synth_cells,34454
+l1pf_metal_trial,timed_endpoints,35832
+l1pf_metal_trial,wire_length_um,277566
