@@ -210,10 +210,8 @@ Ports
      - out
      - 9
      - both
-     - Chain outputs. From metal revision 1 each is the chain tail ANDed
-       with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The RTL drives
-       them low, and the base layout (metal revision 0) gives the chain
-       tails directly
+     - Chain outputs. Each is the chain tail ANDed with ``scan_en``, so it
+       is 0 whenever ``scan_en`` is 0. The RTL drives them low
 
 
 Conventions
@@ -432,7 +430,8 @@ A candidate passes the filter stages C1 and C2 and, if issued, waits in C3 for
 
 The filter takes at most one candidate per cycle and makes at most one request
 per cycle. It takes no candidate for 1,152 cycles after a core reset ends
-(the quiet period; 1,024 cycles in the base layout, metal revision 0), and
+(the quiet period; 1,024 cycles in base revision 1 before its metal
+revision 1), and
 ``l2_req_valid`` stays low for at least that many cycles after a core
 reset. The time from an instruction to the requests that it causes
 is not part of the interface.
@@ -659,8 +658,8 @@ transfer completes.
    * - 0x018
      - REVISION
      - RO
-     - 0x0000_0101
-     - [15:8] base revision (1), [7:0] metal revision (1)
+     - 0x0000_0200
+     - [15:8] base revision (2), [7:0] metal revision (0)
    * - 0x100 + 4n
      - COUNTERn
      - RO
@@ -677,8 +676,8 @@ Revision
   base layers, and the metal revision with each change made in metal alone on
   one base. Neither depends on a reset or on any other register, and both
   read the same in every access. The value in the table is that of release
-  1.2, base revision 1 with metal revision 1. The base layout before any
-  metal change reads 0x0000_0100.
+  1.3, base revision 2 with no metal change. Release 1.2 read 0x0000_0101
+  (base revision 1, metal revision 1).
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole

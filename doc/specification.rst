@@ -774,10 +774,10 @@ share of 3% when the shader core's grid carries 1000/900 of its current, and
 scales the macro estimates by 1000/900 to 3.34 and 4.45 mW.
 
 Sign-off adds each macro's Liberty power at the workload to these estimates.
-At 1.0 GHz the block draws 119.0 mW (metal revision 1, run release-1.2), and
+At 1.0 GHz the block draws 118.8 mW (base revision 2, run release-1.3), and
 the drop at SS is 11.1 mV, 1.77% on VDD and 12.8 mV, 2.04% on VSS, both at
-tag way 1. At 900 MHz the same layout draws 107.1 mW and drops 10.0 mV,
-1.59% and 11.6 mV, 1.83%. Release 1.1's grid, which release 1.2 keeps,
+tag way 1. At 900 MHz the same layout draws 107.0 mW and drops 10.0 mV,
+1.59% and 11.6 mV, 1.83%. Release 1.1's grid, which releases 1.2 and 1.3 keep,
 dropped 6.4 mV at most at a data macro and 10.9 mV at a standard cell. Most of the
 drop lies in the mesh between the feed points: with the M8 and M9 mesh taken
 as ideal, the router's estimate puts a tag macro at about 1.7 mV.
