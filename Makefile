@@ -260,18 +260,21 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/l1pf_1ghz_$(mode).sdc): $(HANDOFF
 	$(call handoff_session,sdc_l1pf_1ghz_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf_1ghz HANDOFF_MODE=$* HANDOFF_FUNC=$(HANDOFF_FUNC) HANDOFF_SPEF=$< \
 	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_l1pf_1ghz))
 
-# the case holds small views with seven planted faults, each of which must be found
+# the case holds small views with nine planted faults, each of which must be found. The slow
+# model repeats one fast clock-to-output, as a model written with both corners loaded would, and
+# the typical model is missing
 HANDOFF_CASE := tests/cases/handoff
 handoff-check-fails:
 	@mkdir -p $(HANDOFF_WORK)
 	@python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_CASE)/l1pf.v --lef $(HANDOFF_CASE)/l1pf.lef \
-	  --def $(HANDOFF_CASE)/l1pf.def --lib $(HANDOFF_CASE)/l1pf_FF.lib --sdc $(HANDOFF_CASE)/l1pf_1ghz_func.sdc:1000 \
+	  --def $(HANDOFF_CASE)/l1pf.def --lib $(HANDOFF_CASE)/l1pf_FF.lib --lib $(HANDOFF_CASE)/l1pf_SS.lib --sdc $(HANDOFF_CASE)/l1pf_1ghz_func.sdc:1000 \
 	  > $(HANDOFF_WORK)/check_fails.log; status=$$?; \
 	cat $(HANDOFF_WORK)/check_fails.log; \
 	if [ $$status -ne 1 ]; then echo "handoff check did not fail on $(HANDOFF_CASE) (exit $$status)"; exit 1; fi; \
 	for fault in 'pin apb_pready is input, the netlist has output' 'no pin l2_req_valid' 'no arc from apb_clk' 'size 187.92 x 125.01' \
 	    'core_clk period 1111 ps, the level has 1000 ps' 'set_driving_cell names the corner library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120' \
-	    'set_timing_derate names the corner library asap7sc7p5t_SEQ_LVT_TT_nldm_220123'; do \
+	    'set_timing_derate names the corner library asap7sc7p5t_SEQ_LVT_TT_nldm_220123' 'timing models: none at TT' \
+	    'pin apb_pready cell_rise from core_clk (rising_edge) 95.2 ps at FF, not below 95.2 ps at SS'; do \
 	  grep -qF "$$fault" $(HANDOFF_WORK)/check_fails.log || { echo "handoff check missed: $$fault"; exit 1; }; \
 	done
 	@echo "handoff check failed on $(HANDOFF_CASE), as it must"

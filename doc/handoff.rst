@@ -269,9 +269,19 @@ parse.
   libraries loaded, is not a fault.
 - The ``core_clk`` period of a hand-off SDC is not that of its grade and mode
   (1111 ps, 1000 ps, and 10,000 ps in the shift mode).
+- A timing model's library name gives no corner, a corner has no model or
+  two, or a delay arc (clock-to-output, combinational or clock insertion) is
+  not faster at FF than at TT, and at TT than at SS, at the first point of
+  its table. A model written with a slower corner's libraries also loaded
+  takes that corner's delays, which would hide hold misses at the shader
+  core.
+
+On release 1.3's views (run release-1.3) the check compares 2,372 delay
+arcs between each pair of corners. The highest ratio is 0.843 between FF
+and TT and 0.786 between TT and SS, both on the ``core_clk`` insertion.
 
 ``make handoff-check-fails`` runs it on the small views in
-``tests/cases/handoff``, which hold seven planted faults. The target passes
+``tests/cases/handoff``, which hold nine planted faults. The target passes
 only if the check fails and reports each of them.
 
 .. list-table:: Planted faults
@@ -286,6 +296,10 @@ only if the check fails and reports each of them.
      - ``l2_req_valid`` is missing
    * - ``l1pf_FF.lib``
      - no arc is related to ``apb_clk``
+   * - ``l1pf_SS.lib``
+     - the clock-to-output rise of ``apb_pready`` equals the FF model's
+   * - none
+     - no model at TT
    * - ``l1pf.lef``
      - the size is 187.92 by 125.01 um, the die 187.92 by 125.28 um
    * - ``l1pf_1ghz_func.sdc``

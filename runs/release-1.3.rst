@@ -176,3 +176,20 @@ comparison, with 0 differences. Release 1.1's and 1.0's own ``make
 signoff`` are run the same way in clones at cc5614f and 468a745. Only
 release 1.1's layout and abstract were rebuilt in this session; the whole
 sign-off of releases 1.0, 1.1 and 1.2 was not run again.
+
+After the release
+-----------------
+
+The hand-off check now also holds the three timing models in corner order:
+every delay arc must be faster at FF than at TT, and at TT than at SS, at
+the first point of its table, since a model written with a slower corner's
+libraries also loaded takes that corner's delays. The check was run on this
+run's views in ``build/handoff`` after the release, with no view rebuilt. It
+passed with 0 faults::
+
+    timing models: 2372 delay arcs at FF against TT, 0 not below, highest ratio 0.843 at pin core_clk
+    timing models: 2372 delay arcs at TT against SS, 0 not below, highest ratio 0.786 at pin core_clk
+    handoff check: passed, 0 faults
+
+``make handoff-check-fails`` finds the two planted faults added for it (a
+slow model that repeats one fast clock-to-output, and no model at TT).

@@ -5,6 +5,9 @@ import sys
 
 CLOCKS = ("core_clk", "apb_clk")
 CLOCK_TREE_ARCS = ("min_clock_tree_path", "max_clock_tree_path")
+DELAY_ARCS = ("rising_edge", "falling_edge", "combinational") + CLOCK_TREE_ARCS
+DELAY_TABLES = ("cell_rise", "cell_fall")
+CORNERS = ("FF", "TT", "SS")
 
 
 class ParseError(Exception):
@@ -131,6 +134,7 @@ def liberty_tree(path):
                     groups.append((name, arguments, attrs, children))
                 else:
                     take(";")
+                    attributes[name] = arguments
             else:
                 raise ParseError(f"{path}: statement {name!r} unreadable near token {position}")
         return attributes, groups
@@ -147,9 +151,10 @@ def liberty_tree(path):
     return kind, arguments, attributes, groups
 
 
-# {pin: direction} and {clock pin: arc count} of the cell
+# {pin: direction}, {clock pin: arc count} and {delay arc: first table value}
+# of the cell, and the library's name
 def liberty_cell(path, top):
-    kind, _, _, groups = liberty_tree(path)
+    kind, library, _, groups = liberty_tree(path)
     if kind != "library":
         raise ParseError(f"{path}: no library group")
     widths = {}
@@ -161,6 +166,20 @@ def liberty_cell(path, top):
         raise ParseError(f"{path}: {len(cells)} cells named {top}")
     pins = {}
     arcs = {}
+    delays = {}
+
+    def add_delays(name, timing):
+        kind = timing[2].get("timing_type", "combinational")
+        if kind not in DELAY_ARCS:
+            return
+        for table, _, attributes, _ in timing[3]:
+            if table not in DELAY_TABLES:
+                continue
+            values = attributes.get("values")
+            if not values:
+                raise ParseError(f"{path}: pin {name} has a {table} table without values")
+            key = (name, timing[2].get("related_pin", ""), kind, table)
+            delays.setdefault(key, []).append(float(values[0].split(",")[0]))
 
     def add_pin(name, attributes, children, default=None):
         direction = attributes.get("direction", default)
@@ -170,6 +189,7 @@ def liberty_cell(path, top):
         for child in children:
             if child[0] != "timing":
                 continue
+            add_delays(name, child)
             related = child[2].get("related_pin")
             if related is None:
                 if child[2].get("timing_type") in CLOCK_TREE_ARCS:
@@ -195,7 +215,7 @@ def liberty_cell(path, top):
                     pins[bit] = attributes.get("direction")
             add_pin(arguments[0], attributes, [child for child in children if child[0] == "timing"])
             del pins[arguments[0]]
-    return pins, arcs
+    return library[0], pins, arcs, delays
 
 
 # die size in microns
@@ -343,7 +363,7 @@ def main():
     print(f"{args.lef}: {len(lef_pins) - len(supplies)} signal pins, supplies {supplies}, size {size[0]} x {size[1]}")
 
     # netlist against each timing model
-    for path, (pins, arcs) in libraries.items():
+    for path, (_, pins, arcs, _) in libraries.items():
         for port, direction in sorted(ports.items()):
             if port not in pins:
                 faults.append(f"{path}: no pin {port}")
@@ -355,6 +375,44 @@ def main():
             if not arcs.get(clock):
                 faults.append(f"{path}: no arc from {clock}")
         print(f"{path}: {len(pins)} pins, arcs " + ", ".join(f"{clock} {arcs.get(clock, 0)}" for clock in CLOCKS))
+
+    # each corner's model in its own session: a model written with a slower
+    # corner's libraries loaded as well takes that corner's delays, so every
+    # delay arc must be faster at FF than at TT, and at TT than at SS, at the
+    # first point of its table
+    models = {}
+    for path, (library, _, _, delays) in libraries.items():
+        corner = library.rsplit("_", 1)[-1]
+        if corner not in CORNERS:
+            faults.append(f"{path}: library {library} names no corner of {', '.join(CORNERS)}")
+        elif corner in models:
+            faults.append(f"{path}: a second model at {corner}, after {models[corner][0]}")
+        else:
+            models[corner] = (path, delays)
+    for corner in CORNERS:
+        if corner not in models:
+            faults.append(f"timing models: none at {corner}")
+    present = [corner for corner in CORNERS if corner in models]
+    for faster, slower in zip(present, present[1:]):
+        (fast_path, fast), (slow_path, slow) = models[faster], models[slower]
+        shared = sorted(set(fast) & set(slow))
+        if not shared:
+            faults.append(f"{fast_path}: no delay arc in common with {slow_path}")
+            continue
+        ratios = []
+        for key in shared:
+            for fast_value, slow_value in zip(fast[key], slow[key]):
+                ratios.append((fast_value / slow_value if slow_value > 0 else float("inf"), key, fast_value, slow_value))
+        unordered = [entry for entry in ratios if entry[2] >= entry[3]]
+        for _, (pin, related, kind, table), fast_value, slow_value in unordered[:10]:
+            source = f" from {related}" if related else ""
+            faults.append(f"{fast_path}: pin {pin} {table}{source} ({kind}) {fast_value:g} ps at {faster}, "
+                          f"not below {slow_value:g} ps at {slower}")
+        if len(unordered) > 10:
+            faults.append(f"{fast_path}: and {len(unordered) - 10} more arcs not below {slower}")
+        worst = max(ratios)
+        print(f"timing models: {len(ratios)} delay arcs at {faster} against {slower}, "
+              f"{len(unordered)} not below, highest ratio {worst[0]:.3f} at pin {worst[1][0]}")
 
     # constraints at any corner, and at their level's period
     for path, (expected, period, drivers, named) in constraints.items():

@@ -15,8 +15,10 @@ stitched along the clock tree.
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.3** is commit 3658704; later commits change documents and
-records only. The figures below come from run release-1.3
+**Release 1.3** is commit 3658704. Later commits change documents and
+records, and add to the hand-off check a test that each timing model was
+written with its own corner's libraries alone, which passes on release
+1.3's views. The figures below come from run release-1.3
 (`runs/release-1.3.rst`): one uninterrupted `make signoff` of 3658704 in a
 fresh clone with an empty build folder built base revision 2, signed it off
 at both grades (levels `l1pf` and `l1pf_1ghz`, SIGNOFF PASS), made the
