@@ -1,4 +1,4 @@
-set options [dict merge {streams {} threads 8} $argv]
+set options [dict merge {streams {} threads 8 defines {} macros {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}} $argv]
 set platform [dict get $options platform]
 set out [dict get $options out]
 set lib_dir $platform/lib/NLDM
@@ -10,7 +10,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+foreach macro [dict get $options macros] {
     read_liberty $lib_dir/$macro.lib
 }
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
@@ -43,8 +43,12 @@ set streams [dict get $options streams]
 if {$streams ne ""} {
     read_rtl -parameter NUM_STREAMS=$streams
 }
+foreach define [dict get $options defines] {
+    read_rtl -define $define
+}
 read_rtl -top l1pf {*}[dict get $options files]
-read_sdc -read_dir /opt/signoff [dict get $options sdc]
+# a layout variant's constraints read the shared ones from the folder above
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] [dict get $options sdc]
 
 # the gate cell inside each l1pf_clock_gate; one that is always enabled would otherwise be removed
 set_dont_touch [get_cells -hierarchical *u_icg]

@@ -1,12 +1,12 @@
 # synthesis
 SYNTH_THREADS ?= 8
 SYNTH_CMD = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) gatesyn tools/synth.tcl platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(SYNTH_DIR) \
-	files "$(RTL_FILES)" streams "$(NUM_STREAMS)" threads $(SYNTH_THREADS) \
+	files "$(RTL_FILES)" streams "$(NUM_STREAMS)" threads $(SYNTH_THREADS) macros "$(MACROS)" defines "$(DEFINES)" \
 	> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # the same synthesis of the metal change's patched copy
 ECO_SYNTH_CMD = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) gatesyn tools/synth.tcl platform $(PLATFORM_DIR) sdc $(FUNC_SDC) out $(ECO_SYNTH_DIR) \
-	files "$(ECO_RTL_FILES)" streams "" threads $(SYNTH_THREADS) \
+	files "$(ECO_RTL_FILES)" streams "" threads $(SYNTH_THREADS) macros "$(MACROS)" defines "$(DEFINES)" \
 	> $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 
 # layout stages, one router session each, in the order given
@@ -23,24 +23,27 @@ endef
 # gate netlist of a layout database, for the equivalence check
 WRITE_NETLIST_CMD = DB_IN=$< VERILOG_OUT=$@ laypnr -exit -no_init -no_splash -log $@.log tools/write_netlist.tcl > /dev/null
 
+# the job names the base's macros and the platform one folder above the checker's; a variant's
+# folder is one deeper and has its own data macro
 EQ_JOB := tools/eqcheck.yaml
+EQ_JOB_CMD = sed $(if $(VARIANT),-e 's|\.\./platform/|../../platform/|' -e 's|/fakeram_256x64\.lib|/$(firstword $(MACROS)).lib|') $(EQ_JOB) > $(EQ_DIR)/job.yaml
 
 # equivalence of the last netlist with the rtl; the checker refuses inputs in its own folder and paths
 # through links, so it runs in the real folder with every input one folder below
 REF_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(MACRO_LIBS)
-REF_CMD = gatesyn ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) $(if $(NUM_STREAMS),-G NUM_STREAMS=$(NUM_STREAMS)) \
+REF_CMD = gatesyn ref --top $(TOP) $(addprefix --lib ,$(REF_LIBS)) $(if $(NUM_STREAMS),-G NUM_STREAMS=$(NUM_STREAMS)) $(addprefix -D ,$(DEFINES)) \
 	--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
 	> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 EQ_CMD = cd -P $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
 
 # testbench in the simulator, four-state
-SIM_CMD = poppy sim --top $(BENCH_TOP) --cache $(BENCH_DIR)/simulator/cache $(RTL_FILES) $(BENCH_FILES)
+SIM_CMD = poppy sim --top $(BENCH_TOP) --cache $(BENCH_DIR)/simulator/cache $(addprefix -D ,$(DEFINES)) $(RTL_FILES) $(BENCH_FILES)
 
 # one four-state run of the workload printing every output in every cycle: $(1) cache folder, $(2) design files
-trace_workload = poppy sim --top $(BENCH_TOP) --cache $(1) --threads 4 $(2) $(BENCH_FILES) $(WORKLOAD)
+trace_workload = poppy sim --top $(BENCH_TOP) --cache $(1) --threads 4 $(addprefix -D ,$(DEFINES)) $(2) $(BENCH_FILES) $(WORKLOAD)
 
 # scan shift and reset runs in the simulator, four-state, cells without timing
-DFT_SIM_OPTIONS = --cache $(BUILD)/dft/cache --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps
+DFT_SIM_OPTIONS = --cache $(BUILD)/dft/cache --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps $(addprefix -D ,$(DEFINES))
 SCAN_SIM_CMD = poppy sim --top scan_shift_tb $(DFT_SIM_OPTIONS)
 RESET_SIM_CMD = poppy sim --top reset_xcheck_tb $(DFT_SIM_OPTIONS)
 
@@ -94,3 +97,10 @@ MACRO_CLOCKS_CMD = laypnr -exit -no_init -no_splash -threads 4 -log $(GROUPS_DIR
 hold_run = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) HOLD_DB=$(2) HOLD_PARASITICS=$(3) HOLD_OUT=$(HOLD_DIR)/$(1) \
 	laypnr -exit -no_init -no_splash -threads 4 -log $(HOLD_DIR)/$(1).log flow/hold_cells.tcl > /dev/null
 hold_session = $(call hold_run,$(1),$(2),$(3)) || { tail -20 $(HOLD_DIR)/$(1).log; exit 1; }
+
+# versions of the tools that build a layout, one a line, for the base's digests
+TOOL_VERSIONS_CMD = { gatesyn --version; laypnr -version; klayout -v; }
+
+# global route of the placed design, one router session
+CONGESTION_CMD = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) laypnr -exit -no_init -no_splash -threads 8 -log $(PNR_DIR)/congestion.log \
+	flow/congestion.tcl > /dev/null || { tail -20 $(PNR_DIR)/congestion.log; exit 1; }
