@@ -126,8 +126,9 @@ module l1pf_apb_regs
         read_value[1] = send_pending || send_busy;
       end
       REG_REVISION: begin
-        read_value[15:8] = BASE_REVISION;
-        read_value[7:0]  = metal_revision;
+        read_value[23:16] = LAYOUT_VARIANT;
+        read_value[15:8]  = BASE_REVISION;
+        read_value[7:0]   = metal_revision;
       end
       default: begin
         read_value = '0;

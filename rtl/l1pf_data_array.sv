@@ -45,8 +45,14 @@ module l1pf_data_array
   output logic [BEAT_BITS-1:0]   l1_fill_data
 );
 
+`ifdef L1PF_W256
+  // two 256x256 macros, bits 255:0 and 511:256 of each beat, each with its own address
+  localparam int PAIRS  = 2;
+  localparam int MACROS = 2;
+`else
   localparam int PAIRS  = 4;
   localparam int MACROS = 8;
+`endif
 
   logic                             north_valid;
   logic [NUM_ENTRIES-1:0]           north_hot;
@@ -220,9 +226,10 @@ module l1pf_data_array
       head_hit <= enqueue_hit;
   end
 
-  // The head's set and way are kept in four copies, each placed beside its
-  // pair of macros to drive that pair's address over a short wire. The keep
-  // attribute stops synthesis from merging the equal copies into one.
+  // The head's set and way are kept in one copy for each pair of macros (for
+  // each wide macro in the wide layout), placed beside it to drive its address
+  // over a short wire. The keep attribute stops synthesis from merging the
+  // equal copies into one.
   for (genvar p = 0; p < PAIRS; p++) begin : g_head
     logic [SET_BITS-1:0] copy_set;
     logic [WAY_BITS-1:0] copy_way;
@@ -271,6 +278,18 @@ module l1pf_data_array
     assign pair_addr[p] = drain_read ? {head_set[p], head_way[p], second_beat} : {fill_set, fill_way, fill_beat};
   end
 
+`ifdef L1PF_W256
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    l1pf_sram_wide u_data (
+      .clk   (clk),
+      .enable(drain_read || fill_write),
+      .write (fill_write),
+      .addr  (pair_addr[m]),
+      .wdata (write_data[256*m +: 256]),
+      .rdata (read_data[256*m +: 256])
+    );
+  end
+`else
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     l1pf_sram_sp u_data (
       .clk   (clk),
@@ -281,6 +300,7 @@ module l1pf_data_array
       .rdata (read_data[64*m +: 64])
     );
   end
+`endif
 
   // Output pipeline. A token for each beat read or each miss, then the read
   // data beside the macros, then the west output register.

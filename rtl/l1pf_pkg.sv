@@ -62,8 +62,14 @@ package l1pf_pkg;
   localparam logic [9:0] REG_COUNTER  = 10'h040;
   localparam logic [31:0] ID_VALUE    = 32'h4C31_5046;
 
-  // revision: the base layers' is fixed here, the metal one is wired to tie cells
+  // revision: the layout variant and its base layers' are fixed here, the metal one is wired to tie cells
+`ifdef L1PF_W256
+  localparam logic [7:0] LAYOUT_VARIANT = 8'h01;
+  localparam logic [7:0] BASE_REVISION  = 8'h01;
+`else
+  localparam logic [7:0] LAYOUT_VARIANT = 8'h00;
   localparam logic [7:0] BASE_REVISION  = 8'h02;
+`endif
   localparam logic [7:0] METAL_REVISION = 8'h00;
 
   // configuration word carried to the core clock
