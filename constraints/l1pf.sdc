@@ -70,7 +70,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the macros have a typical view only, so they take twice the cells' derate
-set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46 */fakeregfile_128x64 */fakeregfile_64x64}]
+# the macros have a typical view only, so they take twice the cells' derate; a layout on other
+# macros names its own before it reads these constraints
+if {![info exists ::macro_masters]} {
+    set ::macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64}
+}
+set macro_cells [get_lib_cells [lmap master $::macro_masters { string cat */ $master }]]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells

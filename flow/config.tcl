@@ -12,6 +12,7 @@ set platform [setting PLATFORM_DIR $root/build/platform/asap7]
 set netlist [setting NETLIST $root/build/synth/l1pf.v]
 set build [setting PNR_DIR $root/build/pnr]
 set sdc_file $root/constraints/func.sdc
+set shift_sdc_file $root/constraints/shift.sdc
 
 # the layout is closed at the 1.0 GHz grade, which both levels sign off
 set ::env(CORE_PERIOD_PS) [setting CORE_PERIOD_PS 1000]
@@ -42,6 +43,11 @@ set core_margin_x [expr {$core_margin_y * $aspect_ratio}]
 set min_channel 15.0
 set channel 16.2
 set macro_halo 1.08
+set data_array_placement $root/flow/data_array.tcl
+
+# grid
+# the data macros' straps: master, M5 width, then the M5, M6 and M7 pitches
+set data_macro_grid {fakeram_256x64 0.312 4.32 5.4 5.4}
 
 # layers
 set signal_layers M2-M7
@@ -227,6 +233,12 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
     check_spares $name
+}
+
+# a layout variant's own settings, over the shared ones
+set layout_variant [setting LAYOUT_VARIANT {}]
+if {$layout_variant ne ""} {
+    source $root/flow/$layout_variant/config.tcl
 }
 
 source $root/tools/flow_hooks.tcl

@@ -73,7 +73,7 @@ macro_grid fakeregfile_128x64 0.312 2.7 2.7 2.7 $macro_halo
 # At 0.6 um they start below that strap and take a via into it; the rows and
 # the M5 and M6 straps stay where they were
 macro_grid fakeregfile_64x64 0.312 2.7 2.7 2.7 [list $macro_halo $macro_halo $macro_halo 0.6]
-macro_grid fakeram_256x64 0.312 4.32 5.4 5.4 $macro_halo
+macro_grid {*}$data_macro_grid $macro_halo
 
 # rows that end beside a macro get straps of their own at the end; the macros'
 # clock buffers stand there

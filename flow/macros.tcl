@@ -38,28 +38,9 @@ proc put {name x y orientation} {
 # their blockages
 set macro_gap 0.072
 
-# data array, north-west
-# pins are on the left edge only, so each row is two back-to-back pairs
-# (R0 facing west, MY facing east) with a pin channel between the pairs
-lassign [size_of fakeram_256x64] data_width data_height
-set data_pitch [expr {$data_width + $macro_gap}]
-set core_height [expr {$core_top - $core_y}]
-set data_top_y [expr {floor(($core_height - $data_height) / $macro_grid) * $macro_grid}]
-set data_rows [list $data_top_y [expr {$data_top_y - [snap $data_height $macro_grid]}]]
-set data_columns [list \
-    $channel \
-    [expr {$channel + $data_pitch}] \
-    [expr {2 * $channel + 2 * $data_pitch}] \
-    [expr {2 * $channel + 3 * $data_pitch}]]
-set data_orientations {R0 MY R0 MY}
-set bank 0
-foreach name [macros_of fakeram_256x64] {
-    set row [expr {$bank / 4}]
-    set column [expr {$bank % 4}]
-    put $name [lindex $data_columns $column] [lindex $data_rows $row] [lindex $data_orientations $column]
-    incr bank
-}
-set data_bottom [lindex $data_rows end]
+# data array, north-west, by the layout's own script; it leaves the
+# array's lowest edge in data_bottom and its east edge in data_end
+source $data_array_placement
 
 # tag array, south of the data array by the west edge
 lassign [size_of fakeregfile_32x46] tag_width tag_height
@@ -70,9 +51,10 @@ set tag_columns [list \
     [expr {$channel + $tag_pitch}] \
     [expr {2 * $channel + 2 * $tag_pitch}] \
     [expr {2 * $channel + 3 * $tag_pitch}]]
+set tag_orientations {R0 MY R0 MY}
 set way 0
 foreach name [macros_of fakeregfile_32x46] {
-    put $name [lindex $tag_columns $way] $tag_y [lindex $data_orientations $way]
+    put $name [lindex $tag_columns $way] $tag_y [lindex $tag_orientations $way]
     incr way
 }
 set tag_end [expr {2 * $channel + 4 * $tag_pitch}]
@@ -86,7 +68,6 @@ lassign [size_of fakeregfile_64x64] iw_width iw_height
 set warp_pitch [expr {$warp_width + $macro_gap}]
 set trainer_x [expr {$tag_end + $channel}]
 if {max($warp_height, $iw_height) + $macro_halo > $data_bottom} {
-    set data_end [expr {2 * $channel + 4 * $data_pitch}]
     set trainer_x [expr {max($trainer_x, $data_end + $channel)}]
 }
 put [lindex [macros_of fakeregfile_128x64] 0] $trainer_x 0 R0

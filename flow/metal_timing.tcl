@@ -9,7 +9,7 @@ set label $::env(TIMING_LABEL)
 set mode [setting TIMING_MODE func]
 set nets [read_names $::env(TIMING_NETS)]
 if {$mode eq "shift"} {
-    set sdc_file $root/constraints/shift.sdc
+    set sdc_file $shift_sdc_file
 }
 
 # load_corners reads NAME.odb from the build folder, which is pointed at the

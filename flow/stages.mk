@@ -15,7 +15,7 @@ route: $(ROUTED)
 
 $(PNR_DIR)/route_inputs.sha256: $(PNR_DIR)/$(lastword $(FLOW_STAGES)).odb FORCE
 	$(call stamp,$< $(addprefix flow/,$(addsuffix .tcl,$(ROUTE_STAGES)) corners.tcl netlist.tcl config.tcl stream_gds.py) \
-	  constraints/func.sdc constraints/l1pf.sdc $(PLATFORM_MANIFEST) tools/flow_hooks.tcl,$(ROUTE_STAGES) $(FLOW_PERIOD_PS) $(ROUTER_THREADS))
+	  constraints/func.sdc constraints/l1pf.sdc $(VARIANT_FILES) $(PLATFORM_MANIFEST) tools/flow_hooks.tcl,$(ROUTE_STAGES) $(FLOW_PERIOD_PS) $(ROUTER_THREADS))
 
 $(ROUTED) &: $(PNR_DIR)/route_inputs.sha256
 	$(call run_flow_stages,$(ROUTE_STAGES))

@@ -1,4 +1,4 @@
-include = ["signoff/l1pf.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_base.toml"]
+include = ["signoff/l1pf.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml", "signoff/l1pf_base.toml"]
 design = "design.json"
 
 # modes, core_clk at 1111 ps in func

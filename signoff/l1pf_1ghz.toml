@@ -1,4 +1,4 @@
-include = ["signoff/l1pf_1ghz.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_base.toml"]
+include = ["signoff/l1pf_1ghz.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml", "signoff/l1pf_base.toml"]
 design = "design_1ghz.json"
 
 # modes, core_clk at 1000 ps in func; shift stays at 10 ns

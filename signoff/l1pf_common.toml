@@ -1,5 +1,5 @@
-# what both speed grades share, for the base and for each metal revision: the
-# implementation's port entries, macros, crossings and unread inputs
+# what every level shares, for both layouts and each metal revision: the implementation's port
+# entries, crossings and unread inputs
 
 # port budgets the locked limits leave to the implementation: clocks, resets and scan in func,
 # and every port in shift, which shares the func file of budgets
@@ -49,31 +49,6 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
-
-# macros, from the released platform copy; each has a typical view only
-[[macro]]
-name = "fakeram_256x64"
-lef = "build/platform/asap7/lef/fakeram_256x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "build/platform/asap7/lef/fakeregfile_128x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "build/platform/asap7/lef/fakeregfile_32x46.lef"
-lib = "build/platform/asap7/lib/NLDM/fakeregfile_32x46.lib"
-model = ["tb/macros/fakeregfile_32x46.sv"]
 
 # reset pins
 [[crossing]]

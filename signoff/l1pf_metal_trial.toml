@@ -1,4 +1,4 @@
-include = ["signoff/l1pf.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml"]
+include = ["signoff/l1pf.limits.toml", "signoff/l1pf_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml"]
 design = "eco/design.json"
 
 # trial metal change at 900 MHz: metal revision bit 0 set on base revision 2, never shipped.

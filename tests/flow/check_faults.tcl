@@ -22,9 +22,10 @@ if {[catch {check_macros; check_supply; check_constrained} message]} {
 }
 
 # a constraint that matches nothing
+set layout_sdc $sdc_file
 set sdc_file $root/tests/cases/constraints/missing_port.sdc
 incr failed [expect_error "constraint naming a missing port" { read_constraints }]
-set sdc_file $root/constraints/func.sdc
+set sdc_file $layout_sdc
 
 # an unconstrained endpoint: the reset pin's bound taken away
 set_false_path -from [get_ports core_rst_n]
@@ -43,7 +44,7 @@ incr failed [expect_error "unconnected supply pin" { check_supply }]
 # an illegal macro: one data macro moved onto another
 set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] eq [lindex $data_macro_grid 0]} {
         lappend macros $inst
     }
 }

@@ -1,0 +1,18 @@
+# the wide-memory layout: the data array on two 256x256 macros, with the
+# base's outline, pins and supply mesh. It is closed at 900 MHz, so every
+# session of it is given CORE_PERIOD_PS of 1111
+set sdc_file $root/constraints/w256/func.sdc
+set shift_sdc_file $root/constraints/w256/shift.sdc
+
+# libraries
+set macro_masters {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64 fakeregfile_64x64}
+set liberty_files [lsearch -all -inline -not $liberty_files */fakeram_256x64.lib]
+lappend liberty_files $platform/lib/NLDM/fakeram7_256x256.lib
+
+# floorplan
+set data_array_placement $root/flow/w256/data_array.tcl
+
+# a wide macro draws about 22 mW at 900 MHz (19.8 mW of estimate and 2.6 mW
+# of Liberty power, estimates) over 2,793 um2, 8.0 uW/um2 against the 256x64's
+# 8.8, so its straps keep the 256x64's widths and pitches
+set data_macro_grid {fakeram7_256x256 0.312 4.32 5.4 5.4}
