@@ -6,7 +6,16 @@ SHELL := /bin/bash
 	bench bench-verilator bench-simulator signoff-ci signoff-early ci FORCE
 
 TOP := l1pf
-BUILD := build
+
+# layout variant: none for the eight-macro base, w256 for the wide-memory layout. A variant reads
+# its own design file, builds in a folder of its own, reads its own layout settings and has its
+# own sign-off levels; the platform copy is shared
+VARIANT ?=
+DESIGN := design$(if $(VARIANT),_$(VARIANT)).json
+BUILD := build$(if $(VARIANT),/$(VARIANT))
+export LAYOUT_VARIANT := $(VARIANT)
+DEFINES := $(shell jq -r '(.defines // {}) | to_entries[] | "\(.key)=\(.value)"' $(DESIGN))
+DEFINE_NAMES := $(foreach define,$(DEFINES),$(firstword $(subst =, ,$(define))))
 
 all: release-check synth place equivalence bench
 
@@ -23,29 +32,31 @@ FORCE:
 
 # released platform
 PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
-PLATFORM_DIR := $(BUILD)/platform/asap7
-PLATFORM_MANIFEST := $(BUILD)/platform/asap7.sha256
+PLATFORM_DIR := build/platform/asap7
+PLATFORM_MANIFEST := build/platform/asap7.sha256
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+MACROS := $(shell jq -r '.macros[]' $(DESIGN))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 platform: $(PLATFORM_MANIFEST)
 
-$(BUILD)/platform/inputs.sha256: FORCE
+build/platform/inputs.sha256: FORCE
 	$(call stamp,scripts/make_platform.py $$(find $(PLATFORM_SOURCE) -type f | sort),$(PLATFORM_SOURCE))
 
-$(PLATFORM_MANIFEST): $(BUILD)/platform/inputs.sha256
+$(PLATFORM_MANIFEST): build/platform/inputs.sha256
 	python3 scripts/make_platform.py --source $(PLATFORM_SOURCE) --dest $(PLATFORM_DIR) --manifest $@
 
 # synthesis
 # NUM_STREAMS on the command line is for sizing trials, which go to a folder of their own; the
 # main netlist keeps the rtl's default so that it matches what sign-off simulates
-RTL_FILES := $(shell jq -r '.files[]' design.json)
-FUNC_SDC ?= constraints/func.sdc
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
+FUNC_SDC ?= $(shell jq -r '.flow.sdc[0]' $(DESIGN))
+SHIFT_SDC := $(dir $(FUNC_SDC))shift.sdc
 
-# synthesis and layout close the 1.0 GHz grade, and both levels sign off the one netlist and
-# layout; the constraints take the period from CORE_PERIOD_PS, which only these steps are given
-FLOW_PERIOD_PS := 1000
+# synthesis and layout of the base close the 1.0 GHz grade, and both its levels sign off the one
+# netlist and layout; the wide layout has the 900 MHz grade alone and closes at it. The
+# constraints take the period from CORE_PERIOD_PS, which only these steps are given
+FLOW_PERIOD_PS := $(if $(VARIANT),1111,1000)
 NUM_STREAMS ?=
 SYNTH_DIR := $(BUILD)/synth$(if $(NUM_STREAMS),/streams_$(NUM_STREAMS))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -63,6 +74,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # stage reads $PNR_DIR/PREVIOUS.odb (the first reads $NETLIST) and writes $PNR_DIR/STAGE.odb and
 # STAGE.def; flow/stages.mk may name the stages
 PNR_DIR := $(BUILD)/pnr
+VARIANT_FILES := $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/* constraints/$(VARIANT)/*)))
 FLOW_STAGES ?= setup floorplan place
 FLOORPLAN_STAGES ?= setup floorplan
 -include flow/stages.mk
@@ -79,7 +91,8 @@ floorplan: $(SYNTH_NETLIST)
 place: $(PLACED_DEF)
 
 $(PNR_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -type f ! -name 'metal_*' | sort) tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
+	$(call stamp,$(SYNTH_NETLIST) $$(find flow constraints -maxdepth 1 -type f ! -name 'metal_*' | sort) $(VARIANT_FILES) \
+	  tools/flow_hooks.tcl,$(FLOW_STAGES) $(FLOW_PERIOD_PS))
 
 $(PLACED_DB) $(PLACED_DEF) &: $(PNR_DIR)/inputs.sha256
 	$(call run_flow_stages,$(FLOW_STAGES))
@@ -208,6 +221,57 @@ $(RELEASE_1_1_DIR)/handoff/$(TOP).lef:
 	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/source build/handoff/$(TOP).lef > $(RELEASE_1_1_DIR)/handoff.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/handoff.log; exit 1; }
 	mkdir -p $(@D)
 	cp $(RELEASE_1_1_DIR)/source/build/handoff/$(TOP).lef $@
+
+# base revision 2 as release 1.3 shipped it (commit 3658704): digests of its synthesized and final
+# netlists, routed DEF and GDS, and the versions of the tools that built them, written by
+# make base-digests-record from a build of that commit in a clone. Every whole sign-off compares the
+# base that it builds with them before any level is signed off, and ci compares the synthesized
+# netlist; a difference is a new base revision
+RELEASE_1_3 := 3658704
+RELEASE_1_3_DIR := build/rel13
+BASE_DIGESTS := runs/release-1.3-digests.txt
+TOOL_VERSIONS := build/tool_versions.txt
+DIGEST_FILES = --synth $(1)/synth/$(TOP).v --final-netlist $(1)/pnr/final.v --def $(1)/pnr/final.def --gds $(1)/pnr/final.gds
+DIGEST_CHECK = python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(TOOL_VERSIONS)
+DIGEST_CASE := tests/cases/digests
+.PHONY: base-digests base-digests-synth base-digests-fails base-digests-record
+
+$(TOOL_VERSIONS): FORCE
+	@mkdir -p $(@D)
+	@$(TOOL_VERSIONS_CMD) > $@
+
+base-digests: $(TOOL_VERSIONS) build/synth/$(TOP).v build/pnr/final.v build/pnr/final.def build/pnr/final.gds
+	$(DIGEST_CHECK) $(call DIGEST_FILES,build)
+
+base-digests-synth: $(TOOL_VERSIONS) build/synth/$(TOP).v
+	$(DIGEST_CHECK) $(call DIGEST_FILES,build) --only synth
+
+# the base's synthesized netlist with one flop resized, and the same netlist under other tool
+# versions, must each fail
+base-digests-fails: $(TOOL_VERSIONS) build/synth/$(TOP).v
+	@mkdir -p build/digests
+	@sed '0,/DFFHQNx1_ASAP7_75t_L /s//DFFHQNx2_ASAP7_75t_L /' build/synth/$(TOP).v > build/digests/changed.v
+	@$(DIGEST_CHECK) $(call DIGEST_FILES,build) --synth build/digests/changed.v --only synth > build/digests/changed.log; status=$$?; \
+	cat build/digests/changed.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAULT synth build/digests/changed.v has digest' build/digests/changed.log; then \
+	  echo "base digests did not fail on a changed synthesized netlist (exit $$status)"; exit 1; \
+	fi
+	@python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(DIGEST_CASE)/other_versions.txt $(call DIGEST_FILES,build) \
+	  --only synth > build/digests/versions.log; status=$$?; \
+	cat build/digests/versions.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAULT tool versions' build/digests/versions.log; then \
+	  echo "base digests did not fail on $(DIGEST_CASE)/other_versions.txt (exit $$status)"; exit 1; \
+	fi
+	@echo "base digests failed on a changed netlist and on other tool versions, as they must"
+
+# release 1.3 built from its commit in a clone with its own build folder, and its digests written
+base-digests-record: $(TOOL_VERSIONS)
+	rm -rf $(RELEASE_1_3_DIR)/source
+	git clone -q --no-checkout . $(RELEASE_1_3_DIR)/source
+	git -C $(RELEASE_1_3_DIR)/source checkout -q $(RELEASE_1_3)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3_DIR)/source route > $(RELEASE_1_3_DIR)/route.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/route.log; exit 1; }
+	python3 scripts/base_digests.py write $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --source "release 1.3, commit $(RELEASE_1_3)" \
+	  $(call DIGEST_FILES,$(RELEASE_1_3_DIR)/source/build)
 
 handoff-check:
 	$(HANDOFF_CHECK)
@@ -438,24 +502,24 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	$(REF_CMD)
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/st
-	cp $(EQ_JOB) $(EQ_DIR)/job.yaml
+	$(EQ_JOB_CMD)
 	$(EQ_CMD)
 	cp $(EQ_DIR)/inputs.sha256 $@
 
 # testbench
-BENCH_TOP := $(shell jq -r '.bench.top' design.json)
-BENCH_FILES := $(wildcard $(shell jq -r '.bench.files[]' design.json))
+BENCH_TOP := $(shell jq -r '.bench.top' $(DESIGN))
+BENCH_FILES := $(wildcard $(shell jq -r '.bench.files[]' $(DESIGN)))
 BENCH_DIR := $(BUILD)/bench
 VERILATED := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 bench: bench-verilator bench-simulator
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP))
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES),$(BENCH_TOP) $(DEFINES))
 
 $(VERILATED): $(BENCH_DIR)/inputs.sha256
 	verilator --binary --timing -Wno-fatal -j 8 --top-module $(BENCH_TOP) -Mdir $(@D) -o V$(BENCH_TOP) \
-		$(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
+		$(addprefix -D,$(DEFINES)) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 || { tail -20 $(BENCH_DIR)/verilator.log; exit 1; }
 
 bench-verilator: $(VERILATED)
 	python3 scripts/run_bench.py --logs $(BENCH_DIR)/verilator -- $(VERILATED)
@@ -559,16 +623,17 @@ scan-order-fails:
 	fi
 	@echo "scan order check failed on $(SCAN_ORDER_CASE)/order_interleaved.txt, as it must"
 
-# requirement 7: the workload with the eight-macro array and with a model of
-# the withdrawn shape gives the same outputs in every cycle
+# requirement 7: the workload with the layout's data array and with a model
+# of the withdrawn shape gives the same outputs in every cycle
 WITHDRAWN_DIR := $(BUILD)/withdrawn
 WITHDRAWN_RTL := $(filter-out rtl/l1pf_data_array.sv,$(RTL_FILES)) $(WITHDRAWN_DIR)/l1pf_data_array.sv \
 	tests/withdrawn/fakeram_256x128.sv
-WORKLOAD := +test=workload +trace_outputs +period_ns=$(shell jq -r '.clocks[0].period_ns' design.json)
+WORKLOAD := +test=workload +trace_outputs +period_ns=$(shell jq -r '.clocks[0].period_ns' $(DESIGN))
 
 withdrawn-compare: withdrawn-compare-fails
 	@mkdir -p $(WITHDRAWN_DIR)
-	python3 scripts/make_withdrawn_array.py rtl/l1pf_data_array.sv $(WITHDRAWN_DIR)/l1pf_data_array.sv
+	python3 scripts/make_withdrawn_array.py rtl/l1pf_data_array.sv $(WITHDRAWN_DIR)/l1pf_data_array.sv \
+	  $(addprefix --define ,$(DEFINE_NAMES))
 	$(call trace_workload,$(WITHDRAWN_DIR)/released,$(RTL_FILES)) > $(WITHDRAWN_DIR)/released.log
 	$(call trace_workload,$(WITHDRAWN_DIR)/withdrawn,$(WITHDRAWN_RTL)) > $(WITHDRAWN_DIR)/withdrawn.log
 	python3 scripts/compare_traces.py $(WITHDRAWN_DIR)/released.log $(WITHDRAWN_DIR)/withdrawn.log
@@ -590,6 +655,23 @@ PICTURE_TITLE := l1pf release 1.3, base revision 2, routed (wires not shown)
 pictures: $(PICTURE_DEF)
 	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout.png $(PICTURE_LEFS) --width 900 --title "$(PICTURE_TITLE)"
 	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) --width 1800 --title "$(PICTURE_TITLE)"
+
+# congestion of the placed design: the router's usage by layer and its tightest gcells, and a map
+# drawn from the open global router's run on the placed DEF, over the macros
+CONGESTION_DIR := $(BUILD)/congestion
+CONGESTION_PICTURE ?= $(CONGESTION_DIR)/congestion.png
+CONGESTION_TITLE ?= l1pf$(if $(VARIANT),_$(VARIANT)), placed, routing usage at global route
+.PHONY: congestion
+
+congestion: $(PLACED_DEF)
+	@mkdir -p $(CONGESTION_DIR)
+	$(CONGESTION_CMD)
+	@sed -n '/Final congestion report/,/GRT-0018/p' $(PNR_DIR)/congestion.log
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MAP_MACROS="$(MACROS)" MAP_DEF=$(PLACED_DEF) \
+	  MAP_DUMP=$(CONGESTION_DIR)/map.csv openroad -gui -no_splash scripts/congestion_dump.tcl > $(CONGESTION_DIR)/map.log 2>&1 \
+	  || { tail -5 $(CONGESTION_DIR)/map.log; exit 1; }
+	python3 scripts/draw_congestion.py $(CONGESTION_DIR)/map.csv $(PLACED_DEF) $(CONGESTION_PICTURE) \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS))) --title "$(CONGESTION_TITLE)"
 
 # hold cells and power by group
 # the hold cells of a routed layout (HOLD_PNR) by what they pad, timed at FF on sign-off's
