@@ -110,16 +110,19 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_ROUTED := $(addprefix final.,odb def v gds) scan_chains.txt
 
-# the views are those of the base's routed layout; the trial metal change is not shipped
+# the views are those of the layout's routed design; a trial metal change is not shipped. Each
+# mode's constraints are named by their path under constraints/
 HANDOFF_SOURCE ?= $(PNR_DIR)
-HANDOFF_FUNC ?= func
+HANDOFF_FUNC ?= $(patsubst constraints/%.sdc,%,$(FUNC_SDC))
+HANDOFF_SHIFT := $(patsubst constraints/%.sdc,%,$(SHIFT_SDC))
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
 # constraints of each sign-off level and mode, with the core_clk period in ps that each must give;
 # the crossing bounds keep the level's functional period in the shift mode too
-HANDOFF_LEVELS := l1pf l1pf_1ghz
+HANDOFF_LEVELS := $(if $(VARIANT),l1pf_$(VARIANT),l1pf l1pf_1ghz)
 HANDOFF_PERIOD_l1pf := 1111
 HANDOFF_PERIOD_l1pf_1ghz := 1000
+HANDOFF_PERIOD_l1pf_w256 := 1111
 HANDOFF_SHIFT_PERIOD := 10000
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc))
 handoff_clock = $(if $(filter %_shift.sdc,$(1)),$(HANDOFF_SHIFT_PERIOD),$(HANDOFF_PERIOD_$(notdir $(1:_func.sdc=))))
@@ -137,9 +140,10 @@ SCAN_VIEW_MODELS := $(HANDOFF_WORK)/cells.v
 SCAN_VIEW_CHECK = python3 scripts/scan_definitions.py check $(SCAN_VIEW) --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--cell-models $(SCAN_VIEW_MODELS)
 
-# release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes; outline, signal
-# pins and supply pins must equal it, and obstructions are reported
-REFERENCE_LEF ?= $(BUILD)/rel11/handoff/$(TOP).lef
+# release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes, and for the wide
+# layout the base's own; outline, signal pins and supply pins must equal it, and obstructions are
+# reported
+REFERENCE_LEF ?= $(if $(VARIANT),build/handoff/$(TOP).lef,$(BUILD)/rel11/handoff/$(TOP).lef)
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef release-1.1-lef
 
@@ -292,10 +296,12 @@ $(HANDOFF_WORK)/routed.sha256: FORCE
 	$(call stamp,$(addprefix $(HANDOFF_WORK)/,$(HANDOFF_ROUTED)),$(HANDOFF_SOURCE))
 
 # the views' constraints are the committed ones less the input drivers
-$(HANDOFF_WORK)/constraints/func.sdc: $(wildcard constraints/*.sdc)
+$(HANDOFF_WORK)/constraints/func.sdc: $(wildcard constraints/*.sdc) $(VARIANT_FILES)
 	@mkdir -p $(@D)
-	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-	! grep -n set_driving_cell $(@D)/*.sdc
+	for file in $$(find constraints -name '*.sdc'); do \
+	  mkdir -p $(HANDOFF_WORK)/$$(dirname $$file); sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_WORK)/$$file; \
+	done
+	! grep -rn set_driving_cell $(@D)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_WORK)/routed.sha256
 	cp $(HANDOFF_WORK)/final.gds $@
@@ -314,15 +320,13 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/routed
 	$(call handoff_session,views_$*,flow/handoff_views.tcl,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/constraints/$(HANDOFF_FUNC).sdc \
 	  CORE_PERIOD_PS=$(FLOW_PERIOD_PS))
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/l1pf_$(mode).sdc): $(HANDOFF_DIR)/l1pf_%.sdc: $(HANDOFF_DIR)/$(TOP)_SS.spef \
-		$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,sdc_l1pf_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf HANDOFF_MODE=$* HANDOFF_FUNC=$(HANDOFF_FUNC) HANDOFF_SPEF=$< \
-	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_l1pf))
-
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/l1pf_1ghz_$(mode).sdc): $(HANDOFF_DIR)/l1pf_1ghz_%.sdc: $(HANDOFF_DIR)/$(TOP)_SS.spef \
-		$(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,sdc_l1pf_1ghz_$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=l1pf_1ghz HANDOFF_MODE=$* HANDOFF_FUNC=$(HANDOFF_FUNC) HANDOFF_SPEF=$< \
-	  CORE_PERIOD_PS=$(HANDOFF_PERIOD_l1pf_1ghz))
+define handoff_sdc_rule
+$$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_DIR)/$(1)_$$(mode).sdc): $$(HANDOFF_DIR)/$(1)_%.sdc: $$(HANDOFF_DIR)/$$(TOP)_SS.spef \
+		$$(wildcard constraints/*.sdc) $$(VARIANT_FILES) flow/handoff_sdc.tcl flow/corners.tcl
+	$$(call handoff_session,sdc_$(1)_$$*,flow/handoff_sdc.tcl,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$* HANDOFF_FUNC=$$(HANDOFF_FUNC) \
+	  HANDOFF_SHIFT=$$(HANDOFF_SHIFT) HANDOFF_SPEF=$$< CORE_PERIOD_PS=$$(HANDOFF_PERIOD_$(1)))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_rule,$(level))))
 
 # the case holds small views with nine planted faults, each of which must be found. The slow
 # model repeats one fast clock-to-output, as a model written with both corners loaded would, and
@@ -360,7 +364,21 @@ handoff-compare-fails:
 # floorplan, pin, macro and scan targets on the placed design
 PLACE_CHECK ?= scripts/check_floorplan.py
 place-check: $(PLACED_DEF)
-	python3 $(PLACE_CHECK) $(PLACED_DEF)
+	python3 $(PLACE_CHECK) $(PLACED_DEF) $(if $(VARIANT),--layout $(VARIANT))
+
+# a copy of the placed DEF with the last data macro turned to face west as the first does must fail
+# the data macro rule
+.PHONY: place-check-fails
+place-check-fails: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/place_cases
+	@python3 tests/flow/turn_macro.py $(PLACED_DEF) $(firstword $(MACROS)) -o $(BUILD)/place_cases/turned.def
+	@python3 $(PLACE_CHECK) $(BUILD)/place_cases/turned.def --floorplan $(PNR_DIR)/scan_swap.def $(if $(VARIANT),--layout $(VARIANT)) \
+	  > $(BUILD)/place_cases/turned.log; status=$$?; \
+	grep -E '^FAIL' $(BUILD)/place_cases/turned.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  data macros' $(BUILD)/place_cases/turned.log; then \
+	  echo "floorplan check did not fail on a data macro turned round (exit $$status)"; exit 1; \
+	fi
+	@echo "floorplan check failed on a data macro turned round, as it must"
 
 # spare cells: the DEF of every stage from their insertion on, against the record made when they
 # were fixed; spares-check takes the placement stages, spares-final the routed ones as well
@@ -650,11 +668,12 @@ withdrawn-compare-fails:
 PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_220121a SL_1x_220121a) $(MACROS),--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
 PICTURE_DEF := $(PNR_DIR)/final.def
-PICTURE_TITLE := l1pf release 1.3, base revision 2, routed (wires not shown)
+PICTURE_TITLE := $(if $(VARIANT),l1pf_w256 release 1.4, wide-memory layout,l1pf release 1.3, base revision 2), routed (wires not shown)
+PICTURE_NAME := $(if $(VARIANT),_$(VARIANT))
 
 pictures: $(PICTURE_DEF)
-	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout.png $(PICTURE_LEFS) --width 900 --title "$(PICTURE_TITLE)"
-	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan.png $(PICTURE_LEFS) --width 1800 --title "$(PICTURE_TITLE)"
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/layout$(PICTURE_NAME).png $(PICTURE_LEFS) --width 900 --title "$(PICTURE_TITLE)"
+	python3 scripts/draw_floorplan.py $(PICTURE_DEF) doc/floorplan$(PICTURE_NAME).png $(PICTURE_LEFS) --width 1800 --title "$(PICTURE_TITLE)"
 
 # congestion of the placed design: the router's usage by layer and its tightest gcells, and a map
 # drawn from the open global router's run on the placed DEF, over the macros
@@ -680,12 +699,12 @@ congestion: $(PLACED_DEF)
 # Hold does not depend on the period, so every session runs at the flow's period
 HOLD_DIR := $(BUILD)/hold
 HOLD_PNR ?= $(PNR_DIR)
-HOLD_SIGNOFF ?= $(BUILD)/signoff/l1pf
+HOLD_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 HOLD_UNDER ?= 30
 HOLD_CASES := tests/cases/hold
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_PNR ?= $(HOLD_PNR)
-POWER_LEVELS ?= l1pf=$(POWER_SIGNOFF)/l1pf=$(POWER_PNR)/final.v l1pf_1ghz=$(POWER_SIGNOFF)/l1pf_1ghz=$(POWER_PNR)/final.v
+POWER_LEVELS ?= $(foreach level,$(LEVEL) $(FAST_LEVEL),$(level)=$(POWER_SIGNOFF)/$(level)=$(POWER_PNR)/final.v)
 .PHONY: hold-timing hold-cells hold-gap power-groups hold-checks-fail
 
 # the final layout on sign-off's extraction, each stage's database on its own parasitics, and the
@@ -742,7 +761,7 @@ hold-checks-fail: $(PLACED_DB)
 # sign-off's feed points and macro estimates, and the instance power of a sign-off power run;
 # IR_SCALE scales its dynamic power to the clock of the layout (1000/900 for a 900 MHz run)
 IR_DIR := $(BUILD)/ir_estimate
-IR_POWER ?= $(BUILD)/signoff/l1pf_1ghz/power/instances.tsv
+IR_POWER ?= $(BUILD)/signoff/$(lastword $(LEVEL) $(FAST_LEVEL))/power/instances.tsv
 IR_SCALE ?= 1.0
 .PHONY: ir-estimate
 
@@ -755,7 +774,7 @@ ir-estimate: $(PNR_DIR)/final.odb
 # sign-off's slow-corner extraction of a layout (REPORT_DB, REPORT_SPEF) at the flow's period
 GROUPS_DIR := $(BUILD)/groups
 REPORT_DB ?= $(PNR_DIR)/final.odb
-REPORT_SPEF ?= $(BUILD)/signoff/l1pf_1ghz/parasitics/SS.spef
+REPORT_SPEF ?= $(BUILD)/signoff/$(lastword $(LEVEL) $(FAST_LEVEL))/parasitics/SS.spef
 .PHONY: report-groups report-macro-clocks
 
 report-groups:
@@ -765,7 +784,7 @@ report-groups:
 
 # each macro's clock arrival against its launching registers, on a layout (REPORT_DB) and sign-off's
 # extraction of it at SS and FF (REPORT_SIGNOFF, a sign-off run's folder)
-REPORT_SIGNOFF ?= $(BUILD)/signoff/l1pf_1ghz
+REPORT_SIGNOFF ?= $(BUILD)/signoff/$(lastword $(LEVEL) $(FAST_LEVEL))
 
 report-macro-clocks:
 	@mkdir -p $(GROUPS_DIR)
@@ -965,44 +984,55 @@ eco-checks-fail: $(PLATFORM_MANIFEST)
 	@echo "eco checks failed on every planted case, as they must"
 
 # sign-off
-# mutants run in ci since the testbench passes, and coverage since rtl freeze
-# the 1.0 GHz level shares the rtl and bench, so ci runs its design and bench checks at its own
-# period and leaves mutants and coverage to the first level
-SIGNOFF_CONFIG := signoff/l1pf.toml
-FAST_CONFIG := signoff/l1pf_1ghz.toml
-ECO_CONFIG := signoff/l1pf_metal_trial.toml
+# the base signs off at 900 MHz and 1.0 GHz on one layout, the wide layout at 900 MHz, and each
+# layout has its trial metal change. Mutants run in ci since the testbench passes, and coverage
+# since rtl freeze; the 1.0 GHz level and the trials share a layout's rtl and bench, so ci runs
+# their design and bench checks and leaves mutants and coverage to the layout's first level
+LEVEL := l1pf$(if $(VARIANT),_$(VARIANT))
+FAST_LEVEL := $(if $(VARIANT),,l1pf_1ghz)
+TRIAL_LEVEL := $(LEVEL)_metal_trial
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+FAST_CONFIG := $(if $(FAST_LEVEL),signoff/$(FAST_LEVEL).toml)
+ECO_CONFIG := signoff/$(TRIAL_LEVEL).toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 FAST_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_RUNS := $(SIGNOFF_CONFIG):$(CI_CHECKS):signoff_ci $(if $(FAST_CONFIG),$(FAST_CONFIG):$(FAST_CI_CHECKS):signoff_ci_1ghz) \
+	$(ECO_CONFIG):$(FAST_CI_CHECKS):signoff_ci_trial
 
-# the three runs build their benches side by side, and each log is printed whole when all have
-# ended
+# the runs build their benches side by side, and each log is printed whole when all have ended
 signoff-ci: eco-source
 	@mkdir -p $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 & first=$$!; \
-	signoff run $(FAST_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_1ghz > $(BUILD)/signoff_ci_1ghz.log 2>&1 & second=$$!; \
-	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_trial > $(BUILD)/signoff_ci_trial.log 2>&1 & third=$$!; \
-	wait $$first; a=$$?; wait $$second; b=$$?; wait $$third; c=$$?; \
-	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_ci_1ghz.log $(BUILD)/signoff_ci_trial.log; \
-	test $$a -eq 0 -a $$b -eq 0 -a $$c -eq 0
+	@status=0; pids=; \
+	for run in $(SIGNOFF_CI_RUNS); do \
+	  config=$${run%%:*}; rest=$${run#*:}; checks=$${rest%%:*}; name=$${rest#*:}; \
+	  echo "signoff run $$config --only $$checks --out $(BUILD)/$$name"; \
+	  signoff run $$config --only $$checks --out $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_CI_RUNS); do cat $(BUILD)/$${run##*:}.log; done; \
+	test $$status -eq 0
 
 # the design and bench checks of the trial on the patched copy
-.PHONY: signoff-ci-trial signoff-trial
+.PHONY: signoff-ci-trial signoff-trial signoff-layout
 
 signoff-ci-trial: eco-source
 	signoff run $(ECO_CONFIG) --only $(FAST_CI_CHECKS) --out $(BUILD)/signoff_ci_trial
 
 # the whole sign-off of the trial, on the layout that the change makes
 signoff-trial: eco eco-synth connection-nets
-	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/l1pf_metal_trial
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/$(TRIAL_LEVEL)
 
 signoff-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
-	signoff run $(FAST_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_1ghz
-	signoff run $(ECO_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_trial
+	@status=0; \
+	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG) $(ECO_CONFIG); do \
+	  echo "signoff run $$config --early $(PLACED_DEF)"; \
+	  signoff run $$config --early $(PLACED_DEF) --out $(BUILD)/signoff_early_$$(basename $$config .toml) || status=1; \
+	done; \
+	test $$status -eq 0
 
-# the whole sign-off from a clean checkout: the base layout to GDS and both its levels, the trial
-# metal change on it and its level, then the project's own checks of what the command does not
-# measure, and the hand-off views of the base
+# the whole sign-off from a clean checkout: the base compared with release 1.3's digests right
+# after its layout, then for each layout its levels, the trial metal change on it and the trial's
+# level, the project's own checks of what the command does not measure, and the hand-off views
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift scan-order reset-xcheck withdrawn-compare \
 	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
 
@@ -1010,17 +1040,32 @@ SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revi
 # later runs to)
 SIGNOFF_FLAGS ?=
 
-signoff: route
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf; first=$$?; \
-	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_1ghz; second=$$?; \
-	$(MAKE) --no-print-directory eco eco-synth connection-nets; made=$$?; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l1pf_metal_trial; third=$$?; \
-	test $$first -eq 0 -a $$second -eq 0 -a $$made -eq 0 -a $$third -eq 0
+signoff-layout: route
+	status=0; \
+	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG); do \
+	  signoff run $$config $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$(basename $$config .toml) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco eco-synth connection-nets || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TRIAL_LEVEL) || status=1; \
+	test $$status -eq 0
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	test $$failed -eq 0
+
+ifeq ($(VARIANT),)
+signoff: base-digests
+	$(MAKE) --no-print-directory signoff-layout; base=$$?; \
+	$(MAKE) --no-print-directory VARIANT=w256 signoff-layout; wide=$$?; \
+	test $$base -eq 0 -a $$wide -eq 0
+else
+signoff: signoff-layout
+
+# the base's abstract, which the wide layout's must equal in outline, pins and supply pins
+$(REFERENCE_LEF):
+	$(MAKE) --no-print-directory VARIANT= $@
+endif
 
 # property proofs of the mutants that survive sign-off's draw, each a miter of the rtl and a copy
 # with tests/cases/mutants/NAME.patch applied, proved by tests/formal/NAME.sby for every input
@@ -1050,23 +1095,29 @@ proofs-fails:
 	done; \
 	test $$failed -eq 0
 
-# every step runs, and the last line counts them
+# every step runs, the base's and then the wide layout's, and the last line counts them. The
+# checks' planted cases run once, with the base
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail scan-view-fails \
-	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails \
+	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails base-digests-synth base-digests-fails \
 	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail hold-checks-fail \
 	equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-ungated-fails reset-xcheck-ungated-fails scan-order-fails \
 	eco-refusals eco-route-fails
+CI_WIDE_STEPS := signoff-ci withdrawn-compare reset-xcheck \
+	place spares-check revision-synth revision-placed release-check place-check place-check-fails vt-check flow-checks-fail \
+	equivalence signoff-early ci-scan-shift
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(addprefix w256:,$(CI_WIDE_STEPS)); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  case $$step in w256:*) variant=w256; target=$${step#w256:};; *) variant=; target=$$step;; esac; \
+	  if $(MAKE) --no-print-directory VARIANT=$$variant $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

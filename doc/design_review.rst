@@ -605,3 +605,130 @@ as estimates.
      - A trial change (metal revision bit 0) made by ``make eco`` on base
        revision 2 and signed off as level ``l1pf_metal_trial``, not shipped.
      - the trial's whole sign-off in ``make signoff``
+
+Release 1.3 and the wide-memory layout
+--------------------------------------
+
+Rows L1 to L5 come from a reading of release 1.3 (release, base and proof
+records, the open items, the constraints, the layout picture and the worst
+paths) with no flow run. Rows M1 to M5 come from the review of the plan for
+release 1.4, the layout ``l1pf_w256`` with its data array on two 256x256
+macros, which read the requirements, the plan, the earlier findings, the
+released data array and package, the constraints, flow scripts, sign-off
+configurations, the trial metal patch, the script that builds the withdrawn
+shape's array, the base and release 1.3 records and the kit's views of both
+data macro shapes, with no flow run. Figures that the review estimated are
+marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - 1,154 of release 1.3's 2,011 hold cells pad the paths from
+       ``l2_fill_data``, ``lsu_addr`` and ``l1_probe_addr`` into their first
+       registers, which the late derate alone clocks about 12 ps after the
+       mean arrival that the port budgets refer to. Clocking them ahead was
+       reasoned from the paths and never run.
+     - medium
+     - In the wide layout's own settings the tree stage may clock the input
+       registers ahead of the mean, bounded by their setup from the port
+       budget and by their launches into the skid register and the data
+       macros. Base revision 2 keeps its settings.
+     - the wide layout's hold cells by class against base revision 2
+   * - L2
+     - The event counters' carry chains (842 ps through 28 cells) leave
+       +16.8 ps at 1.0 GHz against release 1.2's +33.1 ps.
+     - low
+     - None in release 1.4, since the base does not change. A later base
+       can flatten the chains.
+     - the README's open items
+   * - L3
+     - ``make signoff`` at a later commit rebuilds base revision 2 from
+       main, so a change to shared RTL or flow made for another layout would
+       change the base layers while REVISION still reads 0x0000_0200.
+     - medium
+     - Release 1.3 is built from its commit and the base that every whole
+       sign-off builds is compared with it. A difference is a new base
+       revision and stops the run.
+     - ``make base-digests`` in ``make signoff``
+   * - L4
+     - The ECO stage's extraction reads functional ends up to 10.1 ps higher
+       than sign-off's at FF on the released layout (90th percentile
+       +8.8 ps), so a new layout's hold closure can be judged only by
+       sign-off runs.
+     - low
+     - The wide layout measures each stage's gap on its own first routed
+       layout and sets its margins from it, with the run named.
+     - the wide layout's correlation table, sign-off hold at FF
+   * - L5
+     - Survivor 1's proof joins two property proofs by an argument in the
+       proof file that no tool checks.
+     - low
+     - None. It stays listed.
+     - the README's open items
+   * - M1
+     - A design file sets defines, not parameters. A shared edit of the
+       package's revision constants breaks the context of the trial patch's
+       hunk, the withdrawn-shape script stops unless the array holds one
+       ``MACROS = 8`` and one macro loop, the shared constraints name the
+       macro cells for the 10% derate, and a new generate scope renames the
+       base's macro instances. Each stops a step of the base's sign-off or
+       changes its netlist.
+     - high
+     - The wide layout is chosen by the define ``L1PF_W256`` in its own
+       design file. With it off, the base's text and generate scopes stay,
+       so its netlist is release 1.3's name for name. The macro lists, the
+       derate's cells, the floorplan and the grid settings of the wide
+       layout lie in files that only it reads, and the trial patch and the
+       withdrawn-shape script follow the edit.
+     - the base's comparison with release 1.3's digests right after its
+       layout, the trial and requirement 7 in ``make signoff``
+   * - M2
+     - Sign-off adds each macro's Liberty power (about 2.6 mW per data macro
+       at 900 MHz, estimate) to the estimate, and the 256x256's Liberty
+       repeats the 256x64's per instance. At 12 mW a macro the array would
+       draw about 29 mW against the base's 45 mW (estimate). The shader
+       core's grid takes 0.66% at 900 MHz, so a drop-in held to 3% could
+       break the core's 3%.
+     - medium
+     - 19.8 mW per 256x256, so that both layouts charge about 45 mW to the
+       array, and each rail held to 2.34% in the locked limits.
+     - sign-off's power and IR at ``l1pf_w256``, the record's comparison by
+       group
+   * - M3
+     - A rebuild compared with a rebuild cannot show the shipped base: a
+       tool update changes both alike and passes, while the rebuilt
+       database, from which later metal changes start, no longer matches
+       the base layers in silicon. The record check allows 2%.
+     - medium
+     - Digests of release 1.3's synthesized and final netlists, routed DEF
+       and GDS (time stamps left out) and the tool versions, recorded from
+       a build of commit 3658704, are compared by every ``make signoff``,
+       which stops on a difference or another tool version.
+     - ``make base-digests`` in ``make signoff``, ``make base-digests-fails``
+   * - M4
+     - The wide layout is a first set of base layers with other macros and
+       channels, so its spare grid moves and its pin walls are the densest
+       in the block, while the trial change runs only on the base.
+     - medium
+     - A trial change on the wide layout (metal revision bit 0, REVISION
+       0x0001_0101), signed off as ``l1pf_w256_metal_trial`` with a frozen
+       table and not shipped.
+     - the trial's whole sign-off in ``make signoff``
+   * - M5
+     - 512 of the north bits feed the skid register and the write data
+       through a select, and the probe address feeds its next stage and the
+       tag macros' read address. Clocking those registers about 25 ps ahead
+       takes the time from these paths and from the macro leads (estimate),
+       as run base-2c showed for longer leads.
+     - low
+     - Only the ``lsu_addr`` registers, or a capturing register together
+       with what it feeds, judged by the hold cells downstream and the macro
+       leads.
+     - the wide layout's hold cells by class and macro clock leads

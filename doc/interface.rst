@@ -659,7 +659,8 @@ transfer completes.
      - REVISION
      - RO
      - 0x0000_0200
-     - [15:8] base revision (2), [7:0] metal revision (0)
+     - [23:16] layout variant (0), [15:8] base revision (2), [7:0] metal
+       revision (0)
    * - 0x100 + 4n
      - COUNTERn
      - RO
@@ -672,12 +673,15 @@ any access to an address not in the table, completes with no wait state,
 ``apb_pslverr`` 0. Write responses carry read data 0.
 
 Revision
-  REVISION identifies the layout. The base revision changes with a new set of
-  base layers, and the metal revision with each change made in metal alone on
-  one base. Neither depends on a reset or on any other register, and both
-  read the same in every access. The value in the table is that of release
-  1.3, base revision 2 with no metal change. Release 1.2 read 0x0000_0101
-  (base revision 1, metal revision 1).
+  REVISION identifies the layout. The layout variant is 0 for the base on
+  eight 256x64 data macros and 1 for the wide-memory layout on two 256x256.
+  The base revision counts the sets of base layers of that variant, and the
+  metal revision the changes made in metal alone on one base. No field
+  depends on a reset or on any other register, and each reads the same in
+  every access. The value in the table is that of the base, base revision 2
+  with no metal change. The wide-memory layout reads 0x0001_0100 (variant 1,
+  base revision 1, metal revision 0). Release 1.2 read 0x0000_0101 (base
+  revision 1, metal revision 1).
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole

@@ -913,3 +913,134 @@ The paths that set the floorplan and the pipelines are these.
      - 1,028 ps and 917 ps
 
 The macro figures rest on a typical-only model and are estimates.
+
+
+Wide-memory layout
+------------------
+
+The wide-memory layout ``l1pf_w256`` is the same block on other memories: the
+data array stands on two ``fakeram7_256x256`` single-port macros of the
+installed kit in place of the eight ``fakeram_256x64``, with the ports,
+outline, pins, supply pins and feed points of base revision 2. It is built at
+900 MHz only, as its own sign-off level, and either layout fits the shader
+core's slot. Base revision 2 does not change.
+
+Selection
+  The define ``L1PF_W256``, set by the design file ``design_w256.json``,
+  selects the wide array in ``l1pf_data_array``, the revision constants in
+  the package and the model's REVISION value. With the define off, the
+  sources give the base's synthesized netlist bit for bit. What only the
+  wide layout reads lies apart: its constraints in ``constraints/w256/``,
+  its layout settings and data array placement in ``flow/w256/``, and its
+  sign-off levels ``l1pf_w256`` and ``l1pf_w256_metal_trial``. ``make``
+  builds it with ``VARIANT=w256`` in ``build/w256/``.
+
+Organisation
+  The two macros hold 256 rows of 512 bits, the eight macros' organisation.
+  The row is {set, way, beat} as in the base. Macro 0 holds bits 255:0 and
+  macro 1 bits 511:256 of each beat, and both are read or written at the
+  same edge with the same address. The head of the response queue is kept
+  in two copies, one beside each macro, which drive its 8 address pins. The
+  pipeline, the slot schedule, the arbitration between fills and drains and
+  the latencies are those of the base: probe accepted to first data beat in
+  5 cycles, one line filled or drained every two cycles. The macro has the
+  256x64's Liberty template and timing (218 ps clock to output, 50 ps setup,
+  typical view only).
+
+Revision
+  REVISION reads 0x0001_0100: layout variant 1 in bits 23:16, base revision 1
+  of that variant in bits 15:8 and metal revision 0 in bits 7:0. The base
+  reads 0x0000_0200.
+
+Macro placement
+  The macros are 33.25 x 84.0 um, and all 523 signal pins of each (256 read
+  data, 256 write data, 8 address, chip enable, write enable, clock) lie on
+  the left edge on M4 at a 0.144 um pitch. They stand where the eight stood,
+  in the north-west corner with their top on the macro grid below the core's
+  top edge, back to back: macro 0 in R0 at x = 16.2 um with its pins toward
+  the west channel, and macro 1 in MY 0.072 um east of it with its pins
+  toward the open core east of the array. The tags, the trainers, the halos,
+  the blockages, the spare groups and the revision tie pairs follow the
+  base's rules.
+
+The choice of the pin walls rests on this track budget, made before the
+first placement. Over the 84 um of a wall there are 1,750 M4 tracks and 1,312
+M6 tracks. A 16.2 um channel has 450 M3, 337 M5 and 253 M7 tracks. Over a
+macro only M5 to M7 are open, less its own straps (about 18% of M5, 14% of M6
+and 23% of M7). The north pins of ``l2_fill_data`` stand in three groups, 128
+bits over the west channel, 256 over the middle of the array and 128 east of
+it, and ``l1_fill_data`` leaves on the west edge beside the array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Demand
+     - Back to back (chosen)
+     - Face to face
+   * - pins on the walls
+     - 523 in the west channel, 523 toward the open core
+     - 1,046 in one middle channel, pins of equal height meeting on M4
+   * - cells beside the walls
+     - 256 read registers and the 512 output registers in the west
+       channel, 256 read registers east of macro 1
+     - 512 read registers and the write data fan-out in the middle channel
+   * - bits crossing a macro on M5 to M7
+     - 256 drain bits and 192 fill bits westward, 64 fill bits eastward: 512
+       over both macros (45% of M6 over a macro)
+     - 512 drain bits and 64 fill bits westward, 64 fill bits eastward: 640
+       over the west macro (57% of M6 over it)
+
+Back to back gives each wall a channel of its own, as dense as the base's
+middle channel (556 pins), and the least crossings, so it is chosen. The
+choice was judged at global route of the first placement, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Global route of the placed design
+     - Base revision 2
+     - Back to back
+     - Face to face
+   * - usage, all layers
+     - 12.59%
+     - 13.62%
+     - 13.86%
+   * - usage of M6
+     - 16.77%
+     - 22.87%
+     - 20.34%
+   * - wire
+     - 352,931 um
+     - 376,380 um
+     - 382,413 um
+   * - tightest gcell
+     - 108%
+     - 118%
+     - 121%
+   * - die above 100%
+     - 0.1%
+     - 0.9%
+     - 0.9%
+
+No layer overflows in any of the three. The face-to-face figures come from a
+placement made for the comparison alone and are not part of the flow. The
+congestion map of the chosen floorplan is ``doc/congestion_w256.png``.
+
+Power grid
+  The M8 and M9 meshes, the supply pins and the feed points are the base's.
+  A wide macro draws about 22 mW at 900 MHz (the 19.8 mW estimate of the
+  specification and 2.6 mW of Liberty power, both estimates) over
+  2,793 um2, 8.0 uW/um2 against the 256x64's 8.8 uW/um2, so its grid keeps
+  the 256x64's straps: M5 0.312 um wide at a 4.32 um pitch and M6 and M7 at
+  5.4 um, with the 1.08 um halo. Each rail is held to 2.34% at SS, the
+  block's share of the 3% that it shares with the shader core's grid.
+
+Trial metal change
+  The wide layout is proved to take a metal change by a trial that is not
+  shipped: metal revision bit 0 set by the same patch and connection list as
+  the base's trial, so that REVISION reads 0x0001_0101, made on its routed
+  layout and signed off as level ``l1pf_w256_metal_trial`` with the limits
+  of ``l1pf_w256``, a frozen table against its routed DEF and the goals of
+  the base's trial.

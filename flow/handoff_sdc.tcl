@@ -22,8 +22,8 @@ read_spef $env(HANDOFF_SPEF)
 
 set clock_tree_built 1
 utl::teeStringBegin
-# the functional mode of the layout handed off may have constraints of its own
-set constraints [expr {$mode eq "func" && [info exists env(HANDOFF_FUNC)] ? $env(HANDOFF_FUNC) : $mode}]
+# each mode's constraints of the layout handed off, by their path under constraints/
+set constraints [expr {$mode eq "func" ? $env(HANDOFF_FUNC) : $env(HANDOFF_SHIFT)}]
 read_sdc $root/constraints/$constraints.sdc
 set said [utl::teeStringEnd]
 if {[regexp {STA-0366|STA-0471|not found} $said]} {

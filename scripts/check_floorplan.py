@@ -29,7 +29,6 @@ SIDES = [
 ]
 ASYNCHRONOUS_PORTS = ["core_rst_n", "apb_rst_n"]
 GATE_REACH = 2.0
-DATA = "fakeram_256x64"
 TAG = "fakeregfile_32x46"
 WARP_TRAINER = "fakeregfile_128x64"
 IW_TRAINER = "fakeregfile_64x64"
@@ -214,10 +213,39 @@ def macros_of(layout, master):
                   key=lambda name: (-layout["components"][name]["at"][1], layout["components"][name]["at"][0]))
 
 
-def check_macros(layout, masters, settings, core):
+def data_master(settings):
+    return settings["data_macro_grid"][0]
+
+
+def check_wide_data(layout, masters, settings, core):
+    """two 256x256 back to back: R0 with its pins to the west channel, MY with its pins to the open core"""
     components = layout["components"]
     channel = settings.get("min_channel", 15.0)
-    data = macros_of(layout, DATA)
+    halo = settings.get("macro_halo", 1.08)
+    data = sorted(macros_of(layout, data_master(settings)), key=lambda name: components[name]["at"][0])
+    boxes = [box_of(components[name], masters) for name in data]
+    placed = len(data) == 2 and abs(boxes[0][1] - boxes[1][1]) < 1e-3
+    orientations_ok = placed and [components[name]["orient"] for name in data] == ["N", "FN"]
+    spacing_ok = placed and boxes[1][0] - boxes[0][2] < 2 * halo and boxes[0][0] - core[0] >= channel
+    if placed:
+        others = [box_of(component, masters) for name, component in components.items()
+                  if name not in data and masters[component["master"]].get("class") == "BLOCK"]
+        east = [box[0] - boxes[1][2] for box in others if box[0] >= boxes[1][2] and box[1] < boxes[1][3] and box[3] > boxes[1][1]]
+        spacing_ok &= min(east, default=core[2] - boxes[1][2]) >= channel and core[2] - boxes[1][2] >= channel
+    north_west = placed and core[3] - max(box[3] for box in boxes) < channel \
+        and min(box[0] for box in boxes) - core[0] < channel + 2 * halo
+    check("data macros", orientations_ok,
+          f"{len(data)} in one row, R0 and MY from the west, back to back" if placed else f"{len(data)} found")
+    check("data channels", spacing_ok and north_west,
+          f"pin channels of at least {channel:g} um to the west edge and east of the array, cluster in the north-west corner")
+    return boxes
+
+
+def check_eight_data(layout, masters, settings, core):
+    """eight 256x64 in two rows of back-to-back pairs"""
+    components = layout["components"]
+    channel = settings.get("min_channel", 15.0)
+    data = macros_of(layout, data_master(settings))
     rows = sorted({components[name]["at"][1] for name in data}, reverse=True)
     placed = len(data) == 8 and len(rows) == 2
     orientations_ok = placed
@@ -238,6 +266,16 @@ def check_macros(layout, masters, settings, core):
     check("data channels", spacing_ok and north_west,
           "back-to-back pairs, pin channels between pairs and to the west edge of at least "
           f"{channel:g} um, cluster in the north-west corner")
+    return cluster
+
+
+def check_macros(layout, masters, settings, core, layout_name):
+    components = layout["components"]
+    channel = settings.get("min_channel", 15.0)
+    if layout_name == "w256":
+        cluster = check_wide_data(layout, masters, settings, core)
+    else:
+        cluster = check_eight_data(layout, masters, settings, core)
 
     tags = macros_of(layout, TAG)
     tag_rows = {components[name]["at"][1] for name in tags}
@@ -513,13 +551,16 @@ def main():
     parser.add_argument("placed", help="DEF of the placed design")
     parser.add_argument("--floorplan", help="DEF of the floorplan after the scan swap (default: scan_swap.def beside the placed DEF)")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.tcl"), help="flow settings")
+    parser.add_argument("--layout", choices=("w256",), help="a layout variant, whose own settings are read over the shared ones")
     arguments = parser.parse_args()
 
     settings = read_settings(Path(arguments.config))
+    if arguments.layout:
+        settings.update(read_settings(Path(arguments.config).parent / arguments.layout / "config.tcl"))
     platform = Path(settings["platform"])
     masters = {}
     for lef in sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")) + \
-            [platform / "lef" / f"{master}.lef" for master in (DATA, TAG, WARP_TRAINER, IW_TRAINER)]:
+            [platform / "lef" / f"{master}.lef" for master in (data_master(settings), TAG, WARP_TRAINER, IW_TRAINER)]:
         read_lef(lef, masters)
 
     placed = read_def(arguments.placed)
@@ -529,7 +570,7 @@ def main():
 
     check_outline(placed, settings, core)
     check_utilization(floorplan, masters)
-    check_macros(placed, masters, settings, core)
+    check_macros(placed, masters, settings, core, arguments.layout)
     check_keepouts(placed, masters, settings, core)
     check_pins(placed)
     check_layers(placed, settings)

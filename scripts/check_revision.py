@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BITS = 8
-MACROS = ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"]
+MACROS = ["fakeram_256x64", "fakeram7_256x256", "fakeregfile_128x64", "fakeregfile_64x64", "fakeregfile_32x46"]
 FLOP = re.compile(r"^(DFF|SDF)")
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 

@@ -21,6 +21,7 @@ UNITS = [
 
 MACRO_NAMES = {
     "fakeram_256x64": "data",
+    "fakeram7_256x256": "data",
     "fakeregfile_32x46": "tag",
     "fakeregfile_128x64": "per-warp",
     "fakeregfile_64x64": "inter-warp",

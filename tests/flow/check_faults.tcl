@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-lassign [[lindex $macros 1] getOrigin] x y
+lassign [[lindex $macros 1] getLocation] x y
 [lindex $macros 0] setPlacementStatus PLACED
-[lindex $macros 0] setOrigin $x $y
+[lindex $macros 0] setLocation $x $y
 [lindex $macros 0] setPlacementStatus FIRM
 incr failed [expect_error "overlapping macros" { check_macros }]
 
