@@ -15,7 +15,7 @@ CLOCK_PORTS = ["core_clk", "apb_clk"]
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(SDFH|DFFH|DFFL|DHL|DLL|ASYNC)")
-MACRO = re.compile(r"^fake(ram|regfile)_")
+MACRO = re.compile(r"^fake(ram7?|regfile)_")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 GROUPS = ["clock network", "registers", "hold cells", "other logic", "fill and taps"]
 

@@ -16,3 +16,13 @@ set data_array_placement $root/flow/w256/data_array.tcl
 # of Liberty power, estimates) over 2,793 um2, 8.0 uW/um2 against the 256x64's
 # 8.8, so its straps keep the 256x64's widths and pitches
 set data_macro_grid {fakeram7_256x256 0.312 4.32 5.4 5.4}
+
+# hold repair
+# measured again on this layout's first routed design (run w256-1): the 90th
+# percentile of each stage's hold slack above sign-off's at FF, over the ends
+# under 30 ps, is +1.2 ps at the tree, +1.5 ps on global routes and +1.0 ps on
+# the ECO's extraction, so 5 ps plus each gives the base's margins again
+set hold_margin_tree 7
+set hold_margin_route 7
+set hold_floor_eco 6
+set hold_margin_eco 7
