@@ -668,7 +668,9 @@ withdrawn-compare-fails:
 PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_220121a SL_1x_220121a) $(MACROS),--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
 PICTURE_DEF := $(PNR_DIR)/final.def
-PICTURE_TITLE := $(if $(VARIANT),l1pf_w256 release 1.4, wide-memory layout,l1pf release 1.3, base revision 2), routed (wires not shown)
+PICTURE_TITLE_BASE := l1pf release 1.3, base revision 2, routed (wires not shown)
+PICTURE_TITLE_WIDE := l1pf_w256 release 1.4, wide-memory layout, routed (wires not shown)
+PICTURE_TITLE := $(if $(VARIANT),$(PICTURE_TITLE_WIDE),$(PICTURE_TITLE_BASE))
 PICTURE_NAME := $(if $(VARIANT),_$(VARIANT))
 
 pictures: $(PICTURE_DEF)

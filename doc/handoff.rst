@@ -494,3 +494,28 @@ together, since their drops add. At 1.0 GHz the shader core's grid carries
 1000/900 of its current and drops about 4.7 mV, so the 1.0 GHz level holds
 the block to 2.25% (14.2 mV). The grid share left in the table is 3% less
 the block's drop on the worse rail of each grade.
+
+
+Wide-memory layout
+------------------
+
+``make handoff VARIANT=w256`` builds the same set of views for the
+wide-memory layout in ``build/w256/handoff/``: GDS, abstract, logical and
+physical netlists, a timing model and parasitics for each of SS, TT and FF,
+the spare list, the scan chain definitions, and the constraints of the
+900 MHz level ``l1pf_w256`` (``l1pf_w256_func.sdc`` and
+``l1pf_w256_shift.sdc``). The models and the constraints are written as for
+the base, one corner a session and without the input drivers, and the same
+hand-off check, scan view check and corner order apply. The abstract is
+compared with the base's own, not with release 1.1's: outline, signal pins
+and supply pins must be equal, and obstructions are reported.
+
+In run w256-1 the check passed on 1,398 pins and 2,691 arcs a model (2,575
+from ``core_clk``, 116 from ``apb_clk``), the nine chains of 8,144 flops
+traced in the netlist, and the abstract equalled the base's in outline,
+every pin and the supply pins, with equal obstructions. The GDS holds the
+two ``fakeram7_256x256`` as empty cells, like the base's macros.
+
+The drop at SS on the workload, 107.1 mW of which 98.8 mW are macros
+(estimate), is 11.0 mV (1.74%) on VDD and 12.0 mV (1.90%) on VSS, worst at
+the tag macros, against the 2.34% that the level holds for the block.

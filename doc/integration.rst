@@ -343,3 +343,58 @@ Hand-off views
 
 The timing models and IR figures rest on macros with a typical view only and
 estimated power. They are estimates until measured views replace them.
+
+
+Wide-memory layout
+------------------
+
+``l1pf_w256`` is a second layout of the block for the same slot in the
+shader core. It differs from the base only inside: the data array stands on
+two ``fakeram7_256x256`` in place of eight ``fakeram_256x64``, and its views
+are built by ``make handoff VARIANT=w256`` into ``build/w256/handoff/`` with
+the same file names and the cell name ``l1pf``. It has the 900 MHz grade
+only. Either layout can be dropped in without a change to the shader core's
+floorplan, grid or constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision 2 (``l1pf``)
+     - Wide-memory layout (``l1pf_w256``)
+   * - data macros
+     - eight ``fakeram_256x64``, 16.72 x 42.0 um
+     - two ``fakeram7_256x256``, 33.25 x 84.0 um, macro 0 bits 255:0 and
+       macro 1 bits 511:256 of each beat
+   * - REVISION
+     - 0x0000_0200
+     - 0x0001_0100 (layout variant 1 in bits 23:16)
+   * - block power on the workload at SS, 900 MHz
+     - 107.0 mW
+     - 107.1 mW
+   * - block's drop, worse rail
+     - 11.6 mV, 1.83% (held to 3%)
+     - 12.0 mV, 1.90% (held to 2.34%)
+   * - macro layouts to merge
+     - ``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``,
+       ``fakeregfile_32x46``
+     - ``fakeram7_256x256``, ``fakeregfile_128x64``, ``fakeregfile_64x64``,
+       ``fakeregfile_32x46``
+
+Equal in both: the ports and their function, the latencies and throughput,
+the outline (187.92 x 125.28 um), every signal pin's name, layer and place,
+the supply pins, the feed points, the boundary timing budgets, the hold kept
+at FF (at least +5 ps), the scan ports and chain count, and the SDC modes.
+A project check compares the wide layout's abstract with the base's and
+fails on any difference of outline, signal pin or supply pin.
+
+The wide layout's drop is held to 2.34% per rail, so that with the 0.66% that
+the shader core's grid takes in front of the feed points at 900 MHz the sum
+stays within 3%, as for the base at 1.0 GHz. The power and drop rest on the
+same macro accounting as the base's: each 256x256 is charged 19.8 mW, what
+four 256x64 are charged less the Liberty share that it carries itself, so
+that the data array draws about 45 mW in both layouts. Both are estimates
+from typical-only macro views. The rebank onto two 256x256 keeps the eight
+macros' organisation and latency, and its workload is compared cycle for
+cycle with the withdrawn 256x128 shape's model, as the base's is.

@@ -288,3 +288,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,088
      - release-1.3.rst
+   * - w256-1
+     - 73d05f9 (margins recorded at 9b92fe4, same layout)
+     - first layout of ``l1pf_w256`` to GDS, its whole sign-off (all checks passed but the record, which had no row for the new level), the trial change's make eco, hand-off views, hold gaps and classes
+     - +49.2 / 0 (900 MHz)
+     - +8.9 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - 6,137
+     - w256-1.rst
