@@ -26,7 +26,8 @@ WRITE_NETLIST_CMD = DB_IN=$< VERILOG_OUT=$@ laypnr -exit -no_init -no_splash -lo
 # the job names the base's macros and the platform one folder above the checker's; a variant's
 # folder is one deeper and has its own data macro
 EQ_JOB := tools/eqcheck.yaml
-EQ_JOB_CMD = sed $(if $(VARIANT),-e 's|\.\./platform/|../../platform/|' -e 's|/fakeram_256x64\.lib|/$(firstword $(MACROS)).lib|') $(EQ_JOB) > $(EQ_DIR)/job.yaml
+EQ_JOB_CMD = $(if $(VARIANT),sed -e 's|\.\./platform/|../../platform/|' -e 's|/fakeram_256x64\.lib|/$(firstword $(MACROS)).lib|',cat) \
+	$(EQ_JOB) > $(EQ_DIR)/job.yaml
 
 # equivalence of the last netlist with the rtl; the checker refuses inputs in its own folder and paths
 # through links, so it runs in the real folder with every input one folder below
