@@ -11,7 +11,10 @@ netlist and one layout serve two speed grades of core_clk, 900 MHz and
 1.0 GHz, in release 1.0's outline and pins. The layout is base revision 2:
 46 groups of spare cells and a metal-programmable revision in the base
 layers, the scan outputs held at 0 outside shift, and the scan chains
-stitched along the clock tree.
+stitched along the clock tree. A second layout of the same block,
+`l1pf_w256`, puts the data array on two fakeram7_256x256 at 900 MHz with
+the base's ports, outline, pins and supply pins (design file
+`design_w256.json`, built with `make VARIANT=w256`).
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
@@ -122,8 +125,14 @@ link to a folder elsewhere.
   placement with its floorplan, spare, revision, flavour and flow checks,
   equivalence of the placed netlist with the RTL, sign-off's early checks of
   all three levels on the placed layout, the scan shift and reset simulations in both modes, and
-  the comparison with the withdrawn shape. Its last line counts the steps
-  that passed and failed.
+  the comparison with the withdrawn shape. It compares the base's
+  synthesized netlist with release 1.3's digest, then runs the same sign-off
+  checks, placement, layout checks, equivalence, early checks and
+  simulations for the wide layout. Its last line counts the steps that
+  passed and failed.
+- `make VARIANT=w256 TARGET` builds or checks the wide layout in
+  `build/w256`, from `design_w256.json`, `constraints/w256/` and
+  `flow/w256/` over the shared files; every target below takes it.
 - `make route` builds the base's routed layout and GDS. The clock trees,
   routing and fill are followed by an ECO pass on the extracted routes,
   which times setup at SS and hold at SS, TT and FF, repairs what still
@@ -137,13 +146,20 @@ link to a folder elsewhere.
   `make eco-synth` apply `eco/trial.patch` to a copy of the sources and
   synthesize the reference netlist, and `make connection-nets` holds the
   bound on nets routed again in `signoff/l1pf_metal_trial.toml` to the list.
-- `make signoff` builds everything from a clean checkout, runs the whole
-  sign-off of both base levels, makes the trial metal change and runs the
-  whole sign-off of its level `l1pf_metal_trial`, then the project's own
-  checks, those of the trial's netlists among them, and the hand-off views
-  of the base. The hand-off step builds release 1.1 from its commit in a
-  clone under `build/rel11` (`make release-1.1-lef`) to compare the
-  abstracts.
+- `make signoff` builds everything from a clean checkout. It compares the
+  base's synthesized and final netlists, routed DEF and GDS with release
+  1.3's digests (`make base-digests`, recorded in
+  `runs/release-1.3-digests.txt` by `make base-digests-record` from a build
+  of 3658704) and stops on a difference or other tool versions. It then runs
+  the whole sign-off of both base levels, makes the trial metal change and
+  runs the whole sign-off of `l1pf_metal_trial`, the project's own checks
+  and the hand-off views of the base, and does the same for the wide layout
+  (`l1pf_w256`, `l1pf_w256_metal_trial`). The base's hand-off step builds
+  release 1.1 from its commit in a clone under `build/rel11`
+  (`make release-1.1-lef`) to compare the abstracts; the wide layout's
+  abstract is compared with the base's.
+- `make congestion` globally routes the placed design, prints the router's
+  usage by layer and draws the congestion map.
 - `make pictures` draws the floorplan pictures in `doc/` from the base's
   routed layout, with the spare groups.
 - `make report-groups` and `make report-macro-clocks` time the path groups of
