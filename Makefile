@@ -1001,9 +1001,15 @@ FAST_CI_CHECKS ?= lock,design,bench
 SIGNOFF_CI_RUNS := $(SIGNOFF_CONFIG):$(CI_CHECKS):signoff_ci $(if $(FAST_CONFIG),$(FAST_CONFIG):$(FAST_CI_CHECKS):signoff_ci_1ghz) \
 	$(ECO_CONFIG):$(FAST_CI_CHECKS):signoff_ci_trial
 
-# the runs build their benches side by side, and each log is printed whole when all have ended
+# the base's runs take the wide layout's along, so that all five build their benches side by side;
+# each log is printed whole when all have ended
+ifeq ($(VARIANT),)
+SIGNOFF_CI_RUNS += signoff/l1pf_w256.toml:$(CI_CHECKS):w256/signoff_ci signoff/l1pf_w256_metal_trial.toml:$(FAST_CI_CHECKS):w256/signoff_ci_trial
+endif
+
 signoff-ci: eco-source
-	@mkdir -p $(BUILD)
+	@$(if $(VARIANT),,$(MAKE) --no-print-directory VARIANT=w256 eco-source > /dev/null)
+	@mkdir -p $(BUILD) build/w256
 	@status=0; pids=; \
 	for run in $(SIGNOFF_CI_RUNS); do \
 	  config=$${run%%:*}; rest=$${run#*:}; checks=$${rest%%:*}; name=$${rest#*:}; \
@@ -1098,7 +1104,8 @@ proofs-fails:
 	test $$failed -eq 0
 
 # every step runs, the base's and then the wide layout's, and the last line counts them. The
-# checks' planted cases run once, with the base
+# checks' planted cases run once, with the base, and the base's sign-off runs take the wide
+# layout's along
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail scan-view-fails \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails base-digests-synth base-digests-fails \
@@ -1106,7 +1113,7 @@ CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-fina
 	equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-ungated-fails reset-xcheck-ungated-fails scan-order-fails \
 	eco-refusals eco-route-fails
-CI_WIDE_STEPS := signoff-ci withdrawn-compare reset-xcheck \
+CI_WIDE_STEPS := withdrawn-compare reset-xcheck \
 	place spares-check revision-synth revision-placed release-check place-check place-check-fails vt-check flow-checks-fail \
 	equivalence signoff-early ci-scan-shift
 
