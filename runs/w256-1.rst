@@ -38,6 +38,49 @@ reached 99.8% and 99.1%. The two survivors are the base's own, in
 of ``ahead``), modules that the define leaves as they are, so the proofs of
 ``make proofs`` (record proofs-1) cover them in this layout too.
 
+Floorplan choice
+----------------
+
+The track budget of the specification (Wide-memory layout) counted 512
+crossings of the macros for back-to-back walls against 640 over one macro
+for walls facing into one middle channel, and one wall in each channel
+against 1,046 pins in one. Both were placed from the same netlist and
+globally routed with ``make congestion`` before the clock tree (the
+face-to-face placement from an uncommitted copy of the data array script):
+
+.. list-table:: Global route of the placed design (``make congestion``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base revision 2
+     - Back to back
+     - Face to face
+   * - usage, all layers and M6
+     - 12.59%, 16.77%
+     - 13.62%, 22.87%
+     - 13.86%, 20.34%
+   * - wire
+     - 352,931 um
+     - 376,380 um
+     - 382,413 um
+   * - tightest gcell, die above 100%
+     - 108%, 0.1%
+     - 118%, 0.9%
+     - 121%, 0.9%
+   * - squares at 90% of capacity or more on the map
+     - 8.4%
+     - 13.3%
+     - 15.2%
+
+No layer overflowed in any. Back to back has less wire, less usage and a
+smaller hot spot (at macro 1's address and control pins, the top of its east
+wall), so it was kept. Its higher M6 usage is the read data of macro 1
+crossing the array, as the budget said. The map's squares over the macros
+read high because M1 to M4 are blocked there. After routing the layout had
+no overflow at the end of global routing, 0 router markers after detailed
+routing, and the tightest gcell at 116%.
+
 Base revision 2 against the wide layout
 ---------------------------------------
 
