@@ -297,3 +297,12 @@ produce. The records beside this table give the cause and the fix.
      - 0 router markers
      - 6,137
      - w256-1.rst
+   * - release-1.4
+     - 20200ca
+     - one make signoff of the commit in a fresh clone: the base equal to release 1.3's digests, SIGNOFF PASS at l1pf, l1pf_1ghz, l1pf_metal_trial, l1pf_w256 and l1pf_w256_metal_trial, own checks and hand-off views of both layouts; signoff run --release of l1pf, l1pf_1ghz and l1pf_w256 (release record)
+     - +127.8 / 0 (900 MHz), +16.8 / 0 (1.0 GHz), +49.2 / 0 (wide)
+     - +7.3 (FF), +8.9 (FF, wide)
+     - 0 at the end of global routing
+     - 0
+     - 6,088 and 6,137
+     - release-1.4.rst

@@ -94,3 +94,41 @@ l1pf_metal_trial,setup_slack_ns,0.127803
 l1pf_metal_trial,synth_cells,34454
 l1pf_metal_trial,timed_endpoints,35832
 l1pf_metal_trial,wire_length_um,277566
+l1pf_w256,bench_drain_rate,0.5
+l1pf_w256,bench_fill_rate,0.5
+l1pf_w256,bench_line_rate,0.51
+l1pf_w256,bench_probe_to_data_cycles,5
+l1pf_w256,bench_request_rate,1
+l1pf_w256,bench_train_rate,1
+l1pf_w256,cell_area_um2,6136.81
+l1pf_w256,core_area_um2,21947
+l1pf_w256,die_area_um2,23542.6
+l1pf_w256,excepted_endpoints,369
+l1pf_w256,exceptions,9
+l1pf_w256,hold_slack_ns,0.008866
+l1pf_w256,max_delays_ns,1.111
+l1pf_w256,period_ns,1.111
+l1pf_w256,power_mw,107.09
+l1pf_w256,setup_slack_ns,0.049207
+l1pf_w256,synth_cells,35434
+l1pf_w256,timed_endpoints,35656
+l1pf_w256,wire_length_um,303000
+l1pf_w256_metal_trial,bench_drain_rate,0.5
+l1pf_w256_metal_trial,bench_fill_rate,0.5
+l1pf_w256_metal_trial,bench_line_rate,0.51
+l1pf_w256_metal_trial,bench_probe_to_data_cycles,5
+l1pf_w256_metal_trial,bench_request_rate,1
+l1pf_w256_metal_trial,bench_train_rate,1
+l1pf_w256_metal_trial,cell_area_um2,6136.81
+l1pf_w256_metal_trial,core_area_um2,21947
+l1pf_w256_metal_trial,die_area_um2,23542.6
+l1pf_w256_metal_trial,excepted_endpoints,369
+l1pf_w256_metal_trial,exceptions,9
+l1pf_w256_metal_trial,hold_slack_ns,0.008866
+l1pf_w256_metal_trial,max_delays_ns,1.111
+l1pf_w256_metal_trial,period_ns,1.111
+l1pf_w256_metal_trial,power_mw,107.09
+l1pf_w256_metal_trial,setup_slack_ns,0.049207
+l1pf_w256_metal_trial,synth_cells,34183
+l1pf_w256_metal_trial,timed_endpoints,35656
+l1pf_w256_metal_trial,wire_length_um,303000

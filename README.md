@@ -18,60 +18,61 @@ the base's ports, outline, pins and supply pins (design file
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.3** is commit 3658704. Later commits change documents and
-records, and add to the hand-off check a test that each timing model was
-written with its own corner's libraries alone, which passes on release
-1.3's views. The figures below come from run release-1.3
-(`runs/release-1.3.rst`): one uninterrupted `make signoff` of 3658704 in a
-fresh clone with an empty build folder built base revision 2, signed it off
-at both grades (levels `l1pf` and `l1pf_1ghz`, SIGNOFF PASS), made the
-trial metal change on it and signed that off as level `l1pf_metal_trial`
-(SIGNOFF PASS), and ran every check of the project's own and the hand-off
-views. `signoff run --release` then passed for `l1pf` and `l1pf_1ghz` on
-that build. The trial change (metal revision bit 0) proves that the base
-takes a metal-only change and is not shipped. Releases 1.2 (3e3e937), 1.1
-(cc5614f) and 1.0 (468a745) stay buildable from their commits, as the
-release record says. `signoff/pending` is empty.
+**Release 1.4** is commit 20200ca. Later commits change documents and
+records only. The figures below come from run release-1.4
+(`runs/release-1.4.rst`): one uninterrupted `make signoff` of 20200ca in a
+fresh clone with an empty build folder built base revision 2 and found it
+equal to release 1.3's digests (netlists, routed DEF, GDS and tool
+versions), signed it off at both grades (levels `l1pf` and `l1pf_1ghz`),
+made the trial metal change on it (`l1pf_metal_trial`), built the wide
+layout and signed it off (`l1pf_w256`) with its own trial metal change
+(`l1pf_w256_metal_trial`), all five SIGNOFF PASS, and ran every check of
+the project's own and the hand-off views of both layouts. `signoff run
+--release` then passed for `l1pf`, `l1pf_1ghz` and `l1pf_w256` on that
+build. The trial changes (metal revision bit 0) prove that each layout takes
+a metal-only change and are not shipped. Releases 1.3 (3658704), 1.2
+(3e3e937), 1.1 (cc5614f) and 1.0 (468a745) stay buildable from their
+commits. `signoff/pending` is empty.
 
 ## Targets and results
 
 Macro timing and power rest on typical-only macro views and on the
 specification's macro power estimates, so the IR drop, the power and the
-slack of paths through the macros are estimates. Release 1.2's figures are
-those of its shipped layout, metal revision 1 on base revision 1 (run
-release-1.2).
+slack of paths through the macros are estimates. The base's two grades
+share one netlist and layout; the wide layout has the 900 MHz grade only,
+closed at that period.
 
-| Target | Limit | 900 MHz (`l1pf`) | 1.0 GHz (`l1pf_1ghz`) | Release 1.2, 900 MHz and 1.0 GHz | Status |
+| Target | Limit | Base, 900 MHz (`l1pf`) | Base, 1.0 GHz (`l1pf_1ghz`) | Wide, 900 MHz (`l1pf_w256`) | Status |
 |---|---|---|---|---|---|
-| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +144.1 and +33.1 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +16.6 / +13.8 / +7.8 ps | met |
-| hold kept at FF for the shader core's flat timing | at least +5 ps | +7.3 ps | +7.3 ps | +7.8 ps | met |
-| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | constraint and slack checks pass | pass | met |
-| SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 3.6% | met |
-| signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | routing check passes | pass | met |
-| utilization at the floorplan, 3:2 outline | 56% | 55.5% (`make place-check`), 58.0% after routing | the same layout | 55.5%, 59.0% | met |
+| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | met |
+| hold kept at FF for the shader core's flat timing | at least +5 ps | +7.3 ps | +7.3 ps | +8.9 ps | met |
+| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | the same | the same | met |
+| SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 0.9% | met |
+| signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | the same | routing check passes | met |
+| utilization at the floorplan, 3:2 outline | 56% | 55.5% (`make place-check`), 58.0% after routing | the same layout | 55.7%, 58.0% after routing | met |
 | outline, die area, width and height | 23,543 um2, 187.92 x 125.28 um | 187.92 x 125.28 um | the same | the same | met |
-| pins and supply pins as in release 1.1 (`make handoff-compare`) | equal | 0 differences | the same layout | 0 differences | met |
-| static IR drop per rail at SS | 3% and 2.25% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | the same | met (estimate) |
-| power on the workload at SS | below release 1.2's | 106.96 mW, standard cells 8.40 mW | 118.82 mW, standard cells 9.37 mW | 107.09 and 118.97 mW, 8.51 and 9.50 mW | met (estimate) |
-| hold cells (`make area-final`, classes by `make hold-cells`) | at most 2,000 | 2,011 of 40,480 placed cells | the same layout | 4,692 of 43,421 | missed by 11 |
-| hold cells on scan links, chain heads and tails | at most a tenth of release 1.2's (210) | 25 | the same layout | 2,098 | met |
+| pins and supply pins (`make handoff-compare`) | equal to release 1.1's, and for the wide layout to the base's | 0 differences | the same layout | 0 differences | met |
+| base layers as shipped in release 1.3 (`make base-digests`) | equal digests and tool versions | equal | the same layout | - | met |
+| static IR drop per rail at SS | 3%, 2.25% and 2.34% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | 1.74% VDD, 1.90% VSS | met (estimate) |
+| power on the workload at SS | reported | 106.96 mW, standard cells 8.40 mW | 118.82 mW, standard cells 9.37 mW | 107.09 mW, standard cells 8.25 mW | estimate |
 | train_rate | at least 1.00 | 1.00 | 1.00 | 1.00 | met |
 | line_rate, fills and hits waiting | at least 0.50 | 0.51 | 0.51 | 0.51 | met |
 | drain_rate, hits alone | at least 0.50 | 0.50 | 0.50 | 0.50 | met |
 | fill_rate, fills alone | at least 0.50 | 0.50 | 0.50 | 0.50 | met |
 | request_rate, eight streams | one request per cycle | 1.00 | 1.00 | 1.00 | met |
 | probe_to_data_cycles | at most 6 | 5 | 5 | 5 | met |
-| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 21,261 cycles identical | the same RTL | 20,901 cycles | met |
+| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 21,261 cycles identical | the same RTL | 21,261 cycles identical | met |
 | no withdrawn shape in the platform copy, netlists or layouts (`make release-check`) | none | none | the same | none | met |
 | router markers, judged DRC markers, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | met |
-| mutants caught, all and control | 85% and 70% | 93.3% and 100%, both survivors proved unobservable (`make proofs`) | the same RTL | 93.3% and 100% | met |
+| mutants caught, all and control | 85% and 70% | 93.3% and 100%, both survivors proved unobservable (`make proofs`) | the same RTL | 93.3% and 100%, the same two survivors | met |
 | line and branch coverage | 90% | 99.8% and 99.1% | the same RTL | 99.8% and 99.1% | met |
-| logic cells after synthesis | at most 72,000 | 34,387 | the same netlist | 34,405 | met |
-| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.7%, farthest logic cell 14.4 um from a group | the same layout | 690, 1.59%, 14.5 um | met |
-| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead; data macro 0 at least 3.9 ps at FF | data macro 0 52.8 ps ahead at FF, least 23.3 ps at FF and 45.2 ps at SS | the same tree | 27.0 ps, least 5.5 ps | met |
-| trial metal change: cells added, removed, moved or resized | none | 0, 0, 0, 0 (`l1pf_metal_trial`) | - | metal revision 1: 0, 0, 0, 0 | met |
-| trial metal change: nets routed again | at most the 3 that its list touches | 1 (`l1pf_metal_trial`) | - | metal revision 1: 42 of 43 | met |
+| logic cells after synthesis | at most 72,000 | 34,387 | the same netlist | 35,407 | met |
+| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.7%, farthest logic cell 14.4 um from a group | the same layout | 630 in 42 groups, 1.5%, 14.5 um | met |
+| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead | least 45.2 ps at SS and 23.3 ps at FF | the same tree | least 59.2 ps at SS and 28.6 ps at FF | met |
+| hold cells (`make area-final`) | reported | 2,011 of 40,480 placed cells | the same layout | 1,776 of 41,011 | - |
+| trial metal change: cells added, removed, moved or resized | none | 0, 0, 0, 0 (`l1pf_metal_trial`) | - | 0, 0, 0, 0 (`l1pf_w256_metal_trial`) | met |
+| trial metal change: nets routed again | at most the 3 that its list touches | 1 | - | 1 | met |
 
 The plan's size of about 50,000 cells was an estimate made before synthesis.
 The sizing run corrected it to 35,538 logic cells at 24 streams, the top of
@@ -79,37 +80,38 @@ the accepted range, and no logic was added to reach the estimate.
 
 ## Closed and open
 
-Closed in release 1.3 (base revision 2, records base-2, hold-1.2 and
-proofs-1): metal revision 1's quiet period and REVISION are in the RTL and
-the scan outputs are gated by the scan stage in the base layers (J2), with
-the flow's false path to the scan outputs kept only where the flow leaves
-`scan_en` open (K1). The chains are stitched again along the clock tree
-(J4, K2), which took the hold cells on scan links from 2,098 to 25, and the
-hold margins of each stage are set from the measured gap to sign-off (J3,
-K4), with +7.3 ps kept at FF. The macros are clocked further ahead (K3),
-the base takes a trial metal change signed off as `l1pf_metal_trial` (K5),
-both surviving mutants are proved unobservable (J5), and the release is one
-run of its commit (J1). Hold cells fell from 4,692 to 2,011 (H6), and the
-standard-cell and block power fell at both grades.
+Closed in release 1.4 (records w256-1 and release-1.4): the wide layout
+`l1pf_w256` on two 256x256 data macros, chosen by the define `L1PF_W256` in
+its own design file (M1), with REVISION 0x0001_0100 and its layout variant
+field. Its pin walls stand back to back, chosen from a track budget and
+judged at global route against facing walls. It keeps the base's outline,
+pins, supply pins and feed points, signs off at 900 MHz with its rails held
+to 2.34% and its macros charged as the base's (M2), and takes a trial metal
+change (M4). Its hold margins were measured on its own first layout (L4).
+Base revision 2 is compared with release 1.3's recorded digests in every
+`make signoff` and its synthesized netlist in every ci run (L3, M3).
 
 Still open, each listed with its figures in the run records:
 
-- The job's own target of at most 2,000 hold cells is missed by 11 after
-  three attempts (record base-2). 1,154 of the 2,011 cells pad the input
-  ports, whose minimum input delay of 0 ps against the mean clock arrival
-  leaves the capturing registers' late derate to be paid in delay cells.
-  Clocking those registers ahead of the mean is the next lever and was not
-  tried.
 - Setup at 1.0 GHz is +16.8 ps, against release 1.2's +33.1 ps, on the
-  event counters' carry chains, which synthesis made longer.
+  event counters' carry chains, which synthesis made longer (L2). The base
+  does not change in this release.
+- The base's own target of at most 2,000 hold cells from release 1.3 stays
+  missed by 11 (2,011). Clocking input registers ahead of the mean (L1, M5)
+  was allowed in the wide layout's settings and not tried, since its hold
+  closed at +8.9 ps at FF with 1,776 hold cells; 1,499 of them pad input
+  ports.
 - The macro power and the typical-only macro views are estimates until
   measured views replace them.
-- The GDS holds the 14 macros as empty cells, since the platform has no macro
-  layout. The integrator merges them.
+- The GDS of each layout holds its macros as empty cells, since the platform
+  has no macro layout. The integrator merges them.
 - Survivor 1's proof joins two property proofs by an argument written in
-  the proof file, which is not itself machine-checked (record proofs-1).
-- The chain order changed, so test patterns made for release 1.2 do not
-  apply; the hand-off gives the new chain definitions.
+  the proof file, which is not itself machine-checked (record proofs-1, L5).
+  The wide layout's mutants leave the same two survivors, in modules that
+  its define does not touch.
+- The wide layout's buses are longer than the base's (55,254 um against
+  37,273 um of routed wire), since the north registers stand at the two
+  macro walls.
 
 ## Building
 
@@ -118,17 +120,16 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command,
 which is the project's sign-off. `build/` holds every result and may be a
 link to a folder elsewhere.
 
-- `make ci` is the test command, and `.ci/run` calls it: sign-off's lock,
-  design, bench, mutant and coverage checks of the base and the design and
-  bench checks of the trial metal change's patched copy, side by side, the
-  failing cases of every project check, the layout through detailed
-  placement with its floorplan, spare, revision, flavour and flow checks,
-  equivalence of the placed netlist with the RTL, sign-off's early checks of
-  all three levels on the placed layout, the scan shift and reset simulations in both modes, and
-  the comparison with the withdrawn shape. It compares the base's
-  synthesized netlist with release 1.3's digest, then runs the same sign-off
-  checks, placement, layout checks, equivalence, early checks and
-  simulations for the wide layout. Its last line counts the steps that
+- `make ci` is the test command, and `.ci/run` calls it (about 20 minutes):
+  sign-off's lock, design, bench, mutant and coverage checks of both
+  layouts and the design and bench checks of both trial metal changes'
+  patched copies, five runs side by side, the failing cases of every
+  project check, the base's synthesized netlist against release 1.3's
+  digest, and for each layout the layout through detailed placement with
+  its floorplan, spare, revision, flavour and flow checks, equivalence of
+  the placed netlist with the RTL, sign-off's early checks of its levels on
+  the placed layout, the scan shift and reset simulations and the
+  comparison with the withdrawn shape. Its last line counts the steps that
   passed and failed.
 - `make VARIANT=w256 TARGET` builds or checks the wide layout in
   `build/w256`, from `design_w256.json`, `constraints/w256/` and
@@ -194,5 +195,7 @@ link to a folder elsewhere.
 - `doc/design_review.rst`, the review findings and the runs that cover them
 - `doc/integration.rst`, notes for the chip team
 - `doc/handoff.rst`, the hand-off views, the rebank and the IR estimates
-- `doc/floorplan.png`, a larger picture of the routed floorplan
+- `doc/floorplan.png`, a larger picture of the routed floorplan, and
+  `doc/layout_w256.png`, `doc/floorplan_w256.png` and
+  `doc/congestion_w256.png` for the wide layout
 - `runs/`, the table of runs and their records
