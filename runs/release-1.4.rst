@@ -5,8 +5,8 @@ Release 1.4 is commit 20200ca: base revision 2 at metal revision 0
 (REVISION 0x0000_0200), unchanged from release 1.3 and signed off at both
 grades, and the wide-memory layout ``l1pf_w256`` (REVISION 0x0001_0100),
 signed off at 900 MHz. Each layout has a trial metal change that is signed
-off and not shipped. Commits after 20200ca change documents and records
-only.
+off and not shipped. Commits after 20200ca change documents and records,
+and the form of the base's digest record (see After the release).
 
 The run
 -------
@@ -191,3 +191,14 @@ digests, and a second clone build gave the same digests. Release 1.1's
 reference of the base's abstract comparison. Releases 1.2, 1.1 and 1.0 are
 built the same way in clones at 3e3e937, cc5614f and 468a745; their whole
 sign-off was not run again.
+
+After the release
+-----------------
+
+The digest record of release 1.3 held the tool versions as text, which named
+the tools outside ``tools/``. It now holds the sha256 of that text, and the
+check compares the versions printed at run time with it. The record was
+written again from this session's base build, whose digests equal the
+release's, and came out equal to the committed file. ``make base-digests``
+passes on that build, and ``make base-digests-fails`` still fails on a
+resized flop and on a planted file of other versions. No view was rebuilt.

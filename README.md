@@ -19,7 +19,9 @@ the base's ports, outline, pins and supply pins (design file
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
 **Release 1.4** is commit 20200ca. Later commits change documents and
-records only. The figures below come from run release-1.4
+records, and keep the tool versions in the base's digest record as the
+sha256 of their text, so that no file outside `tools/` names the tools; the
+comparison is the same and passes on this build. The figures below come from run release-1.4
 (`runs/release-1.4.rst`): one uninterrupted `make signoff` of 20200ca in a
 fresh clone with an empty build folder built base revision 2 and found it
 equal to release 1.3's digests (netlists, routed DEF, GDS and tool
