@@ -1,7 +1,7 @@
 diff -ru a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
 --- a/rtl/l1pf_pkg.sv
 +++ b/rtl/l1pf_pkg.sv
-@@ -70,7 +70,7 @@
+@@ -73,7 +73,7 @@
    localparam logic [7:0] LAYOUT_VARIANT = 8'h00;
    localparam logic [7:0] BASE_REVISION  = 8'h02;
  `endif
@@ -13,12 +13,15 @@ diff -ru a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
 diff -ru a/model/l1pf_model_pkg.sv b/model/l1pf_model_pkg.sv
 --- a/model/l1pf_model_pkg.sv
 +++ b/model/l1pf_model_pkg.sv
-@@ -12,9 +12,9 @@
+@@ -12,11 +12,11 @@
    // rtl constant fails the bench. The patch of a metal change edits the revision lines.
    localparam int QUIET_CYCLES = 1152;
  `ifdef L1PF_W256
 -  localparam bit [31:0] REVISION_VALUE = 32'h0001_0100;
 +  localparam bit [31:0] REVISION_VALUE = 32'h0001_0101;
+ `elsif L1PF_COMPACT
+-  localparam bit [31:0] REVISION_VALUE = 32'h0002_0100;
++  localparam bit [31:0] REVISION_VALUE = 32'h0002_0101;
  `else
 -  localparam bit [31:0] REVISION_VALUE = 32'h0000_0200;
 +  localparam bit [31:0] REVISION_VALUE = 32'h0000_0201;

@@ -66,6 +66,9 @@ package l1pf_pkg;
 `ifdef L1PF_W256
   localparam logic [7:0] LAYOUT_VARIANT = 8'h01;
   localparam logic [7:0] BASE_REVISION  = 8'h01;
+`elsif L1PF_COMPACT
+  localparam logic [7:0] LAYOUT_VARIANT = 8'h02;
+  localparam logic [7:0] BASE_REVISION  = 8'h01;
 `else
   localparam logic [7:0] LAYOUT_VARIANT = 8'h00;
   localparam logic [7:0] BASE_REVISION  = 8'h02;
