@@ -33,8 +33,12 @@ foreach master $macro_masters {
 }
 
 # floorplan
+# the outline was fixed at RTL freeze from the frozen netlist: the cells,
+# their scan twins, the taps and the macros over 56% of a 3:2 core
 set target_utilization 0.56
 set aspect_ratio 1.5
+set core_width 181.440
+set core_height 120.960
 set site_width 0.054
 set row_height 0.27
 set macro_grid 2.16
@@ -44,6 +48,7 @@ set min_channel 15.0
 set channel 16.2
 set macro_halo 1.08
 set data_array_placement $root/flow/data_array.tcl
+set pin_placement $root/flow/pin_places.tcl
 
 # grid
 # the data macros' straps: master, M5 width, then the M5, M6 and M7 pitches
@@ -81,6 +86,11 @@ set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 6
 set hold_margin_eco 7
+
+# clock tree
+# no registers of input ports are clocked ahead of the mean in the base
+set input_lead_ports {}
+set input_lead {slow 0 fast 0}
 
 # scan
 set asynchronous_ports {core_rst_n apb_rst_n}

@@ -238,6 +238,96 @@ foreach round {1 2} {
 detailed_placement
 estimate_parasitics -placement
 
+# input port registers ahead of the mean
+# a layout may clock the registers that capture the ports named in
+# input_lead_ports ahead of the mean register arrival, from which the port
+# budgets count, by input_lead ps at each corner. Their hold is then paid by
+# the clock in place of delay cells on the port paths. The registers of each
+# leaf get a buffer of their own, fed from the tree net of the first three
+# levels that clocks them nearest that lead, a late one counted three times
+proc port_registers {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                } elseif {[is_repeater $inst]} {
+                    lappend pending [[$inst getFirstOutput] getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+if {[llength $input_lead_ports]} {
+    set core_registers {}
+    foreach inst [$block getInsts] {
+        if {[is_flop $inst] && [clock_of $inst] eq "core_clk"} {
+            lappend core_registers $inst
+        }
+    }
+    set input_targets [lmap scene {slow fast} { expr {[mean_arrival $core_registers $scene] - [dict get $input_lead $scene]} }]
+    set captured {}
+    foreach pattern $input_lead_ports {
+        lappend captured {*}[port_registers $pattern]
+    }
+    set leaves {}
+    foreach inst [lsort -unique $captured] {
+        dict lappend leaves [[pin_of $inst CLK] getNet] $inst
+    }
+    set moved 0
+    dict for {leaf registers} $leaves {
+        set pins [lmap inst $registers { get_pins [$inst getName]/CLK }]
+        set x 0
+        set y 0
+        foreach inst $registers {
+            lassign [[pin_of $inst CLK] getAvgXY] ok pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {double($x) / [llength $registers] / $dbu}]
+        set y [expr {double($y) / [llength $registers] / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name input_clkbuf -net_name input_clk
+        lassign [driver_of [[pin_of [lindex $registers 0] CLK] getNet]] kind driver
+        set buffer [$driver getInst]
+        set near {}
+        foreach level {1 2 3} {
+            set nearest [lsort -real -index 1 [lmap net [dict get $tree_levels $level] { \
+                list $net {*}[nearest_pin $net [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] }]]
+            lappend near {*}[lmap entry [lrange $nearest 0 [expr {$per_level - 1}]] { lindex $entry 0 }]
+        }
+        set tried {}
+        foreach net [lsort -unique $near] {
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set miss 0
+            foreach scene {slow fast} target $input_targets {
+                set late [expr {[mean_arrival $registers $scene] - $target}]
+                set miss [expr {$miss + ($late > 0 ? 3 * $late : -$late)}]
+            }
+            lappend tried [list $miss $net]
+        }
+        [$buffer findITerm A] connect [lindex [lsort -real -index 0 $tried] 0 1]
+        incr moved [llength $registers]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set line "input registers: $moved registers of [join $input_lead_ports {, }] on [dict size $leaves] buffers"
+    foreach scene {slow fast} target $input_targets {
+        append line [format ", %s %.1f against the mean %.1f" $scene [mean_arrival [lsort -unique $captured] $scene] \
+            [expr {$target + [dict get $input_lead $scene]}]]
+    }
+    puts $line
+}
+
 # port budgets follow the tree
 set clock_tree_built 1
 read_constraints

@@ -26,11 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# fixed at RTL freeze from the frozen netlist: the cells, their scan twins,
-# the taps and the macros over 56% of the core, on a 3:2 core; the area that
-# this netlist would need is still printed, to show the margin
-set core_width 181.440
-set core_height 120.960
+# fixed in the settings, the base's at RTL freeze; the utilization that this
+# netlist gives on it is printed, to show the margin
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]

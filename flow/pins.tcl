@@ -8,8 +8,9 @@ set tech [ord::get_db_tech]
 # the block drops into the place of release 1.0 in the shader core, so each
 # signal pin keeps the layer and rectangle that release 1.0's pin stage gave
 # it (LSU and probe west, L1 fill west beside the data array, L2 north, APB,
-# clocks, resets and scan south); flow/pin_places.tcl lists them
-source [file join [file dirname [info script]] pin_places.tcl]
+# clocks, resets and scan south); flow/pin_places.tcl lists them. A layout
+# on another outline sets its own script, which fills pin_places alike
+source $pin_placement
 set placed [dict create]
 foreach place $pin_places {
     lassign $place name layer x1 y1 x2 y2
