@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-TARGET_UTILIZATION = 0.56
+TARGET_UTILIZATIONS = {None: 0.56, "w256": 0.56, "compact": 0.70}
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
@@ -183,7 +183,7 @@ def covered(box, blockages):
 
 
 # checks
-def check_outline(layout, settings, core):
+def check_outline(layout, settings, core, target):
     die = layout["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     check("outline", abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
@@ -192,20 +192,21 @@ def check_outline(layout, settings, core):
     check("core outline", abs(core_ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
           f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_ratio:.3f} to 1")
     check("settings outline", settings.get("aspect_ratio") == ASPECT_RATIO
-          and settings.get("target_utilization") == TARGET_UTILIZATION,
-          f"flow aims at {settings.get('target_utilization')} on {settings.get('aspect_ratio')} to 1")
+          and settings.get("target_utilization") == target,
+          f"flow aims at {settings.get('target_utilization')} on {settings.get('aspect_ratio')} to 1 "
+          f"(the layout is held to {target:g})")
 
 
-def check_utilization(floorplan, masters):
+def check_utilization(floorplan, masters, target):
     core = core_of(floorplan, masters)
     area = 0.0
     for component in floorplan["components"].values():
         width, height = masters[component["master"]]["size"]
         area += width * height
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
           f"{100 * utilization:.2f}% of the core at the floorplan, cells after the scan swap, taps and macros "
-          f"({100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points)")
+          f"({100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points)")
 
 
 def macros_of(layout, master):
@@ -551,7 +552,7 @@ def main():
     parser.add_argument("placed", help="DEF of the placed design")
     parser.add_argument("--floorplan", help="DEF of the floorplan after the scan swap (default: scan_swap.def beside the placed DEF)")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.tcl"), help="flow settings")
-    parser.add_argument("--layout", choices=("w256",), help="a layout variant, whose own settings are read over the shared ones")
+    parser.add_argument("--layout", choices=[name for name in TARGET_UTILIZATIONS if name], help="a layout variant, whose own settings are read over the shared ones")
     arguments = parser.parse_args()
 
     settings = read_settings(Path(arguments.config))
@@ -567,9 +568,10 @@ def main():
     floorplan_path = arguments.floorplan or str(Path(arguments.placed).with_name("scan_swap.def"))
     floorplan = read_def(floorplan_path)
     core = core_of(placed, masters)
+    target = TARGET_UTILIZATIONS[arguments.layout]
 
-    check_outline(placed, settings, core)
-    check_utilization(floorplan, masters)
+    check_outline(placed, settings, core, target)
+    check_utilization(floorplan, masters, target)
     check_macros(placed, masters, settings, core, arguments.layout)
     check_keepouts(placed, masters, settings, core)
     check_pins(placed)

@@ -2,9 +2,9 @@
 """Write the supply feed points of the block for sign-off's IR-drop check.
 
 The shader core's grid reaches the block at points about 30 um apart, not
-along whole straps. Each point of a 30 um array, starting 15 um inside the
-die's lower-left corner, is moved onto the nearest M9 strap of each supply
-net. The output is a TOML file that the sign-off configuration includes; it
+along whole straps. Each point of a 30 um array, whose first point stands
+15 um inside the die's lower-left corner unless the layout gives another, is
+moved onto the nearest M9 strap of each supply net. The output is a TOML file that the sign-off configuration includes; it
 is generated, and it is committed with this generator.
 """
 
@@ -59,6 +59,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--first", nargs=2, type=float, default=[START_UM, START_UM], metavar=("X", "Y"),
+                        help="the array's first point in um from the die's lower-left corner")
     args = parser.parse_args()
 
     units, die, straps = read_def(args.def_file)
@@ -72,11 +74,11 @@ def main():
         if not vertical:
             sys.exit(f"feed_points: no vertical {LAYER} strap on {net}")
         points = []
-        x = die[0] + START_UM * units
+        x = die[0] + args.first[0] * units
         while x < die[2]:
             strap = min(vertical, key=lambda s: abs(s[0] - x))
             low, high = sorted((strap[1], strap[3]))
-            y = die[1] + START_UM * units
+            y = die[1] + args.first[1] * units
             while y < die[3]:
                 if low <= y <= high:
                     points.append((strap[0] / units, y / units))
