@@ -7,9 +7,10 @@ SHELL := /bin/bash
 
 TOP := l1pf
 
-# layout variant: none for the eight-macro base, w256 for the wide-memory layout. A variant reads
-# its own design file, builds in a folder of its own, reads its own layout settings and has its
-# own sign-off levels; the platform copy is shared
+# layout variant: none for the eight-macro base, w256 for the wide-memory layout, compact for the
+# base's design on the smaller outline. A variant reads its own design file, builds in a folder of
+# its own, reads its own layout settings and has its own sign-off levels; the platform copy is
+# shared
 VARIANT ?=
 DESIGN := design$(if $(VARIANT),_$(VARIANT)).json
 BUILD := build$(if $(VARIANT),/$(VARIANT))
@@ -21,11 +22,11 @@ all: release-check synth place equivalence bench
 
 # content stamps
 # a stamp holds the command and the sha256 of each input, and is rewritten only when that text
-# changes; stages depend on their stamp, so they rerun on a change of content, never of a date
+# changes; stages depend on their stamp, so they rerun on a change of content, never of a date.
+# Each make writes through a file of its own process, so that makes side by side never share one
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(2)'; sha256sum $(1); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
@@ -54,7 +55,7 @@ FUNC_SDC ?= $(shell jq -r '.flow.sdc[0]' $(DESIGN))
 SHIFT_SDC := $(dir $(FUNC_SDC))shift.sdc
 
 # synthesis and layout of the base close the 1.0 GHz grade, and both its levels sign off the one
-# netlist and layout; the wide layout has the 900 MHz grade alone and closes at it. The
+# netlist and layout; the wide and compact layouts have the 900 MHz grade alone and close at it. The
 # constraints take the period from CORE_PERIOD_PS, which only these steps are given
 FLOW_PERIOD_PS := $(if $(VARIANT),1111,1000)
 NUM_STREAMS ?=
@@ -68,6 +69,12 @@ $(SYNTH_DIR)/inputs.sha256: $(PLATFORM_MANIFEST) FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_CMD)
+
+# the base's rtl synthesized at the variants' period of 1111 ps, so that a variant's netlist and
+# areas are compared with the base's at one period
+.PHONY: base-synth-1111
+base-synth-1111:
+	$(MAKE) --no-print-directory VARIANT= FLOW_PERIOD_PS=1111 SYNTH_DIR=build/synth_1111 build/synth_1111/$(TOP).v
 
 # layout
 # each stage is one router session running flow/STAGE.tcl, with the variables below exported; a
@@ -123,6 +130,7 @@ HANDOFF_LEVELS := $(if $(VARIANT),l1pf_$(VARIANT),l1pf l1pf_1ghz)
 HANDOFF_PERIOD_l1pf := 1111
 HANDOFF_PERIOD_l1pf_1ghz := 1000
 HANDOFF_PERIOD_l1pf_w256 := 1111
+HANDOFF_PERIOD_l1pf_compact := 1111
 HANDOFF_SHIFT_PERIOD := 10000
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc))
 handoff_clock = $(if $(filter %_shift.sdc,$(1)),$(HANDOFF_SHIFT_PERIOD),$(HANDOFF_PERIOD_$(notdir $(1:_func.sdc=))))
@@ -142,9 +150,15 @@ SCAN_VIEW_CHECK = python3 scripts/scan_definitions.py check $(SCAN_VIEW) --netli
 
 # release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes, and for the wide
 # layout the base's own; outline, signal pins and supply pins must equal it, and obstructions are
-# reported
+# reported. The compact layout has an outline of its own, so its pins are held to the base's routed
+# layout by name, layer, edge and order instead
+ifeq ($(VARIANT),compact)
+REFERENCE_LEF ?= build/pnr/final.def
+HANDOFF_COMPARE = python3 scripts/compare_pins.py $(REFERENCE_LEF) $(HANDOFF_WORK)/final.def
+else
 REFERENCE_LEF ?= $(if $(VARIANT),build/handoff/$(TOP).lef,$(BUILD)/rel11/handoff/$(TOP).lef)
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
+endif
 .PHONY: handoff handoff-check handoff-check-fails handoff-compare handoff-compare-fails release-1.0-lef release-1.1-lef
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP)_spares.txt $(SCAN_VIEW_MODELS) $(REFERENCE_LEF)
@@ -226,56 +240,73 @@ $(RELEASE_1_1_DIR)/handoff/$(TOP).lef:
 	mkdir -p $(@D)
 	cp $(RELEASE_1_1_DIR)/source/build/handoff/$(TOP).lef $@
 
-# base revision 2 as release 1.3 shipped it (commit 3658704): digests of its synthesized and final
-# netlists, routed DEF and GDS, and the versions of the tools that built them, written by
-# make base-digests-record from a build of that commit in a clone. Every whole sign-off compares the
-# base that it builds with them before any level is signed off, and ci compares the synthesized
-# netlist; a difference is a new base revision
+# the shipped layouts' base layers: base revision 2 as release 1.3 shipped it (commit 3658704) and the
+# wide layout as release 1.4 shipped it (commit 20200ca). Each record holds the digests of the
+# synthesized and final netlists, routed DEF and GDS, the versions of the tools that built them and
+# the thread counts of synthesis, layout and metal stages, written by make digests-record from a build
+# of that commit in a clone. Every whole sign-off compares each layout that it builds with its record
+# before any level is signed off, and ci compares the synthesized netlists; a difference is a new base
+# revision. The compact layout has no record yet
 RELEASE_1_3 := 3658704
-RELEASE_1_3_DIR := build/rel13
-BASE_DIGESTS := runs/release-1.3-digests.txt
+RELEASE_1_4 := 20200ca
+DIGEST_RELEASE := $(if $(filter w256,$(VARIANT)),$(RELEASE_1_4),$(RELEASE_1_3))
+DIGEST_RELEASE_NAME := $(if $(filter w256,$(VARIANT)),release 1.4,release 1.3)
+DIGEST_RELEASE_DIR := $(BUILD)/release_$(DIGEST_RELEASE)
+BASE_DIGESTS := $(if $(filter w256,$(VARIANT)),runs/release-1.4-w256-digests.txt,runs/release-1.3-digests.txt)
 TOOL_VERSIONS := build/tool_versions.txt
+DIGEST_THREADS = synthesis=$(SYNTH_THREADS) layout=$(ROUTER_THREADS) metal=$(ECO_THREADS)
 DIGEST_FILES = --synth $(1)/synth/$(TOP).v --final-netlist $(1)/pnr/final.v --def $(1)/pnr/final.def --gds $(1)/pnr/final.gds
-DIGEST_CHECK = python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(TOOL_VERSIONS)
+DIGEST_CHECK = python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --threads "$(DIGEST_THREADS)"
 DIGEST_CASE := tests/cases/digests
-.PHONY: base-digests base-digests-synth base-digests-fails base-digests-record
+.PHONY: base-digests base-digests-synth base-digests-fails digests-record
 
 $(TOOL_VERSIONS): FORCE
 	@mkdir -p $(@D)
-	@$(TOOL_VERSIONS_CMD) > $@
+	@new=$@.$$$$.new; $(TOOL_VERSIONS_CMD) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-base-digests: $(TOOL_VERSIONS) build/synth/$(TOP).v build/pnr/final.v build/pnr/final.def build/pnr/final.gds
-	$(DIGEST_CHECK) $(call DIGEST_FILES,build)
+base-digests: $(TOOL_VERSIONS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	$(if $(filter compact,$(VARIANT)),$(error the compact layout has no released digests))
+	$(DIGEST_CHECK) $(call DIGEST_FILES,$(BUILD))
 
-base-digests-synth: $(TOOL_VERSIONS) build/synth/$(TOP).v
-	$(DIGEST_CHECK) $(call DIGEST_FILES,build) --only synth
+base-digests-synth: $(TOOL_VERSIONS) $(SYNTH_NETLIST)
+	$(DIGEST_CHECK) $(call DIGEST_FILES,$(BUILD)) --only synth
 
-# the base's synthesized netlist with one flop resized, and the same netlist under other tool
-# versions, must each fail
-base-digests-fails: $(TOOL_VERSIONS) build/synth/$(TOP).v
-	@mkdir -p build/digests
-	@sed '0,/DFFHQNx1_ASAP7_75t_L /s//DFFHQNx2_ASAP7_75t_L /' build/synth/$(TOP).v > build/digests/changed.v
-	@$(DIGEST_CHECK) $(call DIGEST_FILES,build) --synth build/digests/changed.v --only synth > build/digests/changed.log; status=$$?; \
-	cat build/digests/changed.log; \
-	if [ $$status -ne 1 ] || ! grep -qF 'FAULT synth build/digests/changed.v has digest' build/digests/changed.log; then \
-	  echo "base digests did not fail on a changed synthesized netlist (exit $$status)"; exit 1; \
+# the synthesized netlist with one flop resized, the same netlist under other tool versions, and a
+# build at other thread counts must each fail
+base-digests-fails: $(TOOL_VERSIONS) $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/digests
+	@sed '0,/DFFHQNx1_ASAP7_75t_L /s//DFFHQNx2_ASAP7_75t_L /' $(SYNTH_NETLIST) > $(BUILD)/digests/changed.v
+	@$(DIGEST_CHECK) $(call DIGEST_FILES,$(BUILD)) --synth $(BUILD)/digests/changed.v --only synth > $(BUILD)/digests/changed.log; status=$$?; \
+	cat $(BUILD)/digests/changed.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAULT synth $(BUILD)/digests/changed.v has digest' $(BUILD)/digests/changed.log; then \
+	  echo "digests did not fail on a changed synthesized netlist (exit $$status)"; exit 1; \
 	fi
-	@python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(DIGEST_CASE)/other_versions.txt $(call DIGEST_FILES,build) \
-	  --only synth > build/digests/versions.log; status=$$?; \
-	cat build/digests/versions.log; \
-	if [ $$status -ne 1 ] || ! grep -qF 'FAULT tool versions' build/digests/versions.log; then \
-	  echo "base digests did not fail on $(DIGEST_CASE)/other_versions.txt (exit $$status)"; exit 1; \
+	@python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(DIGEST_CASE)/other_versions.txt --threads "$(DIGEST_THREADS)" \
+	  $(call DIGEST_FILES,$(BUILD)) --only synth > $(BUILD)/digests/versions.log; status=$$?; \
+	cat $(BUILD)/digests/versions.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAULT tool versions' $(BUILD)/digests/versions.log; then \
+	  echo "digests did not fail on $(DIGEST_CASE)/other_versions.txt (exit $$status)"; exit 1; \
 	fi
-	@echo "base digests failed on a changed netlist and on other tool versions, as they must"
+	@python3 scripts/base_digests.py check $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --threads "synthesis=8 layout=15 metal=4" \
+	  $(call DIGEST_FILES,$(BUILD)) --only synth > $(BUILD)/digests/threads.log; status=$$?; \
+	cat $(BUILD)/digests/threads.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAULT threads synthesis=8 layout=15 metal=4' $(BUILD)/digests/threads.log; then \
+	  echo "digests did not fail on a layout at 15 threads (exit $$status)"; exit 1; \
+	fi
+	@echo "digests failed on a changed netlist, on other tool versions and on other thread counts, as they must"
 
-# release 1.3 built from its commit in a clone with its own build folder, and its digests written
-base-digests-record: $(TOOL_VERSIONS)
-	rm -rf $(RELEASE_1_3_DIR)/source
-	git clone -q --no-checkout . $(RELEASE_1_3_DIR)/source
-	git -C $(RELEASE_1_3_DIR)/source checkout -q $(RELEASE_1_3)
-	$(MAKE) --no-print-directory -C $(RELEASE_1_3_DIR)/source route > $(RELEASE_1_3_DIR)/route.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/route.log; exit 1; }
-	python3 scripts/base_digests.py write $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --source "release 1.3, commit $(RELEASE_1_3)" \
-	  $(call DIGEST_FILES,$(RELEASE_1_3_DIR)/source/build)
+# the released commit built in a clone with its own build folder, at the thread counts given here,
+# and its digests written
+digests-record: $(TOOL_VERSIONS)
+	rm -rf $(DIGEST_RELEASE_DIR)/source
+	git clone -q --no-checkout . $(DIGEST_RELEASE_DIR)/source
+	git -C $(DIGEST_RELEASE_DIR)/source checkout -q $(DIGEST_RELEASE)
+	$(MAKE) --no-print-directory -C $(DIGEST_RELEASE_DIR)/source VARIANT=$(VARIANT) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  ROUTER_THREADS=$(ROUTER_THREADS) ECO_THREADS=$(ECO_THREADS) route > $(DIGEST_RELEASE_DIR)/route.log 2>&1 \
+	  || { tail -20 $(DIGEST_RELEASE_DIR)/route.log; exit 1; }
+	python3 scripts/base_digests.py write $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --threads "$(DIGEST_THREADS)" \
+	  --layout $(if $(VARIANT),$(VARIANT) layout,base) --source "$(DIGEST_RELEASE_NAME), commit $(DIGEST_RELEASE)" \
+	  $(call DIGEST_FILES,$(DIGEST_RELEASE_DIR)/source/$(BUILD))
 
 handoff-check:
 	$(HANDOFF_CHECK)
@@ -379,6 +410,45 @@ place-check-fails: $(PLACED_DEF)
 	  echo "floorplan check did not fail on a data macro turned round (exit $$status)"; exit 1; \
 	fi
 	@echo "floorplan check failed on a data macro turned round, as it must"
+
+# a square die must fail the 3:2 outline rule; the case is its own floorplan, as it has no scan swap
+# beside it
+FLOORPLAN_CASE := tests/cases/floorplan/square_die.def
+.PHONY: place-check-square-fails
+place-check-square-fails:
+	@mkdir -p $(BUILD)/place_cases
+	@python3 $(PLACE_CHECK) $(FLOORPLAN_CASE) --floorplan $(FLOORPLAN_CASE) > $(BUILD)/place_cases/square_die.log; status=$$?; \
+	grep -E '^FAIL' $(BUILD)/place_cases/square_die.log; \
+	if [ $$status -ne 1 ] || grep -q '^FAIL  the check could not run' $(BUILD)/place_cases/square_die.log \
+	    || ! grep -qxF 'FAIL  outline: die 150.00 x 150.00 um, 1.000 to 1 (3:2 within 1%)' $(BUILD)/place_cases/square_die.log; then \
+	  echo "floorplan check did not fail on the square outline of $(FLOORPLAN_CASE) (exit $$status)"; exit 1; \
+	fi
+	@echo "floorplan check failed on $(FLOORPLAN_CASE), as it must"
+
+# signal pins against the base's: the same names, each on the same layer and die edge, in the same
+# order along the edge
+PIN_REFERENCE_DIR := build/pnr
+SWAPPED_PINS := lsu_addr[5] lsu_addr[6]
+.PHONY: pin-compare pin-compare-final pin-compare-fails
+pin-compare: $(PLACED_DEF)
+	python3 scripts/compare_pins.py $(PIN_REFERENCE_DIR)/detail_place.def $(PLACED_DEF)
+
+pin-compare-final: $(PNR_DIR)/final.def
+	python3 scripts/compare_pins.py $(PIN_REFERENCE_DIR)/final.def $(PNR_DIR)/final.def
+
+# a copy of the placed DEF with two west pins on M4 exchanged must fail on their order alone
+pin-compare-fails: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/place_cases
+	@python3 tests/flow/swap_pins.py $(PLACED_DEF) '$(word 1,$(SWAPPED_PINS))' '$(word 2,$(SWAPPED_PINS))' \
+	  -o $(BUILD)/place_cases/swapped_pins.def
+	@python3 scripts/compare_pins.py $(PIN_REFERENCE_DIR)/detail_place.def $(BUILD)/place_cases/swapped_pins.def \
+	  > $(BUILD)/place_cases/swapped_pins.log; status=$$?; \
+	cat $(BUILD)/place_cases/swapped_pins.log; \
+	if [ $$status -ne 1 ] || ! grep -F 'edge: order departs from the reference at position' $(BUILD)/place_cases/swapped_pins.log \
+	    | grep -qF -e ': $(word 1,$(SWAPPED_PINS)) where' -e ': $(word 2,$(SWAPPED_PINS)) where'; then \
+	  echo "pin comparison did not fail on $(SWAPPED_PINS) exchanged (exit $$status)"; exit 1; \
+	fi
+	@echo "pin comparison failed on two swapped pins, as it must"
 
 # spare cells: the DEF of every stage from their insertion on, against the record made when they
 # were fixed; spares-check takes the placement stages, spares-final the routed ones as well
@@ -670,7 +740,8 @@ PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_2201
 PICTURE_DEF := $(PNR_DIR)/final.def
 PICTURE_TITLE_BASE := l1pf release 1.3, base revision 2, routed (wires not shown)
 PICTURE_TITLE_WIDE := l1pf_w256 release 1.4, wide-memory layout, routed (wires not shown)
-PICTURE_TITLE := $(if $(VARIANT),$(PICTURE_TITLE_WIDE),$(PICTURE_TITLE_BASE))
+PICTURE_TITLE_COMPACT := l1pf_compact release 1.5, compact outline, routed (wires not shown)
+PICTURE_TITLE := $(if $(filter compact,$(VARIANT)),$(PICTURE_TITLE_COMPACT),$(if $(VARIANT),$(PICTURE_TITLE_WIDE),$(PICTURE_TITLE_BASE)))
 PICTURE_NAME := $(if $(VARIANT),_$(VARIANT))
 
 pictures: $(PICTURE_DEF)
@@ -759,17 +830,29 @@ hold-checks-fail: $(PLACED_DB)
 	grep -E 'loaded drivers have no parasitics' $(HOLD_DIR)/cases/spef.log | cut -c1-120
 	@echo "hold checks failed on every planted case, as they must"
 
-# static drop estimate of the routed layout
+# static drop estimate of a layout
 # sign-off's feed points and macro estimates, and the instance power of a sign-off power run;
-# IR_SCALE scales its dynamic power to the clock of the layout (1000/900 for a 900 MHz run)
+# IR_SCALE scales its dynamic power to the clock of the layout (1000/900 for a 900 MHz run).
+# IR_STAGE gives a placed stage in place of the routed layout, for a grid judged before routing;
+# cells that the power file does not name take the mean of their master there
 IR_DIR := $(BUILD)/ir_estimate
 IR_POWER ?= $(BUILD)/signoff/$(lastword $(LEVEL) $(FAST_LEVEL))/power/instances.tsv
 IR_SCALE ?= 1.0
-.PHONY: ir-estimate
+IR_STAGE ?= final
+FEEDS := signoff/l1pf$(if $(filter compact,$(VARIANT)),_compact)_feeds.toml
+.PHONY: ir-estimate feed-points
 
-ir-estimate: $(PNR_DIR)/final.odb
+# sign-off's feed points, from the layout's M9 straps: a 30 um array from 15 um inside the die's
+# corner in the base, and centred on the core (6 and 9 um inside it) in the compact layout
+FEED_FIRST := $(if $(filter compact,$(VARIANT)),9.24 11.16,15 15)
+
+feed-points: $(PNR_DIR)/final.def
+	python3 scripts/feed_points.py $< $(FEEDS) --first $(FEED_FIRST)
+
+ir-estimate: $(PNR_DIR)/$(IR_STAGE).odb
 	@mkdir -p $(IR_DIR)
-	IR_DB=$< IR_POWER=$(IR_POWER) IR_SCALE=$(IR_SCALE) IR_OUT=$(IR_DIR) $(IR_ESTIMATE_CMD)
+	IR_DB=$< IR_POWER=$(IR_POWER) IR_SCALE=$(IR_SCALE) IR_OUT=$(IR_DIR) IR_FEEDS=$(FEEDS) \
+	  IR_LIMITS=signoff/$(lastword $(LEVEL) $(FAST_LEVEL)).limits.toml $(IR_ESTIMATE_CMD)
 	@cat $(IR_DIR)/summary.txt
 
 # worst paths of the four groups that failed at 1.0 ns on release 1.0's layout, timed on
@@ -1001,15 +1084,17 @@ FAST_CI_CHECKS ?= lock,design,bench
 SIGNOFF_CI_RUNS := $(SIGNOFF_CONFIG):$(CI_CHECKS):signoff_ci $(if $(FAST_CONFIG),$(FAST_CONFIG):$(FAST_CI_CHECKS):signoff_ci_1ghz) \
 	$(ECO_CONFIG):$(FAST_CI_CHECKS):signoff_ci_trial
 
-# the base's runs take the wide layout's along, so that all five build their benches side by side;
+# the base's runs take the other layouts' along, so that all seven build their benches side by side;
 # each log is printed whole when all have ended
 ifeq ($(VARIANT),)
-SIGNOFF_CI_RUNS += signoff/l1pf_w256.toml:$(CI_CHECKS):w256/signoff_ci signoff/l1pf_w256_metal_trial.toml:$(FAST_CI_CHECKS):w256/signoff_ci_trial
+SIGNOFF_CI_RUNS += signoff/l1pf_w256.toml:$(CI_CHECKS):w256/signoff_ci signoff/l1pf_w256_metal_trial.toml:$(FAST_CI_CHECKS):w256/signoff_ci_trial \
+	signoff/l1pf_compact.toml:$(CI_CHECKS):compact/signoff_ci signoff/l1pf_compact_metal_trial.toml:$(FAST_CI_CHECKS):compact/signoff_ci_trial
 endif
 
 signoff-ci: eco-source
 	@$(if $(VARIANT),,$(MAKE) --no-print-directory VARIANT=w256 eco-source > /dev/null)
-	@mkdir -p $(BUILD) build/w256
+	@$(if $(VARIANT),,$(MAKE) --no-print-directory VARIANT=compact eco-source > /dev/null)
+	@mkdir -p $(BUILD) build/w256 build/compact
 	@status=0; pids=; \
 	for run in $(SIGNOFF_CI_RUNS); do \
 	  config=$${run%%:*}; rest=$${run#*:}; checks=$${rest%%:*}; name=$${rest#*:}; \
@@ -1038,16 +1123,65 @@ signoff-early: $(PLACED_DEF)
 	done; \
 	test $$status -eq 0
 
-# the whole sign-off from a clean checkout: the base compared with release 1.3's digests right
-# after its layout, then for each layout its levels, the trial metal change on it and the trial's
-# level, the project's own checks of what the command does not measure, and the hand-off views
+# the whole sign-off from a clean checkout
+# Everything that the levels share is built first, one step at a time, at the thread counts of the
+# digests: the platform copy, the tool versions, release 1.1's and the base's abstracts, the three
+# layouts with the two shipped ones compared with their digests, and the three trial metal changes.
+# Then each level's whole run and each layout's own checks go side by side as lanes, each in its own
+# folder, and every lane's exit status is collected. SIGNOFF_STEPS are the checks of what the command
+# does not measure, with the hand-off views
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift scan-order reset-xcheck withdrawn-compare \
-	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff
+	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff $(if $(filter compact,$(VARIANT)),pin-compare-final)
 
 # SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
-# later runs to)
+# later runs to); LANE_CORES is each run's share of the machine's 15 cores
 SIGNOFF_FLAGS ?=
+LANE_CORES ?= 2
+LAYOUTS := base w256 compact
+LANE_DIR := build/lanes
+SIGNOFF_LEVELS := l1pf l1pf_1ghz l1pf_metal_trial l1pf_w256 l1pf_w256_metal_trial l1pf_compact l1pf_compact_metal_trial
+RELEASE_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact
+level_out = build/$(if $(findstring w256,$(1)),w256/,$(if $(findstring compact,$(1)),compact/))signoff/$(1)
+variant_of = $(if $(filter base,$(1)),,$(1))
+.PHONY: signoff-layout signoff-prepare signoff-prepare-layout signoff-lanes signoff-checks signoff-release
 
+# one layout to GDS, its digests where it is shipped, and its trial change with the trial's reference
+signoff-prepare-layout: route
+	$(if $(filter compact,$(VARIANT)),,$(MAKE) --no-print-directory base-digests)
+	$(MAKE) --no-print-directory eco eco-synth connection-nets
+
+signoff-prepare: $(PLATFORM_MANIFEST) $(TOOL_VERSIONS)
+	$(MAKE) --no-print-directory $(BUILD)/rel11/handoff/$(TOP).lef
+	@for layout in $(LAYOUTS); do \
+	  echo "signoff: preparing the $$layout layout"; \
+	  $(MAKE) --no-print-directory VARIANT=$(call variant_of,$$layout) signoff-prepare-layout || exit 1; \
+	done
+	$(MAKE) --no-print-directory build/handoff/$(TOP).lef
+
+# the project's own checks of one layout, one after the other
+signoff-checks:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	test $$failed -eq 0
+
+# every level's whole run and every layout's checks side by side, each run at LANE_CORES cores and
+# in its own folder; the summary gives each lane's exit status, wall time and verdict, and the peak
+# of the machine's used memory
+RUN_LANES = python3 scripts/run_lanes.py --dir $(LANE_DIR)
+
+signoff-lanes:
+	$(RUN_LANES) --summary lanes.txt \
+	  $(foreach level,$(SIGNOFF_LEVELS),"$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) $(SIGNOFF_FLAGS) --out $(call level_out,$(level))") \
+	  $(foreach layout,$(LAYOUTS),"checks_$(layout)=$(MAKE) --no-print-directory VARIANT=$(call variant_of,$(layout)) signoff-checks")
+
+# the release bars of the shipped levels, side by side, on what the lanes signed off
+signoff-release:
+	$(RUN_LANES) --summary release.txt \
+	  $(foreach level,$(RELEASE_LEVELS),"release_$(level)=signoff run signoff/$(level).toml -j 3 --release --out $(call level_out,$(level))_release")
+
+# one layout's levels, trial and checks one after the other, for work on a single layout
 signoff-layout: route
 	status=0; \
 	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG); do \
@@ -1056,21 +1190,17 @@ signoff-layout: route
 	$(MAKE) --no-print-directory eco eco-synth connection-nets || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TRIAL_LEVEL) || status=1; \
 	test $$status -eq 0
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
-	done; \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory signoff-checks
 
 ifeq ($(VARIANT),)
-signoff: base-digests
-	$(MAKE) --no-print-directory signoff-layout; base=$$?; \
-	$(MAKE) --no-print-directory VARIANT=w256 signoff-layout; wide=$$?; \
-	test $$base -eq 0 -a $$wide -eq 0
+signoff:
+	$(MAKE) --no-print-directory signoff-prepare
+	$(MAKE) --no-print-directory signoff-lanes
 else
 signoff: signoff-layout
 
-# the base's abstract, which the wide layout's must equal in outline, pins and supply pins
+# the base's abstract, which the wide layout's must equal in outline, pins and supply pins, and the
+# base's routed layout, whose pins the compact layout's are held to
 $(REFERENCE_LEF):
 	$(MAKE) --no-print-directory VARIANT= $@
 endif
@@ -1103,28 +1233,31 @@ proofs-fails:
 	done; \
 	test $$failed -eq 0
 
-# every step runs, the base's and then the wide layout's, and the last line counts them. The
-# checks' planted cases run once, with the base, and the base's sign-off runs take the wide
-# layout's along
+# every step runs, the base's, then the wide layout's and the compact layout's, and the last line
+# counts them. The checks' planted cases run once, with the base, and the base's sign-off runs take
+# the other layouts' along
 CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-final-fails handoff-check-fails handoff-compare-fails \
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail scan-view-fails \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails base-digests-synth base-digests-fails \
-	place spares-check revision-synth revision-placed release-check place-check vt-check flow-checks-fail hold-checks-fail \
-	equivalence signoff-early \
+	place spares-check revision-synth revision-placed release-check place-check place-check-square-fails vt-check \
+	flow-checks-fail hold-checks-fail equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-ungated-fails reset-xcheck-ungated-fails scan-order-fails \
 	eco-refusals eco-route-fails
-CI_WIDE_STEPS := withdrawn-compare reset-xcheck \
+CI_WIDE_STEPS := withdrawn-compare reset-xcheck base-digests-synth base-digests-fails \
 	place spares-check revision-synth revision-placed release-check place-check place-check-fails vt-check flow-checks-fail \
 	equivalence signoff-early ci-scan-shift
+CI_COMPACT_STEPS := withdrawn-compare reset-xcheck \
+	place spares-check revision-synth revision-placed release-check place-check place-check-fails pin-compare pin-compare-fails \
+	vt-check flow-checks-fail equivalence signoff-early ci-scan-shift
 
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(addprefix w256:,$(CI_WIDE_STEPS)); do \
+	for step in $(CI_STEPS) $(addprefix w256:,$(CI_WIDE_STEPS)) $(addprefix compact:,$(CI_COMPACT_STEPS)); do \
 	  echo "ci: $$step"; \
-	  case $$step in w256:*) variant=w256; target=$${step#w256:};; *) variant=; target=$$step;; esac; \
+	  case $$step in *:*) variant=$${step%%:*}; target=$${step#*:};; *) variant=; target=$$step;; esac; \
 	  if $(MAKE) --no-print-directory VARIANT=$$variant $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
