@@ -1154,7 +1154,8 @@ signoff-prepare: $(PLATFORM_MANIFEST) $(TOOL_VERSIONS)
 	$(MAKE) --no-print-directory $(BUILD)/rel11/handoff/$(TOP).lef
 	@for layout in $(LAYOUTS); do \
 	  echo "signoff: preparing the $$layout layout"; \
-	  $(MAKE) --no-print-directory VARIANT=$(call variant_of,$$layout) signoff-prepare-layout || exit 1; \
+	  variant=$$layout; if [ $$layout = base ]; then variant=; fi; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-prepare-layout || exit 1; \
 	done
 	$(MAKE) --no-print-directory build/handoff/$(TOP).lef
 

@@ -10,7 +10,9 @@ release 1.0, and rows G1 to G5 from the review of the 1.0 GHz speed grade;
 both are in their own section below, as are rows H1 to H6 from a reading of
 release 1.1, rows E1 to E5 from the review of the plan for metal-only
 changes, rows J1 to J5 from a reading of release 1.2 and rows K1 to K5 from
-the review of the plan for base revision 2. Each fix is part of the specification.
+the review of the plan for base revision 2. Later sections keep the rows of
+later readings and reviews, up to N1 to N5 and P1 to P5 for release 1.5. Each
+fix is part of the specification.
 The bench runs named are those of the testbench.
 
 .. list-table::
@@ -732,3 +734,132 @@ marked as estimates.
        with what it feeds, judged by the hold cells downstream and the macro
        leads.
      - the wide layout's hold cells by class and macro clock leads
+
+Release 1.4 and the compact outline
+-----------------------------------
+
+Rows N1 to N5 come from a reading of release 1.4 (release and w256-1
+records, the README, the integration notes, this table, the wide layout's
+picture and congestion map, the worst paths and the Makefile's handling of
+layout variants) with no flow run. Rows P1 to P5 come from the review of the
+plan for release 1.5, the layout ``l1pf_compact`` of base revision 2's design
+on a 168.48 by 112.32 um die, which read the requirements, the plan, the
+earlier findings, the specification's floorplan, pin, grid and wide-layout
+sections, the integration notes, the README, the Makefile with its make
+include and the records release-1.4, w256-1 and base-2, with no flow run.
+Its IR figures are scaled from the base's records and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Five whole sign-offs ran one after another and took 104 of release
+       1.4's 118 minutes, and three ``--release`` runs 67 more. Two more
+       levels in the same order would take about four and a half hours,
+       leaving no room in a session for a fix and a new run.
+     - medium
+     - Everything that the levels share is built first, then every level's
+       whole run and every layout's checks run as lanes side by side at a
+       pinned core count, and the ``--release`` runs likewise.
+     - the release run's lanes and wall times (runs/release-1.5.rst)
+   * - N2
+     - Release 1.4 ships ``l1pf_w256``, but only the base is compared with
+       recorded digests, so an edit of shared flow or floorplan files made
+       for another layout could change the wide layout's base layers while
+       REVISION still reads 0x0001_0100.
+     - medium
+     - Digests of release 1.4's wide layout, written from a build of
+       20200ca in a clone, compared by every ``make signoff`` before any
+       sign-off and for its synthesized netlist in ci.
+     - ``make VARIANT=w256 base-digests`` in ``make signoff``,
+       ``base-digests-synth`` and ``base-digests-fails`` in ci
+   * - N3
+     - The wide layout's data array buses carry 55,254 um of wire against
+       the base's 37,273 um, ``l2_fill_data`` alone 13,160 um against
+       2,735 um, because each half's north register stands at its macro's
+       wall and macro 1's read data crosses the array. Setup holds.
+     - low
+     - None for the released layout; the next layout budgets each bus's
+       wire in its floorplan and reports it.
+     - the compact layout's floorplan budget and record (runs/compact-1.rst)
+   * - N4
+     - 1,154 of 2,011 hold cells in the base and 1,499 of 1,776 in the wide
+       layout pad input ports. Clocking the capturing registers ahead was
+       allowed by two plans and tried on neither layout.
+     - medium
+     - The next layout tries it, records the result either way and keeps
+       it only if the hold cells fall in all without a loss of setup or of
+       a macro lead.
+     - the compact layout's hold cells by class with and without it
+       (runs/compact-1.rst)
+   * - N5
+     - ``tests/cases/floorplan/square_die.def`` is read by no make target
+       or script, so it checks nothing.
+     - low
+     - It is a failing case of the floorplan check, whose outline rule must
+       reject the square die.
+     - ``make place-check-square-fails`` in ci
+   * - P1
+     - The base's feed array, 30 um apart from 15 um inside the corner,
+       gives 20 points on a 162 by 108 um core against 24, 8.5 mA each
+       against 7.1 mA, and leaves a 27 um strip on the east fed from one
+       side. The grid's 0.66% would grow to about 0.80% and the block's drop
+       to about 2.24%, about 3.04% together (estimate).
+     - high
+     - The array keeps its 30 um pitch and 24 points, centred on the core,
+       so each point carries the base's current; the strap pitches under M9
+       are set from the drop estimate on the compact floorplan before the
+       first layout.
+     - sign-off's IR at ``l1pf_compact``; the feed points in the
+       integration notes
+   * - P2
+     - The plan claimed every target of the requirements for the compact
+       layout, whose 70% starting utilization departs from the
+       requirements' 56%, which the README lists as met.
+     - high
+     - The base keeps 56% at both grades and the wide layout likewise. The
+       compact layout departs from it by design, and the README and the
+       record list its utilization as that departure with its reason.
+     - the README's target table; runs/compact-1.rst
+   * - P3
+     - Lanes side by side would write the same files: the platform stamp
+       and its temporary file, the base's abstract that a variant's hand-off
+       rebuilds when it is absent, the tool versions file that each digest
+       comparison rewrote, and ``runs/signoff.csv`` under ``--record``.
+     - high
+     - The shared builds run one step at a time before the lanes split;
+       stamps are written through a file of their own process and replaced
+       only on a change of content; the lanes run only sign-off and each
+       layout's checks in their own folders; every lane's exit status is
+       collected before the ``--release`` runs. Sign-off appends its record
+       under an exclusive lock.
+     - the release run's lanes and the rows of ``runs/signoff.csv``
+       (runs/release-1.5.rst)
+   * - P4
+     - The digests were recorded from layouts built at 8 threads
+       (synthesis and layout) and 4 (metal stages). A layout built at
+       another count to share the cores can differ and stop the release as
+       a new base revision.
+     - medium
+     - Synthesis, layout and metal stages keep 8, 8 and 4 threads, which
+       the digest records now hold; a build at other counts is refused
+       before any file is compared.
+     - both digest comparisons in the release run; ``base-digests-fails``
+   * - P5
+     - 0x0002_0100 needs the define to set the variant's base revision to 1
+       as well, or the layout reads 0x0002_0200. The variants are
+       synthesized at 1,111 ps and the base at 1,000 ps, so a comparison
+       with the base's netlist credits the smaller outline with what the
+       looser period gave.
+     - low
+     - The define sets variant 2 and base revision 1. The compact layout's
+       netlist and areas are compared with a synthesis of the base's RTL at
+       1,111 ps.
+     - the bench's REVISION read at ``l1pf_compact``; the revision checks;
+       runs/compact-1.rst

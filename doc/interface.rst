@@ -674,14 +674,16 @@ any access to an address not in the table, completes with no wait state,
 
 Revision
   REVISION identifies the layout. The layout variant is 0 for the base on
-  eight 256x64 data macros and 1 for the wide-memory layout on two 256x256.
+  eight 256x64 data macros, 1 for the wide-memory layout on two 256x256 and
+  2 for the compact layout, the base's design on the smaller outline.
   The base revision counts the sets of base layers of that variant, and the
   metal revision the changes made in metal alone on one base. No field
   depends on a reset or on any other register, and each reads the same in
   every access. The value in the table is that of the base, base revision 2
   with no metal change. The wide-memory layout reads 0x0001_0100 (variant 1,
-  base revision 1, metal revision 0). Release 1.2 read 0x0000_0101 (base
-  revision 1, metal revision 1).
+  base revision 1, metal revision 0) and the compact layout 0x0002_0100
+  (variant 2, base revision 1, metal revision 0). Release 1.2 read
+  0x0000_0101 (base revision 1, metal revision 1).
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole

@@ -1044,3 +1044,213 @@ Trial metal change
   layout and signed off as level ``l1pf_w256_metal_trial`` with the limits
   of ``l1pf_w256``, a frozen table against its routed DEF and the goals of
   the base's trial.
+
+Compact layout
+--------------
+
+The compact layout ``l1pf_compact`` is base revision 2's design, with the
+eight ``fakeram_256x64``, the same RTL and the same ports, on an outline
+19.6% smaller, for a shader core that gives the prefetcher a smaller slot.
+The block is placed in each of the 132 shader cores, so its area is paid 132
+times. It is built at 900 MHz only, as its own sign-off level. The base and
+the wide-memory layout do not change.
+
+Selection
+  The define ``L1PF_COMPACT``, set by the design file
+  ``design_compact.json``, selects only the revision constants in the
+  package and the model's REVISION value. With the define off the sources
+  give both released layouts' netlists bit for bit. What only the compact
+  layout reads lies apart: its layout settings and pin script in
+  ``flow/compact/``, its feed points in ``signoff/l1pf_compact_feeds.toml``
+  and its sign-off levels ``l1pf_compact`` and
+  ``l1pf_compact_metal_trial``. It reads the base's constraints. ``make``
+  builds it with ``VARIANT=compact`` in ``build/compact/``.
+
+Revision
+  REVISION reads 0x0002_0100: layout variant 2 in bits 23:16, base revision 1
+  of that variant in bits 15:8 and metal revision 0 in bits 7:0.
+
+Outline
+  Every layout variant is synthesized and laid out at its own period, the
+  compact one at 1,111 ps, so its netlist is compared with a synthesis of
+  the base's RTL at 1,111 ps (``make base-synth-1111``), not with the base's
+  netlist, which closes at 1,000 ps.
+
+=====================================  ============================
+Item                                   Value
+=====================================  ============================
+macro area                             6,541.5 um2, as the base
+standard cells after synthesis         5,007.5 um2 by the base's
+                                       accounting (4,929.8 um2 in the
+                                       compact layout's own netlist)
+growth of the flops into scan flops    595.1 um2
+taps on the smaller core               about 104 um2
+core area at 70% utilization           (6,541.5 + 5,007.5 + 595.1
+                                       + 104) / 0.70 = 17,498 um2
+core, 3:2, on the rows, sites and      162.00 x 108.00 um (400 rows,
+2.16 um macro grid                     75 macro grid steps), 17,496 um2
+core margin                            3.24 um east and west,
+                                       2.16 um north and south
+die                                    168.48 x 112.32 um, 18,924 um2,
+                                       19.6% less than 23,543 um2
+=====================================  ============================
+
+The outline is the target and is fixed exactly, since it is the shader core's
+slot; 70% is how it was derived. The floorplan script holds it in the
+compact layout's settings and prints what the netlist gives on it (69.6%
+with the compact netlist). The requirements' starting utilization of 56%
+stays the base's, at both grades, and the wide layout's. The compact layout
+departs from it by design, because a smaller outline for the same netlist is
+its purpose. The macros take 37% of the core, so the rows outside macros and
+halos are filled to about 60% at the floorplan, where the base's were about
+40%.
+
+Macro placement
+  The macros stand by the base's rules and script, which place them from the
+  core's height: the data cluster of two rows of four back-to-back pairs in
+  the north-west corner (rows at y = H - 43.2 and H - 86.4, here 64.8 and
+  21.6 um, columns at x = 16.2, 32.992, 65.984 and 82.776 um), the tags
+  under it by the west edge (y = H - 105.84 = 2.16 um, x = 16.2, 22.352,
+  44.704 and 50.856 um) and the trainers on the south edge east of the
+  cluster (x = 115.768 and 124.2 um), since the 21.6 um band under the
+  cluster is lower than the tables. Other arrangements of the eight data
+  macros were weighed against the buses. One row of eight with its pin
+  channels needs 199 um, more than the core is wide. Columns turned on
+  their side put the M4 pins on the top and bottom edges, where no
+  horizontal track reaches them. The two rows of four keep the fill bus
+  under its pins on the north edge and the drain bus beside its pins on the
+  west edge, as in the base, so they are kept.
+
+What changes is the band under the cluster. In the base it is 34.6 um high
+and holds the tags, with the intake, the probe and part of the in-flight
+table and filter under and beside them. Here it is 21.6 um, the tags fill it
+from 2.16 um to 18.96 um, and the 2.6 um above them is a routing-only gap.
+The intake and probe cells therefore sit in the 16.2 um channel between the
+tag pairs and east of the tags under the cluster, still within 20 um of
+their west pins, and the part of the in-flight table and filter that the
+band cannot hold moves into the channels and east of the cluster.
+
+The budget below was made from the base's first placement, whose channels
+have the same width and height, and the compact netlist's areas, with the
+growth from synthesis to placement of the base (1.21). Rows are the row area
+outside the macros' halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Region
+     - Rows
+     - Carries
+     - Expected cells and density
+   * - west channel, 16.2 x 86.4 um beside columns 0
+     - 1,306 um2
+     - the 139 pins of each of the two macros that face it, the 512 L1
+       output registers, the read registers of columns 0 and the port
+       inverters; 512 drain bits leave on M4 and M6 (1,800 and 1,350
+       tracks over its height)
+     - 580 um2, 44%, as the base
+   * - middle channel, 16.2 x 86.4 um between columns 1 and 2
+     - 1,213 um2
+     - the pins of four macros (556), their read and write registers and
+       the north registers of 256 fill bits, which come down on M3, M5 and
+       M7 (450, 337 and 253 tracks), and a copy of the address register
+       beside each pair
+     - 590 um2, 49%, as the base
+   * - band under the cluster, 99.5 x 21.6 um
+     - 1,464 um2
+     - the four tags, the intake, the probe and the tag compare, and as
+       much of the in-flight table and filter as fits
+     - 880 um2, 60%, of the base's 1,143 um2 there; 260 um2 move to the
+       channels and the east
+   * - east of the cluster, 65.7 x 108 um
+     - 6,039 um2
+     - the trainers and the stream engine, throttle, filter, in-flight
+       table, counters and APB registers (3,580 um2 in the base), the
+       north registers of the 128 fill bits of columns 3 and the
+       displaced cells
+     - 3,840 um2, 64%
+
+The stream engine is the largest unit (1,766 um2 of 4,930 um2 after
+synthesis, 36%), then the data array (833 um2), the tag array, the in-flight
+table and the filter (426, 417 and 412 um2), the counters (352 um2), the two
+trainers (253 and 252 um2), the intake (83 um2), the APB registers
+(65 um2) and the probe (45 um2), from ``scripts/unit_areas.py``, which gives a
+cell to the unit of the registers that its output reaches first.
+
+Over a macro only M5 to M7 are open, less the macro's own straps. The read
+data of columns 1 to 3 (384 bits) crosses columns 0 and 1 on M6 toward the
+west channel, about 34% of the 1,128 free M6 tracks over a macro's 84 um.
+The fill bits come down over the macros on M5 and M7. The hit way reaches
+the four copies of the address register beside the pairs, and the tag read
+data (4 x 46 bits) reaches the compare in the tag channel. Since the cluster,
+its channels and the bus pins stand where the base's do, each bus is
+expected to carry the base's routed wire: 1,395 um of write data, 28,485 um
+of read data, 2,374 um of address and control, 2,735 um from the
+``l2_fill_data`` pins and 2,284 um to the ``l1_fill_data`` pins (the base's
+routed layout, ``scripts/bus_wire.py``). A channel where cells are placed is
+at least 15 um wide, and the spare groups, the revision tie pairs, the halos
+and the blockages follow the base's rules.
+
+Pins
+  Every port keeps the base's edge, layer and shape, and each edge keeps the
+  base's order of pins. The pin stage's script for the compact layout
+  (``flow/compact/pin_places.tcl``) spreads each group over the span that its
+  logic takes in this floorplan, in the base's proportions, and puts each pin
+  on a track of its layer, at least two tracks from the last pin of its layer.
+  ``make pin-compare`` holds the pins to the base's by name, layer, edge and
+  order.
+
+=====  =========================================  ==========================
+Edge   Ports                                      Span
+=====  =========================================  ==========================
+west   ``l1_fill_*`` (515)                        beside the data cluster,
+                                                  24.76 to 107.98 um
+west   ``lsu_*``, ``l1_probe_*``,                 under the cluster, 2.00 to
+       ``l1_missq_count`` (219)                   22.76 um
+north  ``l2_fill_*`` (520), ``l2_req_*`` (40)     the base's places, over
+                                                  and east of the cluster
+south  ``scan_*``, clocks, resets, ``apb_p*``     2.00 to 166.67 um, the
+       (104)                                      base's proportions
+=====  =========================================  ==========================
+
+Power grid
+  The base's grid is laid on the new outline: the rails, the M5, M6 and M7
+  straps at 5.4 um, the dense M8 straps, the M9 straps 1.6 um wide at a
+  5.4 um pitch, which are the supply pins, and each macro's own grid. The
+  same power flows through 80% of the area, so the current density is 1.25
+  times the base's. The feed points keep the base's 30 um pitch and count:
+  24 points on an array centred on the core, at x = 6 to 156 um and y = 9
+  to 99 um from the core's lower-left corner, each moved to the nearest M9
+  strap of its net, so that each carries the base's current and the shader
+  core's grid still takes 0.66% at 900 MHz in front of them. Each rail of the
+  block is held to 2.34%. Before the first layout, the drop estimate on the
+  placed compact design (``make VARIANT=compact ir-estimate
+  IR_STAGE=detail_place IR_POWER=`` the base's sign-off power of level
+  ``l1pf``), with the base's instance power at 900 MHz and the macro
+  estimates, gave
+  11.3 mV (1.80%) on VDD and 11.5 mV (1.83%) on VSS, both at a tag macro,
+  against 1.74% and 1.71% for the base's routed layout by the same estimate.
+  The estimate is within a few percent of sign-off's drop on the base, so the
+  strap pitches under M9 stay the base's.
+
+Clock tree and hold
+  The clock plan is the base's. The tree stage can clock the registers that
+  capture chosen input ports ahead of the mean register arrival, from which
+  the port budgets count (``input_lead_ports`` and ``input_lead`` in the
+  layout's settings): the registers of each leaf get a buffer of their own,
+  fed from the tree net of the first three levels that brings them nearest
+  that lead. It was tried on the compact layout's first layout with the 132
+  ``lsu_addr`` registers 10 ps ahead, and is not kept, because the hold cells
+  rose (run compact-1). The stage hold margins, measured again on the first
+  routed layout, are the base's (7 ps at the tree and on global routes, the
+  ECO stage repairing ends under 6 ps to 7 ps), and at least +5 ps of hold is
+  kept at FF for the shader core.
+
+Trial metal change
+  The compact layout is proved to take a metal change by a trial that is not
+  shipped: metal revision bit 0 set by the same patch and connection list as
+  the other trials, so that REVISION reads 0x0002_0101, made on its routed
+  layout and signed off as level ``l1pf_compact_metal_trial`` with the
+  limits of ``l1pf_compact``, a frozen table against its routed DEF and the
+  goals of the other trials.
