@@ -1134,12 +1134,16 @@ SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revi
 	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff $(if $(filter compact,$(VARIANT)),pin-compare-final)
 
 # SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
-# later runs to); LANE_CORES is each run's share of the machine's 15 cores
+# later runs to). LANES_AT_ONCE runs go side by side at LANE_CORES cores each, 16 tool threads on
+# the machine's 15 cores. A run's memory follows the tools that it runs at once: the machine's used
+# memory peaked at 17.2 GiB while one run at 11 cores went beside a layout (run compact-1), so four
+# at 4 cores keep well within the 48 GiB; the lanes' summary records the peak
 SIGNOFF_FLAGS ?=
-LANE_CORES ?= 2
+LANE_CORES ?= 4
+LANES_AT_ONCE ?= 4
 LAYOUTS := base w256 compact
 LANE_DIR := build/lanes
-SIGNOFF_LEVELS := l1pf l1pf_1ghz l1pf_metal_trial l1pf_w256 l1pf_w256_metal_trial l1pf_compact l1pf_compact_metal_trial
+SIGNOFF_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact l1pf_metal_trial l1pf_w256_metal_trial l1pf_compact_metal_trial
 RELEASE_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact
 level_out = build/$(if $(findstring w256,$(1)),w256/,$(if $(findstring compact,$(1)),compact/))signoff/$(1)
 variant_of = $(if $(filter base,$(1)),,$(1))
@@ -1167,10 +1171,10 @@ signoff-checks:
 	done; \
 	test $$failed -eq 0
 
-# every level's whole run and every layout's checks side by side, each run at LANE_CORES cores and
-# in its own folder; the summary gives each lane's exit status, wall time and verdict, and the peak
-# of the machine's used memory
-RUN_LANES = python3 scripts/run_lanes.py --dir $(LANE_DIR)
+# every level's whole run and every layout's checks as lanes, each run in its own folder, the
+# longest first; the summary gives each lane's exit status, wall time and verdict, and the peak of
+# the machine's used memory
+RUN_LANES = python3 scripts/run_lanes.py --dir $(LANE_DIR) --parallel $(LANES_AT_ONCE)
 
 signoff-lanes:
 	$(RUN_LANES) --summary lanes.txt \
@@ -1180,7 +1184,7 @@ signoff-lanes:
 # the release bars of the shipped levels, side by side, on what the lanes signed off
 signoff-release:
 	$(RUN_LANES) --summary release.txt \
-	  $(foreach level,$(RELEASE_LEVELS),"release_$(level)=signoff run signoff/$(level).toml -j 3 --release --out $(call level_out,$(level))_release")
+	  $(foreach level,$(RELEASE_LEVELS),"release_$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) --release --out $(call level_out,$(level))_release")
 
 # one layout's levels, trial and checks one after the other, for work on a single layout
 signoff-layout: route

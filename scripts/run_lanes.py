@@ -2,9 +2,10 @@
 """Run commands side by side as lanes, each with its own log, and collect
 every lane's exit status and wall time.
 
-A lane is given as NAME=COMMAND. The machine's used memory (total less
-available) is sampled every few seconds while any lane runs, and its peak is
-reported. The summary names each lane with its exit status, its minutes and
+A lane is given as NAME=COMMAND. At most --parallel lanes run at once, and
+the others start in the order given as lanes end. The machine's used memory
+(total less available) is sampled every few seconds while any lane runs, and
+its peak is reported. The summary names each lane with its exit status, its minutes and
 the last verdict line of its log; it exits 1 when a lane failed or was
 stopped, so that no lane is taken as passed unseen.
 """
@@ -40,6 +41,7 @@ def main():
     parser.add_argument("--dir", required=True, help="folder for the logs and the summary")
     parser.add_argument("--summary", required=True, help="name of the summary file in that folder")
     parser.add_argument("--interval", type=float, default=10.0, help="seconds between memory samples")
+    parser.add_argument("--parallel", type=int, default=0, help="lanes at once; 0 runs all at once")
     args = parser.parse_args()
 
     folder = Path(args.dir)
@@ -50,26 +52,32 @@ def main():
         if not separator or not name or not command.strip():
             print(f"lanes: cannot read '{lane}'")
             return 2
-        log = folder / f"{name}.log"
-        started = time.time()
-        process = subprocess.Popen(command, shell=True, executable="/bin/bash",
-                                   stdout=open(log, "w"), stderr=subprocess.STDOUT)
-        lanes.append({"name": name, "log": log, "process": process, "started": started, "ended": None})
-        print(f"lanes: {name} started: {command}", flush=True)
+        lanes.append({"name": name, "command": command, "log": folder / f"{name}.log",
+                      "process": None, "started": None, "ended": None})
+    limit = args.parallel if args.parallel > 0 else len(lanes)
+
+    def start(lane):
+        lane["started"] = time.time()
+        lane["process"] = subprocess.Popen(lane["command"], shell=True, executable="/bin/bash",
+                                           stdout=open(lane["log"], "w"), stderr=subprocess.STDOUT)
+        print(f"lanes: {lane['name']} started: {lane['command']}", flush=True)
 
     peak = used_memory_mib()
     try:
         while any(lane["ended"] is None for lane in lanes):
+            running = [lane for lane in lanes if lane["started"] is not None and lane["ended"] is None]
+            for lane in [lane for lane in lanes if lane["started"] is None][:limit - len(running)]:
+                start(lane)
             time.sleep(args.interval)
             peak = max(peak, used_memory_mib())
             for lane in lanes:
-                if lane["ended"] is None and lane["process"].poll() is not None:
+                if lane["started"] is not None and lane["ended"] is None and lane["process"].poll() is not None:
                     lane["ended"] = time.time()
                     print(f"lanes: {lane['name']} ended, exit {lane['process'].returncode}, "
                           f"{(lane['ended'] - lane['started']) / 60:.1f} min", flush=True)
     except KeyboardInterrupt:
         for lane in lanes:
-            if lane["ended"] is None:
+            if lane["process"] is not None and lane["ended"] is None:
                 lane["process"].terminate()
         raise
 
