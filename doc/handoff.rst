@@ -519,3 +519,18 @@ two ``fakeram7_256x256`` as empty cells, like the base's macros.
 The drop at SS on the workload, 107.1 mW of which 98.8 mW are macros
 (estimate), is 11.0 mV (1.74%) on VDD and 12.0 mV (1.90%) on VSS, worst at
 the tag macros, against the 2.34% that the level holds for the block.
+
+Compact layout
+--------------
+
+``make handoff VARIANT=compact`` builds the same set of views for the compact
+layout in ``build/compact/handoff/``, with the constraints of its 900 MHz
+level ``l1pf_compact`` (``l1pf_compact_func.sdc`` and
+``l1pf_compact_shift.sdc``). The models, the constraints, the hand-off
+check, the scan view check and the corner order are as for the base. Its
+abstract has an outline of its own, so in place of the abstract comparison
+its routed layout's pins are held to the base's routed layout by name,
+layer, edge and order (``scripts/compare_pins.py``). After run compact-1 the
+check passed on 1,398 pins and 2,691 arcs a model (2,575 from ``core_clk``,
+116 from ``apb_clk``), the nine chains were traced in the netlist, and the
+pins equalled the base's on every edge (734 west, 560 north, 104 south).

@@ -398,3 +398,80 @@ that the data array draws about 45 mW in both layouts. Both are estimates
 from typical-only macro views. The rebank onto two 256x256 keeps the eight
 macros' organisation and latency, and its workload is compared cycle for
 cycle with the withdrawn 256x128 shape's model, as the base's is.
+
+Compact layout
+--------------
+
+``l1pf_compact`` is a third layout of the base's design for a smaller slot in
+the shader core: the same RTL, macros and ports on a die of 168.48 x
+112.32 um. Its views are built by ``make handoff VARIANT=compact`` into
+``build/compact/handoff/`` with the same file names and the cell name
+``l1pf``, and its constraints are ``l1pf_compact_func.sdc`` and
+``l1pf_compact_shift.sdc``. It has the 900 MHz grade only. Unlike the wide
+layout it needs a slot and grid of its own in the shader core's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision 2 (``l1pf``)
+     - Compact layout (``l1pf_compact``)
+   * - die
+     - 187.92 x 125.28 um, 23,543 um2
+     - 168.48 x 112.32 um, 18,924 um2
+   * - starting utilization, after routing
+     - 56% (55.5%), 58.0%
+     - 70% (69.5%), 72.8%
+   * - REVISION
+     - 0x0000_0200
+     - 0x0002_0100 (layout variant 2 in bits 23:16)
+   * - pins
+     - release 1.0's places
+     - the base's names, layers, edges and order along each edge, at the
+       places that ``flow/compact/pin_places.tcl`` gives (the specification,
+       Compact layout); the abstract ``l1pf.lef`` holds them
+   * - supply pins
+     - 33 VDD and 34 VSS straps on M9, 1.6 um wide at 5.4 um
+     - 31 VDD and 31 VSS straps on M9, 1.6 um wide at 5.4 um
+   * - feed points
+     - 24, on a 30 um array from 15 um inside the die's corner
+     - 24, on a 30 um array centred on the core, in
+       ``signoff/l1pf_compact_feeds.toml``
+   * - block power on the workload at SS, 900 MHz
+     - 107.0 mW
+     - 107.1 mW, over 80% of the area
+   * - block's drop, worse rail
+     - 11.6 mV, 1.83% (held to 3%)
+     - 11.1 mV, 1.76% (held to 2.34%)
+
+The feed points of the compact layout, die coordinates in um, each on the
+nearest M9 strap of its net to the array points x = 9.24 + 30i (i = 0 to 5)
+and y = 11.16 + 30j (j = 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Net
+     - Points (x at each of y = 11.16, 41.16, 71.16 and 101.16 um)
+   * - VDD
+     - x = 6.94, 39.34, 71.74, 98.74, 131.14, 158.14
+   * - VSS
+     - x = 9.64, 36.64, 69.04, 101.44, 128.44, 160.84
+
+Each point carries the base's current, so the shader core's grid takes the
+same 0.66% at 900 MHz in front of them as in front of the base's, and the
+block's drop is held to 2.34% per rail, so that the two stay within the
+requirements' 3% together. The current density is 1.25 times the base's,
+since the same power flows through 80% of the area. The power and drop rest
+on the specification's macro estimates and on typical-only macro views and
+are estimates.
+
+Equal to the base: the ports and their function, the latencies and
+throughput, the boundary timing budgets, the hold kept at FF (at least
++5 ps; the compact layout keeps +8.3 ps), the scan ports, the nine chains
+stitched along the clock tree with their definitions in the hand-off, the
+SDC modes and the macro layouts to merge (``fakeram_256x64``,
+``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``). The
+L2's answer-time bound after a core reset is the 900 MHz grade's.

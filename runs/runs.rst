@@ -306,3 +306,21 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,088 and 6,137
      - release-1.4.rst
+   * - compact-1
+     - ad35296 (sources taken in by 71e6be5 to ad35296, same layout)
+     - first layout of ``l1pf_compact`` to GDS, judged at global route against the base, its whole sign-off (all checks passed but the record, which had no row for the new level), hold gaps, hold classes, power by group and bus wire
+     - +66.6 / 0 (900 MHz)
+     - +8.3 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - 6,114
+     - compact-1.rst
+   * - compact-1-lever
+     - ad35296 with input_lead_ports lsu_addr* and a 10 ps lead, on the placement of compact-1
+     - tree stage to GDS, sign-off slack and extraction, hold classes: 2,750 hold cells against 2,604, not kept
+     - +70.6 / 0 (900 MHz)
+     - +6.1 (FF)
+     - 0 at the end of global routing
+     - -
+     - -
+     - compact-1.rst
