@@ -1115,11 +1115,17 @@ signoff-ci-trial: eco-source
 signoff-trial: eco eco-synth connection-nets
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/$(TRIAL_LEVEL)
 
+# the levels' early runs side by side, each log printed whole when all have ended
 signoff-early: $(PLACED_DEF)
-	@status=0; \
+	@status=0; pids=; \
 	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG) $(ECO_CONFIG); do \
-	  echo "signoff run $$config --early $(PLACED_DEF)"; \
-	  signoff run $$config --early $(PLACED_DEF) --out $(BUILD)/signoff_early_$$(basename $$config .toml) || status=1; \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --early $(PLACED_DEF) --out $(BUILD)/signoff_early_$$name > $(BUILD)/signoff_early_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG) $(ECO_CONFIG); do \
+	  echo "signoff run $$config --early $(PLACED_DEF)"; cat $(BUILD)/signoff_early_$$(basename $$config .toml).log; \
 	done; \
 	test $$status -eq 0
 
