@@ -14,7 +14,15 @@ DEF sha256 6b305747).
 The floorplan is the base's, placed by the base's scripts on the new core:
 the data cluster in the north-west, the tags in the 21.6 um band under it,
 the trainers east of the cluster. Setup closed with 66.6 ps to spare at SS,
-hold with 8.3 ps at FF, and no stage changed anything in the ECO pass.
+hold with 8.3 ps at FF, and no stage changed anything in the ECO pass. The
+routed layout is drawn in ``doc/layout_compact.png`` and
+``doc/floorplan_compact.png`` (``make pictures VARIANT=compact``): the
+intake and probe registers stand by their west pins under the cluster, the
+in-flight table east of the tags and around the trainers, and the stream
+engine fills the east. The spare stage placed 32 groups (480 spare cells,
+1.2% of the placed cells) on the base's 20.16 um grid, and the farthest
+logic cell of the routed layout is 16.8 um from a group, against 14.5 um in
+the base.
 
 Judged at global route
 ----------------------
