@@ -21,7 +21,7 @@ intake and probe registers stand by their west pins under the cluster, the
 in-flight table east of the tags and around the trainers, and the stream
 engine fills the east. The spare stage placed 32 groups (480 spare cells,
 1.2% of the placed cells) on the base's 20.16 um grid, and the farthest
-logic cell of the routed layout is 16.8 um from a group, against 14.5 um in
+logic cell of the routed layout is 16.8 um from a group, against 14.4 um in
 the base.
 
 Judged at global route
