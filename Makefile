@@ -1141,9 +1141,9 @@ SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revi
 
 # SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
 # later runs to). LANES_AT_ONCE runs go side by side at LANE_CORES cores each, 16 tool threads on
-# the machine's 15 cores. A run's memory follows the tools that it runs at once: the machine's used
-# memory peaked at 17.2 GiB while one run at 11 cores went beside a layout (run compact-1), so four
-# at 4 cores keep well within the 48 GiB; the lanes' summary records the peak
+# the machine's 15 cores. Four at 4 cores peaked at 35.3 GiB of the 48 GiB (run release-1.5), since
+# each run's own process holds about 4.5 GiB besides its tools, so more at once would risk the
+# memory; the lanes' summary records the peak
 SIGNOFF_FLAGS ?=
 LANE_CORES ?= 4
 LANES_AT_ONCE ?= 4
