@@ -324,3 +324,12 @@ produce. The records beside this table give the cause and the fix.
      - -
      - -
      - compact-1.rst
+   * - release-1.5
+     - 0ca29e1
+     - one make signoff of the commit in a fresh clone: the shared builds one step at a time with the base equal to release 1.3's digests and the wide layout to release 1.4's, then seven whole sign-offs and three layouts' checks as lanes, SIGNOFF PASS at l1pf, l1pf_1ghz, l1pf_metal_trial, l1pf_w256, l1pf_w256_metal_trial, l1pf_compact and l1pf_compact_metal_trial, own checks and hand-off views of the three layouts; signoff run --release of l1pf, l1pf_1ghz, l1pf_w256 and l1pf_compact (release record)
+     - +127.8 / 0 (900 MHz), +16.8 / 0 (1.0 GHz), +49.2 / 0 (wide), +66.6 / 0 (compact)
+     - +7.3 (FF), +8.9 (FF, wide), +8.3 (FF, compact)
+     - 0 at the end of global routing
+     - 0
+     - 6,088, 6,137 and 6,114
+     - release-1.5.rst
