@@ -1115,12 +1115,16 @@ signoff-ci-trial: eco-source
 signoff-trial: eco eco-synth connection-nets
 	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff/$(TRIAL_LEVEL)
 
-# the levels' early runs side by side, each log printed whole when all have ended
+# the levels' early runs side by side, each log printed whole when all have ended. Each run times
+# two modes at three corners at once, so EARLY_CORES keeps a layout's runs within the machine when ci
+# runs them beside the next layout's steps
+EARLY_CORES ?= 4
+
 signoff-early: $(PLACED_DEF)
 	@status=0; pids=; \
 	for config in $(SIGNOFF_CONFIG) $(FAST_CONFIG) $(ECO_CONFIG); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config --early $(PLACED_DEF) --out $(BUILD)/signoff_early_$$name > $(BUILD)/signoff_early_$$name.log 2>&1 & \
+	  signoff run $$config -j $(EARLY_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_$$name > $(BUILD)/signoff_early_$$name.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -1264,12 +1268,31 @@ CI_COMPACT_STEPS := withdrawn-compare reset-xcheck \
 ci-scan-shift: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 
+# the early runs of a layout need only its placed design and write only their own folders, so they
+# go to the background beside the next layout's steps, and each is collected and counted at the end
+CI_BACKGROUND := signoff-early
+
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; jobs=; mkdir -p build/ci; \
 	for step in $(CI_STEPS) $(addprefix w256:,$(CI_WIDE_STEPS)) $(addprefix compact:,$(CI_COMPACT_STEPS)); do \
-	  echo "ci: $$step"; \
 	  case $$step in *:*) variant=$${step%%:*}; target=$${step#*:};; *) variant=; target=$$step;; esac; \
+	  case " $(CI_BACKGROUND) " in \
+	    *" $$target "*) \
+	      echo "ci: $$step, in the background"; \
+	      $(MAKE) --no-print-directory VARIANT=$$variant $$target > build/ci/$${step/:/_}.log 2>&1 & \
+	      jobs="$$jobs $$!:$$step"; \
+	      continue;; \
+	  esac; \
+	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory VARIANT=$$variant $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	for job in $$jobs; do \
+	  pid=$${job%%:*}; step=$${job#*:}; \
+	  echo "ci: $$step, collected"; \
+	  if wait $$pid; then status=0; else status=1; fi; \
+	  cat build/ci/$${step/:/_}.log; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

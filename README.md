@@ -150,8 +150,10 @@ link to a folder elsewhere.
   checks (and for the compact layout the pin comparison with the base),
   equivalence of the placed netlist with the RTL, sign-off's early checks of
   its levels on the placed layout, the scan shift and reset simulations and
-  the comparison with the withdrawn shape. Its last line counts the steps
-  that passed and failed.
+  the comparison with the withdrawn shape. A layout's early runs go to the
+  background at 4 cores each (`EARLY_CORES`) beside the next layout's steps,
+  and their logs are printed when they are collected at the end. Its last
+  line counts the steps that passed and failed.
 - `make VARIANT=w256 TARGET` builds or checks the wide layout in
   `build/w256`, from `design_w256.json`, `constraints/w256/` and
   `flow/w256/` over the shared files, and `make VARIANT=compact TARGET` the
