@@ -234,6 +234,30 @@ passed 69 of 69 steps in 22 minutes with the machine to itself, two
 minutes over the 20 that ci aims at; the seven runs of its sign-off step
 side by side take most of it.
 
+Commit 0633463 then sends each layout's early runs to the background at 4
+cores each, beside the next layout's steps, and collects them at the end.
+Two fresh-clone ci runs on the otherwise idle machine, one before it and one
+of it, passed 69 of 69 steps:
+
+.. list-table:: ci before and after the early runs went to the background
+   :header-rows: 1
+
+   * - Commit
+     - Sign-off step
+     - Whole ci
+     - Highest one-minute load after 800 s
+   * - aede22d
+     - 745 s
+     - 1,182 s
+     - 10.6
+   * - 0633463
+     - 719 s
+     - 1,046 s
+     - 10.9
+
+Used memory peaked at 38,235 and 38,402 MiB in the sign-off step, where
+the seven runs go side by side, and stayed under 9 GiB after it.
+
 Not run or not checked
 ----------------------
 
