@@ -20,8 +20,8 @@ diff -ru a/model/l1pf_model_pkg.sv b/model/l1pf_model_pkg.sv
 -  localparam bit [31:0] REVISION_VALUE = 32'h0001_0100;
 +  localparam bit [31:0] REVISION_VALUE = 32'h0001_0101;
  `elsif L1PF_COMPACT
--  localparam bit [31:0] REVISION_VALUE = 32'h0002_0100;
-+  localparam bit [31:0] REVISION_VALUE = 32'h0002_0101;
+-  localparam bit [31:0] REVISION_VALUE = 32'h0002_0200;
++  localparam bit [31:0] REVISION_VALUE = 32'h0002_0201;
  `else
 -  localparam bit [31:0] REVISION_VALUE = 32'h0000_0200;
 +  localparam bit [31:0] REVISION_VALUE = 32'h0000_0201;

@@ -68,7 +68,7 @@ package l1pf_pkg;
   localparam logic [7:0] BASE_REVISION  = 8'h01;
 `elsif L1PF_COMPACT
   localparam logic [7:0] LAYOUT_VARIANT = 8'h02;
-  localparam logic [7:0] BASE_REVISION  = 8'h01;
+  localparam logic [7:0] BASE_REVISION  = 8'h02;
 `else
   localparam logic [7:0] LAYOUT_VARIANT = 8'h00;
   localparam logic [7:0] BASE_REVISION  = 8'h02;
