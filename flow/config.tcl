@@ -61,8 +61,11 @@ set supply_layers {M8 M9}
 set tap_distance 30
 
 # placement
+# a layout's guides, if it has them, hold groups of cells to regions before
+# the global placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.6
+set placement_guides {}
 
 # spares
 # every group holds the same mix, gates at x1 and x2 drive with repeats of the
@@ -91,6 +94,7 @@ set hold_margin_eco 7
 # no registers of input ports are clocked ahead of the mean in the base
 set input_lead_ports {}
 set input_lead {slow 0 fast 0}
+set shared_net_gates {}
 
 # scan
 set asynchronous_ports {core_rst_n apb_rst_n}

@@ -17,6 +17,16 @@ set pin_placement $root/flow/compact/pin_places.tcl
 # lsu_addr paths from 260 to 359, so the input lead stays off
 set input_lead_ports {}
 
+# the data array's read and output gates, and its north and skid gates, on
+# one tree net each: on revision 1 the tree hung each on a leaf of its own,
+# and the derates of the unshared clock path took about 4.6 ps of hold at FF
+# from the 512 read-to-output paths, which 429 hold cells then padded (run
+# compact-2, trace of revision 1)
+set shared_net_gates {
+    {u_data_array.u_near_gate.u_icg u_data_array.u_out_gate.u_icg}
+    {u_data_array.u_north_gate.u_icg u_data_array.u_skid_gate.u_icg}
+}
+
 # hold repair
 # measured on this layout's first routed design (run compact-1): the 90th
 # percentile of each stage's hold slack above sign-off's at FF, over the ends
@@ -26,3 +36,7 @@ set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 6
 set hold_margin_eco 7
+
+# placement
+set placement_guides $root/flow/compact/guides.tcl
+set guide_density 0.45
