@@ -61,11 +61,8 @@ set supply_layers {M8 M9}
 set tap_distance 30
 
 # placement
-# a layout's guides, if it has them, hold groups of cells to regions before
-# the global placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.6
-set placement_guides {}
 
 # spares
 # every group holds the same mix, gates at x1 and x2 drive with repeats of the

@@ -2,9 +2,6 @@ source [file join [file dirname [info script]] config.tcl]
 load_stage scan_swap
 
 set_dont_use $dont_use
-if {$placement_guides ne ""} {
-    source $placement_guides
-}
 global_placement -timing_driven -routability_driven -density $place_density
 check_macros
 check_supply

@@ -36,7 +36,3 @@ set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 6
 set hold_margin_eco 7
-
-# placement
-set placement_guides $root/flow/compact/guides.tcl
-set guide_density 0.45
