@@ -99,6 +99,13 @@ hold_run = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) HOLD_DB=$(2) HOLD_PARASITICS=$(3) HO
 	laypnr -exit -no_init -no_splash -threads 4 -log $(HOLD_DIR)/$(1).log flow/hold_cells.tcl > /dev/null
 hold_session = $(call hold_run,$(1),$(2),$(3)) || { tail -20 $(HOLD_DIR)/$(1).log; exit 1; }
 
+# hold cells of a routed layout traced to their clock paths at one corner, one router session:
+# $(1) slow or fast, $(2) the extraction's corner
+trace_session = PNR_DIR=$(TRACE_DIR) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) TRACE_CORNER=$(1) TRACE_DB=$(HOLD_PNR)/final.odb \
+	TRACE_PARASITICS=$(HOLD_SIGNOFF)/parasitics/$(2).spef TRACE_OUT=$(TRACE_DIR)/$(1) \
+	laypnr -exit -no_init -no_splash -threads 4 -log $(TRACE_DIR)/$(1).log flow/hold_trace.tcl > /dev/null \
+	|| { tail -20 $(TRACE_DIR)/$(1).log; exit 1; }
+
 # versions of the tools that build a layout, one a line, for the base's digests
 TOOL_VERSIONS_CMD = { gatesyn --version; laypnr -version; klayout -v; }
 
