@@ -72,6 +72,26 @@ if {[llength [get_cells -quiet -filter "ref_name =~ ICG*" *]] != $gates} {
 }
 puts "clock tree: $gates clock gates kept"
 
+# clock gates that share a tree net
+# the second gate of each pair clocks registers that capture from the first
+# gate's registers a short way off; on the first gate's tree net the two
+# share their clock path down to the gates, so the derates of an unshared
+# path add nothing to those registers' hold
+foreach pair $shared_net_gates {
+    set pins [lmap name $pair {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "clock tree: no clock gate $name"
+        }
+        $inst findITerm CLK
+    }]
+    lassign $pins first second
+    if {[$first getNet] ne [$second getNet]} {
+        $second connect [$first getNet]
+        puts "clock tree: [lindex $pair 1] moved onto the tree net of [lindex $pair 0]"
+    }
+}
+
 # registers whose outputs reach a macro's inputs through logic alone
 proc launching_registers {inst} {
     set found {}

@@ -1,6 +1,6 @@
 # the compact outline: base revision 2's design and macros on a core of
-# 162.00 x 108.00 um, the shader core's smaller slot. It is closed at
-# 900 MHz, so every session of it is given CORE_PERIOD_PS of 1111
+# 162.00 x 108.00 um, the shader core's smaller slot. Its revision 2 is
+# closed at 1.0 GHz, as the base is, and serves both grades
 
 # floorplan
 # the specification's accounting at 70% gives 17,496 um2 on a 3:2 core,
@@ -28,11 +28,14 @@ set shared_net_gates {
 }
 
 # hold repair
-# measured on this layout's first routed design (run compact-1): the 90th
-# percentile of each stage's hold slack above sign-off's at FF, over the ends
-# under 30 ps, is +1.1 ps at the tree, +1.1 ps on global routes and +0.9 ps on
-# the ECO's extraction, so 5 ps plus each, rounded up, gives the base's margins
+# the ECO stage aims at the +7 ps that this layout keeps at FF for the
+# shader core, plus the 90th percentile of the amount by which its
+# extraction reads hold above sign-off's at FF, over the ends under 30 ps,
+# measured on revision 2's first routed layout (run compact-2: +0.9 ps),
+# rounded up; that layout kept +6.4 ps with the base's margins. The tree and
+# route stages keep the base's margins: raised to 8 and 9 ps as well, their
+# hold cells took 37 ps of setup at 1.0 GHz
 set hold_margin_tree 7
 set hold_margin_route 7
-set hold_floor_eco 6
-set hold_margin_eco 7
+set hold_floor_eco 8
+set hold_margin_eco 9
