@@ -54,10 +54,10 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 FUNC_SDC ?= $(shell jq -r '.flow.sdc[0]' $(DESIGN))
 SHIFT_SDC := $(dir $(FUNC_SDC))shift.sdc
 
-# synthesis and layout of the base close the 1.0 GHz grade, and both its levels sign off the one
-# netlist and layout; the wide and compact layouts have the 900 MHz grade alone and close at it. The
-# constraints take the period from CORE_PERIOD_PS, which only these steps are given
-FLOW_PERIOD_PS := $(if $(VARIANT),1111,1000)
+# synthesis and layout of the base and of the compact layout close the 1.0 GHz grade, and both
+# levels of each sign off the one netlist and layout; the wide layout has the 900 MHz grade alone and
+# closes at it. The constraints take the period from CORE_PERIOD_PS, which only these steps are given
+FLOW_PERIOD_PS := $(if $(filter w256,$(VARIANT)),1111,1000)
 NUM_STREAMS ?=
 SYNTH_DIR := $(BUILD)/synth$(if $(NUM_STREAMS),/streams_$(NUM_STREAMS))
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -126,11 +126,12 @@ HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corn
 
 # constraints of each sign-off level and mode, with the core_clk period in ps that each must give;
 # the crossing bounds keep the level's functional period in the shift mode too
-HANDOFF_LEVELS := $(if $(VARIANT),l1pf_$(VARIANT),l1pf l1pf_1ghz)
+HANDOFF_LEVELS := $(if $(VARIANT),l1pf_$(VARIANT) $(if $(filter compact,$(VARIANT)),l1pf_compact_1ghz),l1pf l1pf_1ghz)
 HANDOFF_PERIOD_l1pf := 1111
 HANDOFF_PERIOD_l1pf_1ghz := 1000
 HANDOFF_PERIOD_l1pf_w256 := 1111
 HANDOFF_PERIOD_l1pf_compact := 1111
+HANDOFF_PERIOD_l1pf_compact_1ghz := 1000
 HANDOFF_SHIFT_PERIOD := 10000
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)_$(mode).sdc))
 handoff_clock = $(if $(filter %_shift.sdc,$(1)),$(HANDOFF_SHIFT_PERIOD),$(HANDOFF_PERIOD_$(notdir $(1:_func.sdc=))))
@@ -148,13 +149,15 @@ SCAN_VIEW_MODELS := $(HANDOFF_WORK)/cells.v
 SCAN_VIEW_CHECK = python3 scripts/scan_definitions.py check $(SCAN_VIEW) --netlist $(HANDOFF_DIR)/$(TOP).v \
 	--cell-models $(SCAN_VIEW_MODELS)
 
-# release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes, and for the wide
-# layout the base's own; outline, signal pins and supply pins must equal it, and obstructions are
-# reported. The compact layout has an outline of its own, so its pins are held to the base's routed
-# layout by name, layer, edge and order instead
+# release 1.1's abstract, built from commit cc5614f as doc/handoff.rst describes, for the wide layout
+# the base's own, and for the compact layout release 1.5's compact abstract, so that its revision 2
+# drops into revision 1's place; outline, signal pins and supply pins must equal it, and obstructions
+# are reported. The compact layout's feed points must also equal release 1.5's
 ifeq ($(VARIANT),compact)
-REFERENCE_LEF ?= build/pnr/final.def
-HANDOFF_COMPARE = python3 scripts/compare_pins.py $(REFERENCE_LEF) $(HANDOFF_WORK)/final.def
+REFERENCE_LEF ?= $(BUILD)/rel15/handoff/$(TOP).lef
+HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef \
+	&& cmp signoff/l1pf_compact_feeds.toml $(BUILD)/rel15/source/signoff/l1pf_compact_feeds.toml \
+	&& echo "feed points: equal to release 1.5's"
 else
 REFERENCE_LEF ?= $(if $(VARIANT),build/handoff/$(TOP).lef,$(BUILD)/rel11/handoff/$(TOP).lef)
 HANDOFF_COMPARE = python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
@@ -204,6 +207,40 @@ scan-view-fails:
 	fi
 	@echo "scan view check passed the case's own view and failed on $(SCAN_VIEW_CASE)/broken_view.txt, as it must"
 
+# release 1.5's compact abstract, from its commit in a clone with the clone's own build folder, at the
+# clone's own thread counts; only its layout and abstract are built
+RELEASE_1_5_DIR := build/compact/rel15
+.PHONY: release-1.5-lef release-1.5-digests handoff-compare-moved-fails
+release-1.5-lef: $(RELEASE_1_5_DIR)/handoff/$(TOP).lef
+
+$(RELEASE_1_5_DIR)/handoff/$(TOP).lef:
+	rm -rf $(RELEASE_1_5_DIR)/source
+	git clone -q --no-checkout . $(RELEASE_1_5_DIR)/source
+	git -C $(RELEASE_1_5_DIR)/source checkout -q 0ca29e1
+	$(MAKE) --no-print-directory -C $(RELEASE_1_5_DIR)/source VARIANT=compact route > $(RELEASE_1_5_DIR)/route.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_5_DIR)/route.log; exit 1; }
+	$(MAKE) --no-print-directory -C $(RELEASE_1_5_DIR)/source VARIANT=compact build/compact/handoff/$(TOP).lef \
+	  > $(RELEASE_1_5_DIR)/handoff.log 2>&1 || { tail -20 $(RELEASE_1_5_DIR)/handoff.log; exit 1; }
+	mkdir -p $(@D)
+	cp $(RELEASE_1_5_DIR)/source/build/compact/handoff/$(TOP).lef $@
+
+# the clone's compact layout against release 1.5's digests, so that the abstract compared with is the
+# one that release shipped
+release-1.5-digests: $(RELEASE_1_5_DIR)/handoff/$(TOP).lef $(TOOL_VERSIONS)
+	python3 scripts/base_digests.py check runs/release-1.5-compact-digests.txt --versions $(TOOL_VERSIONS) \
+	  --threads "synthesis=8 layout=8 metal=4" $(call DIGEST_FILES,$(RELEASE_1_5_DIR)/source/build/compact)
+
+# the compact abstract with one west pin moved a track must fail against release 1.5's
+MOVED_PIN := lsu_addr[5]
+handoff-compare-moved-fails: $(HANDOFF_DIR)/$(TOP).lef $(REFERENCE_LEF)
+	@python3 tests/flow/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef '$(MOVED_PIN)' 0.144 -o $(HANDOFF_WORK)/moved_pin.lef
+	@python3 scripts/compare_lef.py --top $(TOP) $(REFERENCE_LEF) $(HANDOFF_WORK)/moved_pin.lef > $(HANDOFF_WORK)/moved_pin.log; status=$$?; \
+	cat $(HANDOFF_WORK)/moved_pin.log; \
+	if [ $$status -ne 1 ] || ! grep -qF 'pin $(MOVED_PIN): shapes moved' $(HANDOFF_WORK)/moved_pin.log; then \
+	  echo "abstract comparison did not fail on $(MOVED_PIN) moved (exit $$status)"; exit 1; \
+	fi
+	@echo "abstract comparison failed on $(MOVED_PIN) moved, as it must"
+
 # release 1.0 is built from its commit in a clone of this repository, with the clone's own build
 # folder, and only its abstract is kept beside it
 RELEASE_1_0 := 468a745
@@ -246,13 +283,16 @@ $(RELEASE_1_1_DIR)/handoff/$(TOP).lef:
 # the thread counts of synthesis, layout and metal stages, written by make digests-record from a build
 # of that commit in a clone. Every whole sign-off compares each layout that it builds with its record
 # before any level is signed off, and ci compares the synthesized netlists; a difference is a new base
-# revision. The compact layout has no record yet
+# revision. The compact layout's record is of its revision 1 as release 1.5 shipped it (commit
+# 0ca29e1), so that the shipped layout can be identified; main builds its revision 2, which the record
+# does not describe, so no build of main is compared with it
 RELEASE_1_3 := 3658704
 RELEASE_1_4 := 20200ca
-DIGEST_RELEASE := $(if $(filter w256,$(VARIANT)),$(RELEASE_1_4),$(RELEASE_1_3))
-DIGEST_RELEASE_NAME := $(if $(filter w256,$(VARIANT)),release 1.4,release 1.3)
+RELEASE_1_5 := 0ca29e1
+DIGEST_RELEASE := $(if $(filter w256,$(VARIANT)),$(RELEASE_1_4),$(if $(filter compact,$(VARIANT)),$(RELEASE_1_5),$(RELEASE_1_3)))
+DIGEST_RELEASE_NAME := $(if $(filter w256,$(VARIANT)),release 1.4,$(if $(filter compact,$(VARIANT)),release 1.5,release 1.3))
 DIGEST_RELEASE_DIR := $(BUILD)/release_$(DIGEST_RELEASE)
-BASE_DIGESTS := $(if $(filter w256,$(VARIANT)),runs/release-1.4-w256-digests.txt,runs/release-1.3-digests.txt)
+BASE_DIGESTS := $(if $(filter w256,$(VARIANT)),runs/release-1.4-w256-digests.txt,$(if $(filter compact,$(VARIANT)),runs/release-1.5-compact-digests.txt,runs/release-1.3-digests.txt))
 TOOL_VERSIONS := build/tool_versions.txt
 DIGEST_THREADS = synthesis=$(SYNTH_THREADS) layout=$(ROUTER_THREADS) metal=$(ECO_THREADS)
 DIGEST_FILES = --synth $(1)/synth/$(TOP).v --final-netlist $(1)/pnr/final.v --def $(1)/pnr/final.def --gds $(1)/pnr/final.gds
@@ -265,7 +305,7 @@ $(TOOL_VERSIONS): FORCE
 	@new=$@.$$$$.new; $(TOOL_VERSIONS_CMD) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 base-digests: $(TOOL_VERSIONS) $(SYNTH_NETLIST) $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	$(if $(filter compact,$(VARIANT)),$(error the compact layout has no released digests))
+	$(if $(filter compact,$(VARIANT)),$(error main builds the compact layout's revision 2, which no record describes))
 	$(DIGEST_CHECK) $(call DIGEST_FILES,$(BUILD))
 
 base-digests-synth: $(TOOL_VERSIONS) $(SYNTH_NETLIST)
@@ -305,7 +345,7 @@ digests-record: $(TOOL_VERSIONS)
 	  ROUTER_THREADS=$(ROUTER_THREADS) ECO_THREADS=$(ECO_THREADS) route > $(DIGEST_RELEASE_DIR)/route.log 2>&1 \
 	  || { tail -20 $(DIGEST_RELEASE_DIR)/route.log; exit 1; }
 	python3 scripts/base_digests.py write $(BASE_DIGESTS) --versions $(TOOL_VERSIONS) --threads "$(DIGEST_THREADS)" \
-	  --layout $(if $(VARIANT),$(VARIANT) layout,base) --source "$(DIGEST_RELEASE_NAME), commit $(DIGEST_RELEASE)" \
+	  --layout "$(if $(VARIANT),$(VARIANT) layout,base)" --source "$(DIGEST_RELEASE_NAME), commit $(DIGEST_RELEASE)" \
 	  $(call DIGEST_FILES,$(DIGEST_RELEASE_DIR)/source/$(BUILD))
 
 handoff-check:
@@ -740,7 +780,7 @@ PICTURE_LEFS := $(foreach lef,$(addprefix asap7sc7p5t_28_,L_1x_220121a R_1x_2201
 PICTURE_DEF := $(PNR_DIR)/final.def
 PICTURE_TITLE_BASE := l1pf release 1.3, base revision 2, routed (wires not shown)
 PICTURE_TITLE_WIDE := l1pf_w256 release 1.4, wide-memory layout, routed (wires not shown)
-PICTURE_TITLE_COMPACT := l1pf_compact release 1.5, compact outline, routed (wires not shown)
+PICTURE_TITLE_COMPACT := l1pf_compact release 1.6, compact outline revision 2, routed (wires not shown)
 PICTURE_TITLE := $(if $(filter compact,$(VARIANT)),$(PICTURE_TITLE_COMPACT),$(if $(VARIANT),$(PICTURE_TITLE_WIDE),$(PICTURE_TITLE_BASE)))
 PICTURE_NAME := $(if $(VARIANT),_$(VARIANT))
 
@@ -791,6 +831,32 @@ hold-timing:
 	$(call hold_session,eco,$(HOLD_PNR)/final.odb,$(HOLD_PNR)/eco.spef)
 	$(call hold_session,final_placement,$(HOLD_PNR)/final.odb,placement)
 	$(call hold_session,final_global_route,$(HOLD_PNR)/final.odb,global_route)
+
+# each hold cell of a routed layout traced to the clock paths of the registers that its path launches
+# from and captures in, at FF and SS on sign-off's extraction, into TRACE_DIR; hold-trace-summary
+# compares two such folders (TRACE_LAYOUTS, NAME=FOLDER each, the earlier layout first)
+TRACE_DIR ?= $(HOLD_DIR)/trace
+TRACE_LAYOUTS ?=
+.PHONY: hold-trace hold-trace-summary hold-trace-fails
+
+hold-trace:
+	@mkdir -p $(TRACE_DIR)
+	$(call trace_session,fast,FF)
+	$(call trace_session,slow,SS)
+
+hold-trace-summary:
+	python3 scripts/hold_trace.py --corner "FF, sign-off's extraction" --routes 8 $(addsuffix /fast,$(TRACE_LAYOUTS))
+	python3 scripts/hold_trace.py --corner "SS, sign-off's extraction" --routes 8 $(addsuffix /slow,$(TRACE_LAYOUTS))
+
+# a trace with a row cut short and one without a column must each fail
+hold-trace-fails:
+	@for case in unparsed missing; do \
+	  if python3 scripts/hold_trace.py --corner case good=tests/cases/hold_trace/good bad=tests/cases/hold_trace/$$case \
+	      > $(BUILD)/hold_trace_$$case.log 2>&1; then \
+	    echo "hold trace read tests/cases/hold_trace/$$case"; exit 1; \
+	  fi; \
+	done
+	@echo "hold trace failed on tests/cases/hold_trace/unparsed and missing, as it must"
 
 hold-cells: hold-timing
 	python3 scripts/hold_classes.py $(HOLD_DIR)/signoff/hold_cells.tsv $(HOLD_DIR)/signoff/scan_links.tsv \
@@ -1074,7 +1140,7 @@ eco-checks-fail: $(PLATFORM_MANIFEST)
 # since rtl freeze; the 1.0 GHz level and the trials share a layout's rtl and bench, so ci runs
 # their design and bench checks and leaves mutants and coverage to the layout's first level
 LEVEL := l1pf$(if $(VARIANT),_$(VARIANT))
-FAST_LEVEL := $(if $(VARIANT),,l1pf_1ghz)
+FAST_LEVEL := $(if $(VARIANT),$(if $(filter compact,$(VARIANT)),l1pf_compact_1ghz),l1pf_1ghz)
 TRIAL_LEVEL := $(LEVEL)_metal_trial
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 FAST_CONFIG := $(if $(FAST_LEVEL),signoff/$(FAST_LEVEL).toml)
@@ -1084,11 +1150,12 @@ FAST_CI_CHECKS ?= lock,design,bench
 SIGNOFF_CI_RUNS := $(SIGNOFF_CONFIG):$(CI_CHECKS):signoff_ci $(if $(FAST_CONFIG),$(FAST_CONFIG):$(FAST_CI_CHECKS):signoff_ci_1ghz) \
 	$(ECO_CONFIG):$(FAST_CI_CHECKS):signoff_ci_trial
 
-# the base's runs take the other layouts' along, so that all seven build their benches side by side;
+# the base's runs take the other layouts' along, so that all eight build their benches side by side;
 # each log is printed whole when all have ended
 ifeq ($(VARIANT),)
 SIGNOFF_CI_RUNS += signoff/l1pf_w256.toml:$(CI_CHECKS):w256/signoff_ci signoff/l1pf_w256_metal_trial.toml:$(FAST_CI_CHECKS):w256/signoff_ci_trial \
-	signoff/l1pf_compact.toml:$(CI_CHECKS):compact/signoff_ci signoff/l1pf_compact_metal_trial.toml:$(FAST_CI_CHECKS):compact/signoff_ci_trial
+	signoff/l1pf_compact.toml:$(CI_CHECKS):compact/signoff_ci signoff/l1pf_compact_1ghz.toml:$(FAST_CI_CHECKS):compact/signoff_ci_1ghz \
+	signoff/l1pf_compact_metal_trial.toml:$(FAST_CI_CHECKS):compact/signoff_ci_trial
 endif
 
 signoff-ci: eco-source
@@ -1141,23 +1208,29 @@ signoff-early: $(PLACED_DEF)
 # folder, and every lane's exit status is collected. SIGNOFF_STEPS are the checks of what the command
 # does not measure, with the hand-off views
 SIGNOFF_STEPS := release-check place-check vt-final area-final spares-final revision-final scan-shift scan-order reset-xcheck withdrawn-compare \
-	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff $(if $(filter compact,$(VARIANT)),pin-compare-final)
+	flow-checks-fail revision-eco eco-scan-shift eco-reset-xcheck handoff \
+	$(if $(filter compact,$(VARIANT)),pin-compare-final handoff-compare-moved-fails)
 
-# SIGNOFF_FLAGS goes to every whole run (--record writes the figures that the record check holds
-# later runs to). LANES_AT_ONCE runs go side by side at LANE_CORES cores each, 16 tool threads on
-# the machine's 15 cores. Four at 4 cores peaked at 35.3 GiB of the 48 GiB (run release-1.5), since
-# each run's own process holds about 4.5 GiB besides its tools, so more at once would risk the
-# memory; the lanes' summary records the peak
+# Each level is signed off once: the release levels with the release bars, whose record check holds
+# the run to the rows of runs/signoff.csv, and the trials without. The rows of a layout that changes
+# are written beforehand by make signoff-record on its release candidate. SIGNOFF_FLAGS goes to
+# every whole run. LANES_AT_ONCE runs go side by side at LANE_CORES cores each, 15 pinned threads at
+# most, and a layout's checks (router sessions of 4 threads) start only when the last wave of levels
+# leaves a lane free. Release 1.5 measured a sign-off at about 70 minutes on 4 cores and 21 on 15,
+# about 57 on 5 by the same two figures, so the eight levels in three waves take about 171 minutes
+# after some 25 minutes of shared builds; four lanes at 4 cores peaked at 35.3 GiB of the 48 GiB
 SIGNOFF_FLAGS ?=
-LANE_CORES ?= 4
-LANES_AT_ONCE ?= 4
+LANE_CORES ?= 5
+LANES_AT_ONCE ?= 3
 LAYOUTS := base w256 compact
 LANE_DIR := build/lanes
-SIGNOFF_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact l1pf_metal_trial l1pf_w256_metal_trial l1pf_compact_metal_trial
-RELEASE_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact
+SIGNOFF_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact l1pf_compact_1ghz l1pf_metal_trial l1pf_w256_metal_trial \
+	l1pf_compact_metal_trial
+RELEASE_LEVELS := l1pf l1pf_1ghz l1pf_w256 l1pf_compact l1pf_compact_1ghz
+RECORD_LEVELS ?= l1pf_compact l1pf_compact_1ghz l1pf_compact_metal_trial
 level_out = build/$(if $(findstring w256,$(1)),w256/,$(if $(findstring compact,$(1)),compact/))signoff/$(1)
 variant_of = $(if $(filter base,$(1)),,$(1))
-.PHONY: signoff-layout signoff-prepare signoff-prepare-layout signoff-lanes signoff-checks signoff-release
+.PHONY: signoff-layout signoff-prepare signoff-prepare-layout signoff-lanes signoff-checks signoff-record
 
 # one layout to GDS, its digests where it is shipped, and its trial change with the trial's reference
 signoff-prepare-layout: route
@@ -1166,6 +1239,7 @@ signoff-prepare-layout: route
 
 signoff-prepare: $(PLATFORM_MANIFEST) $(TOOL_VERSIONS)
 	$(MAKE) --no-print-directory $(BUILD)/rel11/handoff/$(TOP).lef
+	$(MAKE) --no-print-directory VARIANT=compact release-1.5-lef release-1.5-digests
 	@for layout in $(LAYOUTS); do \
 	  echo "signoff: preparing the $$layout layout"; \
 	  variant=$$layout; if [ $$layout = base ]; then variant=; fi; \
@@ -1188,13 +1262,15 @@ RUN_LANES = python3 scripts/run_lanes.py --dir $(LANE_DIR) --parallel $(LANES_AT
 
 signoff-lanes:
 	$(RUN_LANES) --summary lanes.txt \
-	  $(foreach level,$(SIGNOFF_LEVELS),"$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) $(SIGNOFF_FLAGS) --out $(call level_out,$(level))") \
+	  $(foreach level,$(SIGNOFF_LEVELS),"$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) \
+	    $(if $(filter $(level),$(RELEASE_LEVELS)),--release) $(SIGNOFF_FLAGS) --out $(call level_out,$(level))") \
 	  $(foreach layout,$(LAYOUTS),"checks_$(layout)=$(MAKE) --no-print-directory VARIANT=$(call variant_of,$(layout)) signoff-checks")
 
-# the release bars of the shipped levels, side by side, on what the lanes signed off
-signoff-release:
-	$(RUN_LANES) --summary release.txt \
-	  $(foreach level,$(RELEASE_LEVELS),"release_$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) --release --out $(call level_out,$(level))_release")
+# the rows of a release candidate's changed levels: a whole run of each with --record, side by side,
+# on layouts and trials already built
+signoff-record:
+	$(RUN_LANES) --summary record.txt \
+	  $(foreach level,$(RECORD_LEVELS),"record_$(level)=signoff run signoff/$(level).toml -j $(LANE_CORES) --record --out $(call level_out,$(level))_record")
 
 # one layout's levels, trial and checks one after the other, for work on a single layout
 signoff-layout: route
@@ -1213,9 +1289,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lanes
 else
 signoff: signoff-layout
+endif
 
-# the base's abstract, which the wide layout's must equal in outline, pins and supply pins, and the
-# base's routed layout, whose pins the compact layout's are held to
+# the base's abstract, which the wide layout's must equal in outline, pins and supply pins
+ifeq ($(VARIANT),w256)
 $(REFERENCE_LEF):
 	$(MAKE) --no-print-directory VARIANT= $@
 endif
@@ -1255,7 +1332,7 @@ CI_STEPS := release-check-fails withdrawn-compare-fails vt-check-fails area-fina
 	spares-check-fails spare-list-case revision-check-fails connection-nets-fails eco-checks-fail scan-view-fails \
 	signoff-ci withdrawn-compare reset-xcheck reset-xcheck-fails base-digests-synth base-digests-fails \
 	place spares-check revision-synth revision-placed release-check place-check place-check-square-fails vt-check \
-	flow-checks-fail hold-checks-fail equivalence signoff-early \
+	flow-checks-fail hold-checks-fail hold-trace-fails equivalence signoff-early \
 	ci-scan-shift scan-shift-fails scan-shift-ungated-fails reset-xcheck-ungated-fails scan-order-fails \
 	eco-refusals eco-route-fails
 CI_WIDE_STEPS := withdrawn-compare reset-xcheck base-digests-synth base-digests-fails \

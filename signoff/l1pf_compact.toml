@@ -1,12 +1,5 @@
-include = ["signoff/l1pf_compact.limits.toml", "signoff/l1pf_compact_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml"]
+include = ["signoff/l1pf_compact.limits.toml", "signoff/l1pf_compact_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml", "signoff/l1pf_compact_layout.toml"]
 design = "design_compact.json"
-
-# the compact layout at 900 MHz: base revision 2's design on its own outline, synthesized and laid
-# out at 1111 ps, with its own pins and feed points
-[files]
-synth = "build/compact/synth/l1pf.v"
-def = "build/compact/pnr/final.def"
-gds = "build/compact/pnr/final.gds"
 
 # modes, core_clk at 1111 ps in func
 [[mode]]
@@ -16,12 +9,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# scan
-# scan_out is not listed: each scan output is its chain tail ANDed with scan_en, so with scan_en
-# held at 0 it is 0 in functional mode, as the rtl drives it
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after the first global placement and again after the clock tree, so the synthesized netlist has no chains; scan_out is not inserted, because its AND with scan_en makes it 0 in functional mode as the rtl drives it"

@@ -1,8 +1,8 @@
 include = ["signoff/l1pf_compact.limits.toml", "signoff/l1pf_compact_feeds.toml", "signoff/l1pf_common.toml", "signoff/l1pf_macros.toml"]
 design = "eco/design_compact.json"
 
-# trial metal change of the compact layout at 900 MHz: metal revision bit 0 set on its first base
-# layers (REVISION 0x0002_0101), never shipped.
+# trial metal change of the compact layout at 900 MHz: metal revision bit 0 set on its base revision 2
+# (REVISION 0x0002_0201), never shipped.
 # The reference netlist is the patched copy synthesized as the layout was, and the layout is the one
 # that make eco writes from the compact layout's routed design
 [files]
@@ -10,7 +10,7 @@ synth = "build/compact/trial/synth/l1pf.v"
 def = "build/compact/trial/pnr/final.def"
 gds = "build/compact/trial/pnr/final.gds"
 
-# modes, core_clk at 1111 ps in func
+# modes, core_clk at 1111 ps in func; the layout is closed at 1000 ps
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
