@@ -11,7 +11,8 @@ both are in their own section below, as are rows H1 to H6 from a reading of
 release 1.1, rows E1 to E5 from the review of the plan for metal-only
 changes, rows J1 to J5 from a reading of release 1.2 and rows K1 to K5 from
 the review of the plan for base revision 2. Later sections keep the rows of
-later readings and reviews, up to N1 to N5 and P1 to P5 for release 1.5. Each
+later readings and reviews, up to N1 to N5 and P1 to P5 for release 1.5 and
+T1 to T4 and U1 to U5 for release 1.6. Each
 fix is part of the specification.
 The bench runs named are those of the testbench.
 
@@ -863,3 +864,99 @@ Its IR figures are scaled from the base's records and are estimates.
        1,111 ps.
      - the bench's REVISION read at ``l1pf_compact``; the revision checks;
        runs/compact-1.rst
+
+Release 1.5 and compact revision 2
+----------------------------------
+
+Rows T1 to T4 come from a reading of release 1.5 (the release-1.5 and
+compact-1 records, the README, the integration notes and this table) with
+no flow run. Rows U1 to U5 come from the review of the plan for release 1.6,
+compact revision 2 closed at 1.0 GHz for both grades, which read the
+requirements, the plan, the earlier findings and those records, with no
+flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The compact placement did not follow its floorplan budget: its
+       channels held 59.8% and 63.4% of their rows against 44% and 49%, the
+       data macros' write wire was 7,476 um against 1,395 um, and it carried
+       593 more hold cells than the base, a cause read from the classes and
+       not traced.
+     - medium
+     - The hold cells were traced path by path: the tree above the data
+       array's gates, and port buffers given a hold master, not distance.
+       Fences that held the placement to the budget lost setup on the tag
+       array's state paths, so the budget was corrected to the placement
+       instead, and the tree stage hangs the gate pairs on one net.
+     - runs/compact-2.rst: the trace, the placement attempts, the budget
+       against the placement, bus wire and hold cells by class
+   * - T2
+     - The lanes bought no time: seven sign-offs at 4 cores took 141
+       minutes and the four release runs repeated every check for 77.5
+       more; an eighth level would take about 4 hours 40 minutes.
+     - medium
+     - Each level is signed off once per release. The compact's changed
+       levels are recorded beforehand by ``make signoff-record``, and ``make
+       signoff`` runs each release level with the release bars.
+     - the release run's record of lanes and wall times
+   * - T3
+     - The compact layout stops at 900 MHz: +66.6 ps at 1.111 ns is
+       -44.4 ps at 1.0 ns.
+     - medium
+     - Compact revision 2, closed at 1.0 GHz for both grades, level
+       ``l1pf_compact_1ghz``, in revision 1's place.
+     - sign-off at ``l1pf_compact`` and ``l1pf_compact_1ghz``
+   * - T4
+     - The rise of ``lsu_addr`` hold cells under the input lead (260 to
+       359) was put down to derates on the unshared clock path to the port
+       budgets' reference register, by reasoning alone.
+     - low
+     - The trace shows that the timer gives no common-path credit to an
+       input delay with a reference pin, so that reason does not hold. The
+       layouts without the lead cannot show its cause, which stays open.
+     - runs/compact-2.rst; the README's open items
+   * - U1
+     - The +5 ps hold floor at FF leaves nothing in the shader core, where
+       hold inside the block reads 4 to 6 ps worse.
+     - medium
+     - Revision 2 keeps at least +7 ps at FF, with the ECO stage's margin
+       set from its first routed layout, and the integration notes say so.
+     - sign-off hold at FF of ``l1pf_compact`` and ``l1pf_compact_1ghz``
+   * - U2
+     - Four lanes at 4 threads are 16 pinned threads on 15 cores, with the
+       layouts' checks beside them.
+     - medium
+     - Three lanes at 5 threads, the layouts' checks only in the last wave;
+       the schedule is written with its estimate from release 1.5's times.
+     - the release run's record of lanes, threads and wall times
+   * - U3
+     - An RTL change after three failed attempts would change the shared
+       RTL and stop the release at the base's and the wide layout's digests.
+     - medium
+     - The RTL stays as it is; a miss after three attempts stays open with
+       its figure and paths, and the RTL change is left to a later base
+       revision of every layout.
+     - ``make signoff``'s digest comparisons
+   * - U4
+     - A placement bar of 5% of the period lets revision 1's floorplan
+       through, which is about -44 ps at 1.0 ns after routing.
+     - low
+     - Revision 1's placed and routed timing at 1.0 ns were measured; it
+       gains 57.6 ps from placement to sign-off, and revision 2 went on to
+       the tree only with non-negative slack at placement.
+     - runs/compact-2.rst: placement slack against sign-off
+   * - U5
+     - Recording every release level before the release leaves no room for
+       a fix.
+     - low
+     - Only the compact's three levels are recorded again; the other rows
+       stand from release 1.5, whose layouts equal their digests.
+     - the release record

@@ -524,13 +524,18 @@ Compact layout
 --------------
 
 ``make handoff VARIANT=compact`` builds the same set of views for the compact
-layout in ``build/compact/handoff/``, with the constraints of its 900 MHz
-level ``l1pf_compact`` (``l1pf_compact_func.sdc`` and
-``l1pf_compact_shift.sdc``). The models, the constraints, the hand-off
-check, the scan view check and the corner order are as for the base. Its
-abstract has an outline of its own, so in place of the abstract comparison
-its routed layout's pins are held to the base's routed layout by name,
-layer, edge and order (``scripts/compare_pins.py``). After run compact-1 the
-check passed on 1,398 pins and 2,691 arcs a model (2,575 from ``core_clk``,
-116 from ``apb_clk``), the nine chains were traced in the netlist, and the
-pins equalled the base's on every edge (734 west, 560 north, 104 south).
+layout in ``build/compact/handoff/``, with the constraints of both its
+levels: ``l1pf_compact_func.sdc`` and ``l1pf_compact_shift.sdc`` at
+900 MHz, ``l1pf_compact_1ghz_func.sdc`` and ``l1pf_compact_1ghz_shift.sdc``
+at 1.0 GHz. The timing models are written one corner a session, as for the
+base. The models, the constraints, the hand-off check, the scan view check
+and the corner order are as for the base. Revision 2's abstract is compared
+with release 1.5's compact abstract, which ``make signoff`` builds from
+0ca29e1 in a clone and checks against that release's digests, and its feed
+point file with release 1.5's (``make VARIANT=compact handoff``); the
+comparison fails on one pin moved a track
+(``make VARIANT=compact handoff-compare-moved-fails``). On revision 2's
+layout the check passed on 1,398 pins and 2,691 arcs a model (2,575 from
+``core_clk``, 116 from ``apb_clk``), the nine chains were traced in the
+netlist, and the abstract equalled release 1.5's in outline, every pin and
+the supply pins, with equal obstructions.

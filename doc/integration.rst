@@ -404,33 +404,41 @@ Compact layout
 
 ``l1pf_compact`` is a third layout of the base's design for a smaller slot in
 the shader core: the same RTL, macros and ports on a die of 168.48 x
-112.32 um. Its views are built by ``make handoff VARIANT=compact`` into
+112.32 um. Its revision 2 (REVISION 0x0002_0200) is closed at 1.0 GHz and
+serves both grades from one netlist and one layout, signed off as
+``l1pf_compact`` at 900 MHz and ``l1pf_compact_1ghz`` at 1.0 GHz, as the
+base's two levels are. It replaces revision 1 (0x0002_0100, release 1.5,
+900 MHz only) in the same place: the outline, the pins (names, layers and
+places), the supply pins and the 24 feed points equal release 1.5's compact
+abstract, so a shader core integrated with release 1.5 takes it without
+change. Its views are built by ``make handoff VARIANT=compact`` into
 ``build/compact/handoff/`` with the same file names and the cell name
-``l1pf``, and its constraints are ``l1pf_compact_func.sdc`` and
-``l1pf_compact_shift.sdc``. It has the 900 MHz grade only. Unlike the wide
-layout it needs a slot and grid of its own in the shader core's floorplan.
+``l1pf``. Its constraints are ``l1pf_compact_func.sdc`` and
+``l1pf_compact_shift.sdc`` at 900 MHz and ``l1pf_compact_1ghz_func.sdc`` and
+``l1pf_compact_1ghz_shift.sdc`` at 1.0 GHz, and its timing models are one
+for each corner, as the base's. Unlike the wide layout it needs a slot and
+grid of its own in the shader core's floorplan.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - Base revision 2 (``l1pf``)
-     - Compact layout (``l1pf_compact``)
+     - Base revision 2 (``l1pf``, ``l1pf_1ghz``)
+     - Compact revision 2 (``l1pf_compact``, ``l1pf_compact_1ghz``)
    * - die
      - 187.92 x 125.28 um, 23,543 um2
      - 168.48 x 112.32 um, 18,924 um2
    * - starting utilization, after routing
      - 56% (55.5%), 58.0%
-     - 70% (69.5%), 72.8%
+     - 70% (69.6%), 73.1%
    * - REVISION
      - 0x0000_0200
-     - 0x0002_0100 (layout variant 2 in bits 23:16)
+     - 0x0002_0200 (layout variant 2 in bits 23:16, base revision 2)
    * - pins
      - release 1.0's places
-     - the base's names, layers, edges and order along each edge, at the
-       places that ``flow/compact/pin_places.tcl`` gives (the specification,
-       Compact layout); the abstract ``l1pf.lef`` holds them
+     - release 1.5's compact places: the base's names, layers, edges and
+       order along each edge; the abstract ``l1pf.lef`` holds them
    * - supply pins
      - 33 VDD and 34 VSS straps on M9, 1.6 um wide at 5.4 um
      - 31 VDD and 31 VSS straps on M9, 1.6 um wide at 5.4 um
@@ -438,12 +446,16 @@ layout it needs a slot and grid of its own in the shader core's floorplan.
      - 24, on a 30 um array from 15 um inside the die's corner
      - 24, on a 30 um array centred on the core, in
        ``signoff/l1pf_compact_feeds.toml``
-   * - block power on the workload at SS, 900 MHz
-     - 107.0 mW
-     - 107.1 mW, over 80% of the area
+   * - block power on the workload at SS
+     - 107.0 mW at 900 MHz, 118.8 mW at 1.0 GHz
+     - 107.3 mW at 900 MHz, 119.2 mW at 1.0 GHz
    * - block's drop, worse rail
-     - 11.6 mV, 1.83% (held to 3%)
-     - 11.1 mV, 1.76% (held to 2.34%)
+     - 1.83% at 900 MHz (held to 3%), 2.04% at 1.0 GHz (held to 2.25%)
+     - 11.1 mV, 1.76% at 900 MHz (held to 2.34%), 12.3 mV, 1.95% at 1.0 GHz
+       (held to 2.25%)
+   * - hold kept at FF, both grades
+     - +7.3 ps
+     - +8.3 ps
 
 The feed points of the compact layout, die coordinates in um, each on the
 nearest M9 strap of its net to the array points x = 9.24 + 30i (i = 0 to 5)
@@ -460,18 +472,27 @@ and y = 11.16 + 30j (j = 0 to 3):
    * - VSS
      - x = 9.64, 36.64, 69.04, 101.44, 128.44, 160.84
 
-Each point carries the base's current, so the shader core's grid takes the
-same 0.66% at 900 MHz in front of them as in front of the base's, and the
-block's drop is held to 2.34% per rail, so that the two stay within the
-requirements' 3% together. The current density is 1.25 times the base's,
-since the same power flows through 80% of the area. The power and drop rest
-on the specification's macro estimates and on typical-only macro views and
-are estimates.
+Each point carries the base's current at the same grade, so the shader
+core's grid takes the same share in front of them as in front of the
+base's: 0.66% at 900 MHz and 1000/900 of that at 1.0 GHz. The block's drop is
+therefore held to 2.34% per rail at 900 MHz and 2.25% at 1.0 GHz, so that
+the two stay within the requirements' 3% together at each grade. The drop
+rests on the specification's macro estimates (3 and 4 mW at 900 MHz, 3.34
+and 4.45 mW at 1.0 GHz, for the same accesses per cycle) and on
+typical-only macro views, and is an estimate.
+
+The quiet period after a core reset is the base's 1,152 cycles, so the L2's
+bound on answering old requests is the base's at each grade: 1.28 us at
+900 MHz and 1.15 us at 1.0 GHz after the reset ends.
+
+Hold inside the block reads 4 to 6 ps worse in the shader core's flat timing
+than alone, so the compact layout keeps at least +7 ps of hold at FF at both
+grades (+8.3 ps signed off); an end at +7 ps reads between +1 and
++3 ps there.
 
 Equal to the base: the ports and their function, the latencies and
-throughput, the boundary timing budgets, the hold kept at FF (at least
-+5 ps; the compact layout keeps +8.3 ps), the scan ports, the nine chains
-stitched along the clock tree with their definitions in the hand-off, the
-SDC modes and the macro layouts to merge (``fakeram_256x64``,
-``fakeregfile_128x64``, ``fakeregfile_64x64``, ``fakeregfile_32x46``). The
-L2's answer-time bound after a core reset is the 900 MHz grade's.
+throughput, the boundary timing budgets at each grade, the scan ports, the
+nine chains stitched along the clock tree with their definitions in the
+hand-off, the SDC modes and the macro layouts to merge
+(``fakeram_256x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``,
+``fakeregfile_32x46``).

@@ -681,9 +681,10 @@ Revision
   depends on a reset or on any other register, and each reads the same in
   every access. The value in the table is that of the base, base revision 2
   with no metal change. The wide-memory layout reads 0x0001_0100 (variant 1,
-  base revision 1, metal revision 0) and the compact layout 0x0002_0100
-  (variant 2, base revision 1, metal revision 0). Release 1.2 read
-  0x0000_0101 (base revision 1, metal revision 1).
+  base revision 1, metal revision 0) and the compact layout 0x0002_0200
+  (variant 2, base revision 2, metal revision 0). Release 1.2 read
+  0x0000_0101 (base revision 1, metal revision 1), and release 1.5's compact
+  layout 0x0002_0100 (its base revision 1).
 
 Configuration transfer
   The core uses a copy of CTRL, TRAIN, DEGREE and THROTTLE. The whole

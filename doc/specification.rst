@@ -1052,8 +1052,10 @@ The compact layout ``l1pf_compact`` is base revision 2's design, with the
 eight ``fakeram_256x64``, the same RTL and the same ports, on an outline
 19.6% smaller, for a shader core that gives the prefetcher a smaller slot.
 The block is placed in each of the 132 shader cores, so its area is paid 132
-times. It is built at 900 MHz only, as its own sign-off level. The base and
-the wide-memory layout do not change.
+times. Revision 2 is closed at 1.0 GHz, so that one netlist and one layout
+serve both grades, level ``l1pf_compact`` at 900 MHz and
+``l1pf_compact_1ghz`` at 1.0 GHz, as the base does. It drops into revision
+1's place. The base and the wide-memory layout do not change.
 
 Selection
   The define ``L1PF_COMPACT``, set by the design file
@@ -1062,19 +1064,34 @@ Selection
   give both released layouts' netlists bit for bit. What only the compact
   layout reads lies apart: its layout settings and pin script in
   ``flow/compact/``, its feed points in ``signoff/l1pf_compact_feeds.toml``
-  and its sign-off levels ``l1pf_compact`` and
+  and its sign-off levels ``l1pf_compact``, ``l1pf_compact_1ghz`` and
   ``l1pf_compact_metal_trial``. It reads the base's constraints. ``make``
   builds it with ``VARIANT=compact`` in ``build/compact/``.
 
 Revision
-  REVISION reads 0x0002_0100: layout variant 2 in bits 23:16, base revision 1
-  of that variant in bits 15:8 and metal revision 0 in bits 7:0.
+  REVISION reads 0x0002_0200: layout variant 2 in bits 23:16, base revision 2
+  of that variant in bits 15:8 and metal revision 0 in bits 7:0. Revision 1
+  (0x0002_0100) is release 1.5's layout at 900 MHz alone. It stays buildable
+  from commit 0ca29e1, and ``runs/release-1.5-compact-digests.txt`` holds
+  the digests of its synthesized and final netlists, routed DEF and GDS, so
+  that a shipped copy can be identified. The source builds revision 2 alone.
 
-Outline
-  Every layout variant is synthesized and laid out at its own period, the
-  compact one at 1,111 ps, so its netlist is compared with a synthesis of
-  the base's RTL at 1,111 ps (``make base-synth-1111``), not with the base's
-  netlist, which closes at 1,000 ps.
+Drop-in
+  Revision 2 keeps revision 1's outline, pins (names, layers and places),
+  supply pins and feed points. ``make signoff`` builds release 1.5's compact
+  abstract from its commit in a clone, checks that clone's layout against
+  the digests, and compares revision 2's abstract with it as the base's is
+  compared with release 1.1's, together with the feed point file
+  (``make VARIANT=compact handoff``). The comparison is seen to fail on one
+  pin moved a track (``make VARIANT=compact handoff-compare-moved-fails``).
+
+Period
+  The compact layout is synthesized and laid out at 1,000 ps, as the base
+  is. The port budgets at 1.0 GHz are the base's: 967 ps after the 33 ps
+  uncertainty, 467 ps from an LSU or probe input to its first register,
+  522 ps from the last register to an L1 output and 357 ps at an L2 port.
+  Revision 1, closed at 1,111 ps, gave -44.4 ps at 1.0 ns in sign-off's
+  timing (run compact-2).
 
 =====================================  ============================
 Item                                   Value
@@ -1098,7 +1115,7 @@ die                                    168.48 x 112.32 um, 18,924 um2,
 The outline is the target and is fixed exactly, since it is the shader core's
 slot; 70% is how it was derived. The floorplan script holds it in the
 compact layout's settings and prints what the netlist gives on it (69.6%
-with the compact netlist). The requirements' starting utilization of 56%
+with revision 2's netlist, synthesized at 1,000 ps). The requirements' starting utilization of 56%
 stays the base's, at both grades, and the wide layout's. The compact layout
 departs from it by design, because a smaller outline for the same netlist is
 its purpose. The macros take 37% of the core, so the rows outside macros and
@@ -1130,46 +1147,67 @@ tag pairs and east of the tags under the cluster, still within 20 um of
 their west pins, and the part of the in-flight table and filter that the
 band cannot hold moves into the channels and east of the cluster.
 
-The budget below was made from the base's first placement, whose channels
+The first budget was made from the base's first placement, whose channels
 have the same width and height, and the compact netlist's areas, with the
-growth from synthesis to placement of the base (1.21). Rows are the row area
-outside the macros' halos.
+growth from synthesis to placement of the base (1.21). Revision 1 showed two
+of its regions wrong, and the table below gives the budget as corrected from
+revision 1's placement and revision 2's (run compact-2). Rows are the row
+area outside the macros' halos; the figures are revision 2's placed
+standard-cell area and density, at 1,000 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 40 24
+   :widths: 22 12 42 12 12
 
    * - Region
      - Rows
      - Carries
-     - Expected cells and density
+     - First budget
+     - Revision 2
    * - west channel, 16.2 x 86.4 um beside columns 0
      - 1,306 um2
-     - the 139 pins of each of the two macros that face it, the 512 L1
-       output registers, the read registers of columns 0 and the port
-       inverters; 512 drain bits leave on M4 and M6 (1,800 and 1,350
-       tracks over its height)
-     - 580 um2, 44%, as the base
+     - the 512 L1 output registers and their port buffers, the north,
+       skid and read registers of columns 0 and the read registers of
+       most of columns 1 to 3, whose 384 read bits cross columns 0 and 1 on
+       M6 (626 um2 of the data array)
+     - 580 um2, 44%
+     - 788 um2, 60.3%
    * - middle channel, 16.2 x 86.4 um between columns 1 and 2
      - 1,213 um2
-     - the pins of four macros (556), their read and write registers and
-       the north registers of 256 fill bits, which come down on M3, M5 and
-       M7 (450, 337 and 253 tracks), and a copy of the address register
-       beside each pair
-     - 590 um2, 49%, as the base
+     - the pins of four macros with part of their north and skid
+       registers, and at its foot the tag array's state registers and
+       compare (380 um2), between the read pins of tags 2 and 3 and the
+       pair address registers that the hit way drives
+     - 590 um2, 49%
+     - 768 um2, 63.3%
    * - band under the cluster, 99.5 x 21.6 um
-     - 1,464 um2
-     - the four tags, the intake, the probe and the tag compare, and as
-       much of the in-flight table and filter as fits
-     - 880 um2, 60%, of the base's 1,143 um2 there; 260 um2 move to the
-       channels and the east
-   * - east of the cluster, 65.7 x 108 um
-     - 6,039 um2
-     - the trainers and the stream engine, throttle, filter, in-flight
-       table, counters and APB registers (3,580 um2 in the base), the
-       north registers of the 128 fill bits of columns 3 and the
-       displaced cells
+     - 1,455 um2
+     - the four tags, the intake, the probe, the in-flight table (357 um2)
+       and the filter (206 um2)
+     - 880 um2, 60%
+     - 884 um2, 60.8%
+   * - east of the cluster, 62.5 x 108 um
+     - 6,017 um2
+     - the trainers and the stream engine, throttle, counters and APB
+       registers, the north registers of columns 3 and the rest of the
+       filter
      - 3,840 um2, 64%
+     - 3,536 um2, 58.8%
+
+The first budget put the tag compare in the band and expected the base's
+bus wire. The tag array's state and compare stand at the foot of the middle
+channel instead, where the tag read data of ways 2 and 3 and the hit way's
+loads meet, and the read registers of columns 1 to 3 stand by the output
+registers in the west channel, so the read data crosses the array before
+its register rather than after it. Fences that held the data registers
+beside their macro pins and the tag registers in the band (run compact-2)
+brought the data bus wire near the first budget but cost 35 to 80 ps of
+setup at placement on the tag array's state paths and raised the global
+router's first overflow by half, because this placer keeps every other cell
+out of a fenced box. The compact layout therefore places without guides, and
+the corrected budget above is what it holds: the band and the east meet the
+first budget, and the channels carry the data registers and the tag compare
+at about 60%.
 
 The stream engine is the largest unit (1,766 um2 of 4,930 um2 after
 synthesis, 36%), then the data array (833 um2), the tag array, the in-flight
@@ -1183,14 +1221,18 @@ data of columns 1 to 3 (384 bits) crosses columns 0 and 1 on M6 toward the
 west channel, about 34% of the 1,128 free M6 tracks over a macro's 84 um.
 The fill bits come down over the macros on M5 and M7. The hit way reaches
 the four copies of the address register beside the pairs, and the tag read
-data (4 x 46 bits) reaches the compare in the tag channel. Since the cluster,
-its channels and the bus pins stand where the base's do, each bus is
-expected to carry the base's routed wire: 1,395 um of write data, 28,485 um
-of read data, 2,374 um of address and control, 2,735 um from the
-``l2_fill_data`` pins and 2,284 um to the ``l1_fill_data`` pins (the base's
-routed layout, ``scripts/bus_wire.py``). A channel where cells are placed is
-at least 15 um wide, and the spare groups, the revision tie pairs, the halos
-and the blockages follow the base's rules.
+data (4 x 46 bits) reaches the compare at the foot of the middle channel.
+The first budget expected the base's routed wire on each bus. Revision 2
+carries 11,148 um of write data against the base's 1,395 um, because its
+north and skid registers stand a median 17 and 8 um from their macro's pins
+and a tenth of them 38 um or more, 34,274 um of read data against
+28,485 um, with the read registers a median 50 um from their macro's pins,
+most of them by the output registers in the west channel, 2,326 um of
+address and control, and 2,764 um and 2,002 um on the ``l2_fill_data`` and
+``l1_fill_data`` pins, the last three as in the base (``scripts/bus_wire.py``,
+run compact-2). The buses are reported, not held to a target. A channel
+where cells are placed is at least 15 um wide, and the spare groups, the
+revision tie pairs, the halos and the blockages follow the base's rules.
 
 Pins
   Every port keeps the base's edge, layer and shape, and each edge keeps the
@@ -1224,7 +1266,9 @@ Power grid
   to 99 um from the core's lower-left corner, each moved to the nearest M9
   strap of its net, so that each carries the base's current and the shader
   core's grid still takes 0.66% at 900 MHz in front of them. Each rail of the
-  block is held to 2.34%. Before the first layout, the drop estimate on the
+  block is held to 2.34% at 900 MHz and to 2.25% at 1.0 GHz, the base's
+  1.0 GHz share, since the block then draws 1000/900 of its current through
+  the same points. Before revision 1's first layout, the drop estimate on the
   placed compact design (``make VARIANT=compact ir-estimate
   IR_STAGE=detail_place IR_POWER=`` the base's sign-off power of level
   ``l1pf``), with the base's instance power at 900 MHz and the macro
@@ -1232,7 +1276,11 @@ Power grid
   11.3 mV (1.80%) on VDD and 11.5 mV (1.83%) on VSS, both at a tag macro,
   against 1.74% and 1.71% for the base's routed layout by the same estimate.
   The estimate is within a few percent of sign-off's drop on the base, so the
-  strap pitches under M9 stay the base's.
+  strap pitches under M9 stay the base's. Before revision 2's first routed
+  layout the same estimate at 1.0 GHz on its placement (revision 1's
+  sign-off instance power scaled by 1000/900, the 1.0 GHz macro estimates of
+  3.34 and 4.45 mW) gave 2.00% on VDD and 2.03% on VSS, both at a tag macro,
+  so revision 2 keeps the grid (run compact-2).
 
 Clock tree and hold
   The clock plan is the base's. The tree stage can clock the registers that
@@ -1242,15 +1290,22 @@ Clock tree and hold
   fed from the tree net of the first three levels that brings them nearest
   that lead. It was tried on the compact layout's first layout with the 132
   ``lsu_addr`` registers 10 ps ahead, and is not kept, because the hold cells
-  rose (run compact-1). The stage hold margins, measured again on the first
-  routed layout, are the base's (7 ps at the tree and on global routes, the
-  ECO stage repairing ends under 6 ps to 7 ps), and at least +5 ps of hold is
-  kept at FF for the shader core.
+  rose (run compact-1). Revision 2 keeps at least +7 ps of hold at FF at
+  both grades, since hold inside the block reads 4 to 6 ps worse in the
+  shader core's flat timing. Its stage hold margins were measured on its
+  first routed layout (run compact-2): the tree and global routes keep the
+  base's 7 ps, and the ECO stage repairs the ends under 8 ps to 9 ps by its
+  extraction, which reads at most 0.9 ps above sign-off's at the 90th
+  percentile. The tree stage also hangs the data array's read and output
+  gates on one tree net, and its north and skid gates on another
+  (``shared_net_gates``), where the builder would split them: on revision 1
+  the split took 4.6 ps of hold from the 512 read-to-output paths at FF
+  (run compact-2).
 
 Trial metal change
   The compact layout is proved to take a metal change by a trial that is not
   shipped: metal revision bit 0 set by the same patch and connection list as
-  the other trials, so that REVISION reads 0x0002_0101, made on its routed
+  the other trials, so that REVISION reads 0x0002_0201, made on its routed
   layout and signed off as level ``l1pf_compact_metal_trial`` with the
   limits of ``l1pf_compact``, a frozen table against its routed DEF and the
   goals of the other trials.
