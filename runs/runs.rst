@@ -333,3 +333,66 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,088, 6,137 and 6,114
      - release-1.5.rst
+   * - compact-2-rev1
+     - 0ca29e1 (release 1.5's build), timed at 1,000 ps
+     - revision 1's placed database (report_place.tcl) and its routed layout (sign-off's slack check with the 1.0 GHz limits): placement -102.0 ps, routed -44.4 ps at 1.0 ns; +9.0 and +66.6 ps at 1.111 ns
+     - -44.4 / - (1.0 GHz)
+     - +8.3 (FF)
+     - -
+     - -
+     - 6,114
+     - compact-2.rst
+   * - compact-2-trace
+     - 5f9dd0c on release 1.5's builds of revision 1 and the base
+     - hold trace at FF and SS on sign-off's extraction: 593 added hold cells traced to the clock tree above the data array's gates and to port buffers given a hold master
+     - -
+     - -
+     - -
+     - -
+     - -
+     - compact-2.rst
+   * - compact-2-A
+     - 850f7e4 (revision 2, no guides, the base's hold margins)
+     - synthesis at 1,000 ps to GDS, sign-off slack at both periods, hold gaps: the first routed layout of revision 2
+     - +58.4 / 0 placed; +54.1 / 0 (1.0 GHz) and +165.1 / 0 (900 MHz) sign-off
+     - +6.4 (FF), under the +7 kept
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - compact-2.rst
+   * - compact-2-C
+     - c2c17c5 (fences for the data registers, the output registers and the tag registers)
+     - placement and GDS: 22 ps of setup and 125 hold cells worse than A, 15% more wire; not kept
+     - +11.4 / 0 placed; +30.1 / 0 (1.0 GHz, the ECO's extraction)
+     - +8.0 (FF, the ECO's extraction)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - compact-2.rst
+   * - compact-2-D and G
+     - c2c17c5 with the tag fence left out (D), and with fences for the north and skid registers alone (G)
+     - placement: +16.7 ps (D) and -24.0 ps (G) at 1.0 ns on the tag array's state paths; not kept
+     - +16.7 / 0 and -24.0 / -87 placed
+     - -
+     - -
+     - -
+     - -
+     - compact-2.rst
+   * - compact-2-F
+     - a940530 with hold margins 8 ps at the tree and 9 ps on global routes
+     - tree stage to GDS and sign-off slack: +7.7 ps at FF but +16.7 ps of setup at 1.0 GHz against A's +54.1, so only the ECO stage's margin was raised
+     - +16.7 / 0 (1.0 GHz), +127.7 / 0 (900 MHz)
+     - +7.7 (FF)
+     - 0 at the end of global routing
+     - 0 router markers
+     - -
+     - compact-2.rst
+   * - record-1.6
+     - 6ad7b36 (with the release commit's documents)
+     - make signoff-record: whole --record runs of l1pf_compact, l1pf_compact_1ghz and l1pf_compact_metal_trial side by side at 5 cores, SIGNOFF PASS at all three, rows written (release record)
+     - +165.1 / 0 (900 MHz), +54.1 / 0 (1.0 GHz)
+     - +8.3 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,154
+     - compact-2.rst, release-1.6.rst

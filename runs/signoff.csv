@@ -62,38 +62,57 @@ l1pf_compact,bench_line_rate,0.51
 l1pf_compact,bench_probe_to_data_cycles,5
 l1pf_compact,bench_request_rate,1
 l1pf_compact,bench_train_rate,1
-l1pf_compact,cell_area_um2,6114.33
+l1pf_compact,cell_area_um2,6154.22
 l1pf_compact,core_area_um2,17496
 l1pf_compact,die_area_um2,18923.7
 l1pf_compact,excepted_endpoints,369
 l1pf_compact,exceptions,9
-l1pf_compact,hold_slack_ns,0.00827
+l1pf_compact,hold_slack_ns,0.00826
 l1pf_compact,max_delays_ns,1.111
 l1pf_compact,period_ns,1.111
-l1pf_compact,power_mw,107.065
-l1pf_compact,setup_slack_ns,0.06657
-l1pf_compact,synth_cells,34217
+l1pf_compact,power_mw,107.277
+l1pf_compact,setup_slack_ns,0.165079
+l1pf_compact,synth_cells,34410
 l1pf_compact,timed_endpoints,35832
-l1pf_compact,wire_length_um,317322
+l1pf_compact,wire_length_um,318981
+l1pf_compact_1ghz,bench_drain_rate,0.5
+l1pf_compact_1ghz,bench_fill_rate,0.5
+l1pf_compact_1ghz,bench_line_rate,0.51
+l1pf_compact_1ghz,bench_probe_to_data_cycles,5
+l1pf_compact_1ghz,bench_request_rate,1
+l1pf_compact_1ghz,bench_train_rate,1
+l1pf_compact_1ghz,cell_area_um2,6154.22
+l1pf_compact_1ghz,core_area_um2,17496
+l1pf_compact_1ghz,die_area_um2,18923.7
+l1pf_compact_1ghz,excepted_endpoints,369
+l1pf_compact_1ghz,exceptions,9
+l1pf_compact_1ghz,hold_slack_ns,0.00826
+l1pf_compact_1ghz,max_delays_ns,1
+l1pf_compact_1ghz,period_ns,1
+l1pf_compact_1ghz,power_mw,119.18
+l1pf_compact_1ghz,setup_slack_ns,0.054079
+l1pf_compact_1ghz,synth_cells,34410
+l1pf_compact_1ghz,timed_endpoints,35832
+l1pf_compact_1ghz,wire_length_um,318981
 l1pf_compact_metal_trial,bench_drain_rate,0.5
 l1pf_compact_metal_trial,bench_fill_rate,0.5
 l1pf_compact_metal_trial,bench_line_rate,0.51
 l1pf_compact_metal_trial,bench_probe_to_data_cycles,5
 l1pf_compact_metal_trial,bench_request_rate,1
 l1pf_compact_metal_trial,bench_train_rate,1
-l1pf_compact_metal_trial,cell_area_um2,6114.33
+l1pf_compact_metal_trial,cell_area_um2,6154.22
 l1pf_compact_metal_trial,core_area_um2,17496
 l1pf_compact_metal_trial,die_area_um2,18923.7
 l1pf_compact_metal_trial,excepted_endpoints,369
 l1pf_compact_metal_trial,exceptions,9
-l1pf_compact_metal_trial,hold_slack_ns,0.00827
+l1pf_compact_metal_trial,hold_slack_ns,0.00826
 l1pf_compact_metal_trial,max_delays_ns,1.111
 l1pf_compact_metal_trial,period_ns,1.111
-l1pf_compact_metal_trial,power_mw,107.065
-l1pf_compact_metal_trial,setup_slack_ns,0.06657
-l1pf_compact_metal_trial,synth_cells,34453
+l1pf_compact_metal_trial,power_mw,107.277
+l1pf_compact_metal_trial,setup_slack_ns,0.165079
+l1pf_compact_metal_trial,synth_cells,34424
 l1pf_compact_metal_trial,timed_endpoints,35832
-l1pf_compact_metal_trial,wire_length_um,317322
+l1pf_compact_metal_trial,wire_length_um,318981
 l1pf_eco1,bench_drain_rate,0.5
 l1pf_eco1,bench_fill_rate,0.5
 l1pf_eco1,bench_line_rate,0.51

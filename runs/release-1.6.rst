@@ -1,0 +1,117 @@
+Release 1.6
+===========
+
+Release 1.6 is the commit that adds the rows of run record-1.6: base revision 2 (REVISION
+0x0000_0200) and the wide-memory layout ``l1pf_w256`` (REVISION
+0x0001_0100), both release 1.5's, and compact revision 2 (REVISION
+0x0002_0200), new, closed at 1.0 GHz and signed off at 900 MHz and 1.0 GHz
+from one layout in revision 1's place. Each layout has a trial metal change
+that is signed off and not shipped.
+
+Schedule
+--------
+
+Each level is signed off once. The rows of the base's and the wide layout's
+five levels stand in ``runs/signoff.csv`` from release 1.5, since their
+layouts equal their digests. The compact's three levels were recorded again
+on the release candidate (below). The release run is one ``make signoff``
+of the release commit in a fresh clone with an empty build folder, in which
+the five release levels run with ``--release`` and the three trials
+without.
+
+Release 1.5 measured 17.4 minutes of shared builds, about 70 minutes for a
+sign-off at 4 cores and about 21 at 15. A run's time t at n cores then fits
+t = 3.2 + 267 / n minutes, about 57 minutes at 5 cores. With 15 pinned
+threads at most, the lanes run three at once at 5 cores, longest first:
+
+.. list-table:: Planned lanes
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Wave
+     - Lanes
+     - Threads
+     - Estimate
+   * - shared builds
+     - platform, tool versions, release 1.1's abstract, release 1.5's
+       compact abstract and its digests, three layouts with two digest
+       comparisons, three trials, the base's abstract, one step at a time
+     - 8 (synthesis, layout), 4 (metal)
+     - 25 min (17.4 in release 1.5, and about 7 for the clone of 0ca29e1)
+   * - 1
+     - ``l1pf``, ``l1pf_1ghz``, ``l1pf_w256`` with ``--release``
+     - 3 x 5
+     - 57 min
+   * - 2
+     - ``l1pf_compact``, ``l1pf_compact_1ghz`` with ``--release``,
+       ``l1pf_metal_trial``
+     - 3 x 5
+     - 57 min
+   * - 3
+     - ``l1pf_w256_metal_trial``, ``l1pf_compact_metal_trial``, then the
+       three layouts' checks and hand-off views one after another in the
+       free lane
+     - 2 x 5 + 4
+     - 57 min
+   * - all
+     -
+     - 15 at most
+     - about 3 hours 16 minutes
+
+Record run
+----------
+
+Run record-1.6 wrote the rows of the compact's three levels into
+``runs/signoff.csv`` on the release candidate (the sources of 6ad7b36 with
+the documents of the release commit), after ``make VARIANT=compact route
+eco eco-synth connection-nets`` at 8, 8 and 4 threads: ``make
+signoff-record``, three whole ``--record`` runs side by side at 5 cores, in
+51.8 minutes, with a peak of 27,905 MiB (27.3 GiB) of used memory
+(``build/lanes/record.txt``)::
+
+    lane record_l1pf_compact          exit 0     46.2 min  SIGNOFF PASS l1pf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    lane record_l1pf_compact_1ghz     exit 0     46.7 min  SIGNOFF PASS l1pf_compact_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    lane record_l1pf_compact_metal_trial exit 0     51.8 min  SIGNOFF PASS l1pf_compact_metal_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A sign-off at 5 cores took 46 to 52 minutes, under the schedule's 57.
+
+.. list-table:: Main figures of run record-1.6
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``l1pf_compact``
+     - ``l1pf_compact_1ghz``
+     - ``l1pf_compact_metal_trial``
+   * - period
+     - 1.111 ns
+     - 1.0 ns
+     - 1.111 ns
+   * - setup slack at SS
+     - +165.1 ps
+     - +54.1 ps
+     - +165.1 ps
+   * - hold slack at SS, TT and FF
+     - +26.7, +16.5, +8.3 ps
+     - the same
+     - +8.3 ps at FF
+   * - drop, VDD and VSS
+     - 1.72%, 1.76% (2.34%)
+     - 1.91%, 1.95% (2.25%)
+     - -
+   * - power on the workload
+     - 107.28 mW
+     - 119.18 mW
+     - 107.28 mW
+   * - logic cells, synthesized
+     - 34,383
+     - 34,383
+     - 34,424 (the trial's reference netlist)
+   * - mutants, all and control
+     - 93.3%, 100%
+     - 93.3%, 100%
+     - -
+   * - trial: cells added, removed, resized, moved; nets routed again
+     - -
+     - -
+     - 0, 0, 0, 0; 1

@@ -16,68 +16,64 @@ stitched along the clock tree. A second layout of the same block,
 the base's ports, outline, pins and supply pins (design file
 `design_w256.json`, built with `make VARIANT=w256`). A third, `l1pf_compact`,
 is base revision 2's design and macros on a die 19.6% smaller, 168.48 x
-112.32 um, at 900 MHz, for a shader core that gives the prefetcher a smaller
-slot (design file `design_compact.json`, built with `make VARIANT=compact`).
+112.32 um, for a shader core that gives the prefetcher a smaller slot
+(design files `design_compact.json` and `design_compact_1ghz.json`, built
+with `make VARIANT=compact`). Its revision 2 is closed at 1.0 GHz and serves
+both grades from one layout, in revision 1's outline, pins and feed points.
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.5** is commit 0ca29e1. Later commits change documents,
-records, comments and ci's early runs, not a built view. The figures below
-come from run release-1.5 (`runs/release-1.5.rst`) unless a row names
-another: one
-uninterrupted `make signoff SIGNOFF_FLAGS=--record` of 0ca29e1 in a fresh
-clone with an empty build folder built what the levels share one step at a
-time (the platform copy, the tool versions, release 1.1's and the base's
-abstracts, the three layouts and three trial metal changes), found base
-revision 2 equal to release 1.3's digests and the wide layout equal to
-release 1.4's, then ran the seven whole sign-offs and each layout's own
-checks and hand-off views as lanes side by side. `signoff run --release`
-then passed for `l1pf`, `l1pf_1ghz`, `l1pf_w256` and `l1pf_compact` on that
-build. The trial changes (metal revision bit 0) prove that each layout takes
-a metal-only change and are not shipped. Releases 1.4 (20200ca), 1.3
-(3658704), 1.2 (3e3e937), 1.1 (cc5614f) and 1.0 (468a745) stay buildable
-from their commits. `signoff/pending` is empty.
+**Release 1.6** candidate. It changes only the compact layout, now revision
+2 (REVISION 0x0002_0200) at both grades; the base and the wide layout are
+release 1.5's and equal their digests. The compact figures below come from
+run record-1.6 (`runs/release-1.6.rst`), a whole `--record` run of the
+three compact levels on this candidate; the release run of the release
+commit is recorded in the same file. The base's and the wide layout's
+figures are those of release 1.5 (run release-1.5), whose layouts are
+unchanged. The trial changes (metal revision bit 0) prove that each layout
+takes a metal-only change and are not shipped. Releases 1.5 (0ca29e1), 1.4
+(20200ca), 1.3 (3658704), 1.2 (3e3e937), 1.1 (cc5614f) and 1.0 (468a745)
+stay buildable from their commits. `signoff/pending` is empty.
 
 ## Targets and results
 
 Macro timing and power rest on typical-only macro views and on the
 specification's macro power estimates, so the IR drop, the power and the
-slack of paths through the macros are estimates. The base's two grades
-share one netlist and layout; the wide and compact layouts have the 900 MHz
-grade only, each closed at that period. The base's and the wide layout's
-figures are those of releases 1.3 and 1.4, which release-1.5 gave again.
+slack of paths through the macros are estimates. The base's and the compact
+layout's two grades each share one netlist and layout; the wide layout has
+the 900 MHz grade only, closed at that period.
 
-| Target | Limit | Base, 900 MHz (`l1pf`) | Base, 1.0 GHz (`l1pf_1ghz`) | Wide, 900 MHz (`l1pf_w256`) | Compact, 900 MHz (`l1pf_compact`) | Status |
-|---|---|---|---|---|---|---|
-| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | +66.6 ps, TNS 0 | met |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | +25.3 / +17.0 / +8.3 ps | met |
-| hold kept at FF for the shader core's flat timing | at least +5 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | met |
-| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | the same | the same | the same | met |
-| SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 0.9% | 1.1% | met |
-| signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | the same | routing check passes | routing check passes | met |
-| starting utilization, 3:2 outline | 56% | 55.5% (`make place-check`), 58.0% after routing | the same layout | 55.7%, 58.0% after routing | 69.5%, 72.8% after routing: 70% by design, for the smaller slot | base and wide met; compact departs by design |
-| outline, die area, width and height | base and wide: 23,543 um2, 187.92 x 125.28 um; compact: 18,924 um2, 168.48 x 112.32 um | 187.92 x 125.28 um | the same | the same | 168.48 x 112.32 um | met |
-| pins and supply pins | equal to release 1.1's (`make handoff-compare`); the wide layout's to the base's; the compact layout's names, layers, edges and order to the base's (`make pin-compare-final`) | 0 differences | the same layout | 0 differences | 1,398 pins in the base's order | met |
-| shipped base layers unchanged (`make base-digests`) | equal digests, tool versions and thread counts | equal to release 1.3's | the same layout | equal to release 1.4's | - (first release) | met |
-| static IR drop per rail at SS | 3%, 2.25%, 2.34% and 2.34% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | 1.74% VDD, 1.90% VSS | 1.72% VDD, 1.76% VSS | met (estimate) |
-| power on the workload at SS | reported | 106.96 mW, standard cells 8.40 mW | 118.82 mW, standard cells 9.37 mW | 107.09 mW, standard cells 8.25 mW | 107.07 mW, standard cells 8.42 mW | estimate |
-| train_rate | at least 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | met |
-| line_rate, fills and hits waiting | at least 0.50 | 0.51 | 0.51 | 0.51 | 0.51 | met |
-| drain_rate, hits alone | at least 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | met |
-| fill_rate, fills alone | at least 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | met |
-| request_rate, eight streams | one request per cycle | 1.00 | 1.00 | 1.00 | 1.00 | met |
-| probe_to_data_cycles | at most 6 | 5 | 5 | 5 | 5 | met |
-| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 21,261 cycles identical | the same RTL | 21,261 cycles identical | 21,261 cycles identical | met |
-| no withdrawn shape in the platform copy, netlists or layouts (`make release-check`) | none | none | the same | none | none | met |
-| router markers, judged DRC markers, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | met |
-| mutants caught, all and control | 85% and 70% | 93.3% and 100%, both survivors proved unobservable (`make proofs`) | the same RTL | 93.3% and 100%, the same two survivors | 93.3% and 100% | met |
-| line and branch coverage | 90% | 99.8% and 99.1% | the same RTL | 99.8% and 99.1% | 99.8% and 99.1% | met |
-| logic cells after synthesis | at most 72,000 | 34,387 | the same netlist | 35,407 | 34,190 (the base's RTL at 1,111 ps: 34,316 cells) | met |
-| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.7%, farthest logic cell 14.4 um from a group | the same layout | 630 in 42 groups, 1.5%, 14.5 um | 480 in 32 groups, 1.2%, 16.8 um | met; the compact's macros leave room for 32 groups on the base's grid |
-| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead | least 45.2 ps at SS and 23.3 ps at FF | the same tree | least 59.2 ps at SS and 28.6 ps at FF | least 59.0 ps at SS and 34.1 ps at FF (run compact-1) | met |
-| hold cells (`make area-final`) | reported | 2,011 of 40,480 placed cells | the same layout | 1,776 of 41,011 | 2,604 of 40,904 | - |
-| trial metal change: cells added, removed, moved or resized | none | 0, 0, 0, 0 (`l1pf_metal_trial`) | - | 0, 0, 0, 0 (`l1pf_w256_metal_trial`) | 0, 0, 0, 0 (`l1pf_compact_metal_trial`) | met |
-| trial metal change: nets routed again | at most the 3 that its list touches | 1 | - | 1 | 1 | met |
+| Target | Limit | Base, 900 MHz (`l1pf`) | Base, 1.0 GHz (`l1pf_1ghz`) | Wide, 900 MHz (`l1pf_w256`) | Compact, 900 MHz (`l1pf_compact`) | Compact, 1.0 GHz (`l1pf_compact_1ghz`) | Status |
+|---|---|---|---|---|---|---|---|
+| core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | +165.1 ps, TNS 0 | +54.1 ps, TNS 0 | met |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | +26.7 / +16.5 / +8.3 ps | the same | met |
+| hold kept at FF for the shader core's flat timing | base and wide: at least +5 ps; compact revision 2: +7 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | +8.3 ps | met |
+| port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | the same | the same | the same | the same | met |
+| SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 0.9% | 5.0% | the same layout | met |
+| signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | the same | routing check passes | routing check passes | the same | met |
+| starting utilization, 3:2 outline | 56% | 55.5% (`make place-check`), 58.0% after routing | the same layout | 55.7%, 58.0% after routing | 69.6%, 73.1% after routing: 70% by design, for the smaller slot | the same layout | base and wide met; compact departs by design |
+| outline, die area, width and height | base and wide: 23,543 um2, 187.92 x 125.28 um; compact: 18,924 um2, 168.48 x 112.32 um | 187.92 x 125.28 um | the same | the same | 168.48 x 112.32 um | the same | met |
+| pins and supply pins | equal to release 1.1's (`make handoff-compare`); the wide layout's to the base's; the compact layout's to release 1.5's compact abstract, feed points too | 0 differences | the same layout | 0 differences | 0 differences, feed points equal | the same layout | met |
+| shipped base layers unchanged (`make base-digests`) | equal digests, tool versions and thread counts | equal to release 1.3's | the same layout | equal to release 1.4's | revision 2, new; revision 1 recorded (`runs/release-1.5-compact-digests.txt`) | the same | met |
+| static IR drop per rail at SS | 3%, 2.25%, 2.34%, 2.34% and 2.25% | 1.59% VDD, 1.83% VSS | 1.77% VDD, 2.04% VSS | 1.74% VDD, 1.90% VSS | 1.72% VDD, 1.76% VSS | 1.91% VDD, 1.95% VSS | met (estimate) |
+| power on the workload at SS | reported | 106.96 mW, standard cells 8.40 mW | 118.82 mW, standard cells 9.37 mW | 107.09 mW, standard cells 8.25 mW | 107.28 mW, standard cells 8.65 mW | 119.18 mW, standard cells 9.65 mW | estimate |
+| train_rate | at least 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | met |
+| line_rate, fills and hits waiting | at least 0.50 | 0.51 | 0.51 | 0.51 | 0.51 | 0.51 | met |
+| drain_rate, hits alone | at least 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | met |
+| fill_rate, fills alone | at least 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | 0.50 | met |
+| request_rate, eight streams | one request per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 | met |
+| probe_to_data_cycles | at most 6 | 5 | 5 | 5 | 5 | 5 | met |
+| workload identical with the withdrawn shape (`make withdrawn-compare`) | every output, every cycle | 21,261 cycles identical | the same RTL | 21,261 cycles identical | 21,261 cycles identical | the same RTL | met |
+| no withdrawn shape in the platform copy, netlists or layouts (`make release-check`) | none | none | the same | none | none | the same | met |
+| router markers, judged DRC markers, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | the same layout | met |
+| mutants caught, all and control | 85% and 70% | 93.3% and 100%, both survivors proved unobservable (`make proofs`) | the same RTL | 93.3% and 100%, the same two survivors | 93.3% and 100% | the same RTL | met |
+| line and branch coverage | 90% | 99.8% and 99.1% | the same RTL | 99.8% and 99.1% | 99.8% and 99.1% | the same RTL | met |
+| logic cells after synthesis | at most 72,000 | 34,387 | the same netlist | 35,407 | 34,383 (synthesized at 1,000 ps) | the same netlist | met |
+| spare cells (`make spares-final`) | about 1.5% of placed cells, a group within about 15 um | 690, 1.7%, farthest logic cell 14.4 um from a group | the same layout | 630 in 42 groups, 1.5%, 14.5 um | 480 in 32 groups, 1.2%, 17.0 um | the same layout | met; the compact's macros leave room for 32 groups on the base's grid |
+| every macro clocked ahead of its registers at SS and FF (`make report-macro-clocks`) | ahead | least 45.2 ps at SS and 23.3 ps at FF | the same tree | least 59.2 ps at SS and 28.6 ps at FF | least 53.5 ps at SS and 30.3 ps at FF | the same tree | met |
+| hold cells (`make area-final`) | reported | 2,011 of 40,480 placed cells | the same layout | 1,776 of 41,011 | 2,573 of 41,332 | the same layout | - |
+| trial metal change: cells added, removed, moved or resized | none | 0, 0, 0, 0 (`l1pf_metal_trial`) | - | 0, 0, 0, 0 (`l1pf_w256_metal_trial`) | 0, 0, 0, 0 (`l1pf_compact_metal_trial`) | - | met |
+| trial metal change: nets routed again | at most the 3 that its list touches | 1 | - | 1 | 1 | - | met |
 
 The plan's size of about 50,000 cells was an estimate made before synthesis.
 The sizing run corrected it to 35,538 logic cells at 24 streams, the top of
@@ -85,41 +81,38 @@ the accepted range, and no logic was added to reach the estimate.
 
 ## Closed and open
 
-Closed in release 1.5 (records compact-1 and release-1.5): the compact
-layout `l1pf_compact`, chosen by the define `L1PF_COMPACT` in its own design
-file, with REVISION 0x0002_0100 (P5). Its floorplan follows a budget by
-region and bus written in the specification and was judged at global route
-against the base, with no overflow (N3); its pins keep the base's names,
-layers, edges and order; its 24 feed points are centred on the core and its
-rails held to 2.34% (P1); its hold margins were measured on its own first
-layout; it takes a trial metal change. Its 70% starting utilization departs
-from the requirements' 56% by design, since the smaller outline for the same
-netlist is its purpose; the base keeps 56% at both grades, as the wide
-layout does (P2). The wide layout is compared with release 1.4's digests in
-every `make signoff` and its synthesized netlist in every ci run (N2), and
-both digest records hold the thread counts of synthesis, layout and metal
-stages, which every build keeps (P4). `make signoff` builds what the levels
-share once and runs the sign-offs and checks as lanes (N1, P3). The square
-die is a failing case of the floorplan check (N5).
+Closed in release 1.6 (records compact-2, release-1.6): compact revision 2,
+REVISION 0x0002_0200, synthesized and laid out at 1,000 ps, signs off at
+900 MHz and 1.0 GHz from one layout (T3), keeps at least +7 ps of hold at FF
+(U1) and drops into revision 1's place: its abstract and feed points equal
+release 1.5's compact abstract, built from 0ca29e1 in a clone whose layout
+equals release 1.5's recorded digests, in every `make signoff`. Revision 1's
+593 added hold cells were traced path by path to the clock tree above the
+data array's gates and to port buffers given a hold master (T1, T4), and the
+tree stage now keeps those gate pairs on one net. Each level is signed off
+once a release, the release levels with their bars, in three lanes at 5
+threads (T2, U2, U5).
 
 Still open, each listed with its figures in the run records:
 
-- Setup at 1.0 GHz is +16.8 ps, against release 1.2's +33.1 ps, on the
-  event counters' carry chains, which synthesis made longer (L2). The base
-  does not change in this release.
+- The specification's first floorplan budget for the compact layout was
+  wrong on the tag compare and the read registers, and holding the
+  placement to it with fences cost 35 to 80 ps of setup at placement on the
+  tag array's state paths (run compact-2, attempts C, D and G). Revision 2
+  places without guides, and the budget is corrected to its placement;
+  its channels hold about 60% against the first budget's 44% and 49%, and
+  its data macro write wire is 11,148 um against the base's 1,395 um.
+  Reported, not targets.
+- The compact layout carries 2,573 hold cells against the base's 2,011.
+  What set off revision 1's 429 read-to-output hold cells in the route
+  stage, which show +15.6 ps at FF without them, was not confirmed, since
+  that stage's view after its setup repair is not saved. The rise of the
+  `lsu_addr` hold cells under the input lead (T4) stays unexplained.
+- Setup at 1.0 GHz on the base is +16.8 ps, against release 1.2's +33.1 ps,
+  on the event counters' carry chains, which synthesis made longer (L2). The
+  base does not change in this release.
 - The base's own target of at most 2,000 hold cells from release 1.3 stays
-  missed by 11 (2,011). Clocking the `lsu_addr` registers ahead of the mean
-  (L1, M5, N4) was tried on the compact layout and raised its hold cells
-  from 2,604 to 2,750, those on the `lsu_addr` paths from 260 to 359, so it
-  is not kept; the compact layout's probable cause, the derates on the
-  unshared clock path to the port budgets' reference register, was reasoned
-  and not traced.
-- The compact layout carries 593 more hold cells than the base (2,604), in
-  the data array's register-to-register paths and on the `l1_fill_data`
-  outputs, and more data bus wire than its budget (write data 7,476 um
-  against 1,395 um, read data 36,848 um against 28,485 um), because its
-  denser channels keep the registers farther from the macro pins. Both are
-  reported, not targets.
+  missed by 11 (2,011).
 - The macro power and the typical-only macro views are estimates until
   measured views replace them.
 - The GDS of each layout holds its macros as empty cells, since the platform
@@ -143,7 +136,7 @@ link to a folder elsewhere.
 - `make ci` is the test command, and `.ci/run` calls it: sign-off's lock,
   design, bench, mutant and coverage checks of the three layouts and the
   design and bench checks of the three trial metal changes' patched copies
-  and of the 1.0 GHz level, seven runs side by side, the failing cases of
+  and of the two 1.0 GHz levels, eight runs side by side, the failing cases of
   every project check, the synthesized netlists of the base and the wide
   layout against their digests, and for each layout the layout through
   detailed placement with its floorplan, spare, revision, flavour and flow
@@ -175,19 +168,24 @@ link to a folder elsewhere.
 - `make signoff` builds everything from a clean checkout. First, one step
   at a time at 8 threads for synthesis and layout and 4 for the metal
   stages: the platform copy, the tool versions, release 1.1's abstract
-  (built from cc5614f in a clone under `build/rel11`), each layout to GDS
-  with the base compared with release 1.3's digests and the wide layout
-  with release 1.4's (`make base-digests`, records in `runs/`, written by
-  `make digests-record`), each layout's trial metal change with its
-  reference netlist, and the base's abstract. Then the seven whole
-  sign-offs (`l1pf`, `l1pf_1ghz`, `l1pf_w256`, `l1pf_compact` and the three
-  trials) and each layout's own checks and hand-off views (`make
-  signoff-checks`) run as lanes, four at once at 4 cores each
-  (`scripts/run_lanes.py`), and `build/lanes/lanes.txt` gives each lane's
-  exit status, wall time and verdict and the peak memory. `make
-  signoff-release` runs `signoff run --release` of the four shipped levels
-  in the same way. `make signoff-layout VARIANT=...` runs one layout's
-  levels and checks one after the other.
+  (built from cc5614f in a clone under `build/rel11`), release 1.5's compact
+  abstract (built from 0ca29e1 in a clone under `build/compact/rel15`, whose
+  layout is checked against `runs/release-1.5-compact-digests.txt`), each
+  layout to GDS with the base compared with release 1.3's digests and the
+  wide layout with release 1.4's (`make base-digests`, records in `runs/`,
+  written by `make digests-record`), each layout's trial metal change with
+  its reference netlist, and the base's abstract. Then the eight whole
+  sign-offs (`l1pf`, `l1pf_1ghz`, `l1pf_w256`, `l1pf_compact`,
+  `l1pf_compact_1ghz` and the three trials, each signed off once, the five
+  release levels with `--release`) and each layout's own checks and
+  hand-off views (`make signoff-checks`) run as lanes, three at once at 5
+  cores each, 15 pinned threads at most (`scripts/run_lanes.py`), and
+  `build/lanes/lanes.txt` gives each lane's exit status, wall time and
+  verdict and the peak memory. `make signoff-record` writes the rows of the
+  compact's three levels into `runs/signoff.csv` from whole `--record` runs
+  of a release candidate, which the release bars then hold the release to.
+  `make signoff-layout VARIANT=...` runs one layout's levels and checks one
+  after the other.
 - `make pin-compare` and `make pin-compare-final` hold a layout's pins to
   the base's by name, layer, edge and order; `make base-synth-1111`
   synthesizes the base's RTL at the variants' period for comparisons of
@@ -203,7 +201,10 @@ link to a folder elsewhere.
   layout's hold cells by what they pad, compare each stage's hold slack per
   endpoint with sign-off's FF extraction, and group sign-off's instance
   power (HOLD_PNR, HOLD_SIGNOFF and POWER_SIGNOFF name the layout and the
-  sign-off runs; record hold-1.2).
+  sign-off runs; record hold-1.2). `make hold-trace` traces each hold cell
+  to the clock paths of its launch and capture registers, and `make
+  hold-trace-summary TRACE_LAYOUTS=...` compares two layouts by route
+  (record compact-2).
 - `make proofs` proves with sby that each mutant surviving sign-off's draw
   shows at no output, and `make proofs-fails` that the same proofs find two
   planted mutants (record proofs-1). Both stay outside CI.
@@ -218,7 +219,9 @@ link to a folder elsewhere.
   the scan chain definitions `l1pf_scan_chains.txt` (each chain's clock,
   length, head, tail and order, written from the stitch record and traced
   again in `l1pf.v`). It then compares the abstract's outline and pins with
-  release 1.1's.
+  release 1.1's. `make VARIANT=compact handoff` writes the compact layout's
+  views alike, with the constraints of both its grades, and compares its
+  abstract and feed points with release 1.5's compact abstract.
 
 ## Documents
 
