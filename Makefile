@@ -1283,8 +1283,21 @@ signoff-layout: route
 	test $$status -eq 0
 	$(MAKE) --no-print-directory signoff-checks
 
+# free space where build/ lies, before a whole sign-off: the first release run of release 1.6 filled
+# the disk when its build reached 25 GB beside other folders, and two lanes stopped on it
+SIGNOFF_DISK_GB ?= 40
+.PHONY: signoff-disk
+signoff-disk:
+	@mkdir -p build
+	@free=$$(df --output=avail -BG build/ | tail -1 | tr -dc 0-9); \
+	if [ -z "$$free" ] || [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	  echo "signoff: $${free:-unknown} GB free under build/, $(SIGNOFF_DISK_GB) GB needed"; exit 1; \
+	fi; \
+	echo "signoff: $$free GB free under build/, $(SIGNOFF_DISK_GB) GB needed"
+
 ifeq ($(VARIANT),)
 signoff:
+	$(MAKE) --no-print-directory signoff-disk
 	$(MAKE) --no-print-directory signoff-prepare
 	$(MAKE) --no-print-directory signoff-lanes
 else
