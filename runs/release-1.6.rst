@@ -1,12 +1,14 @@
 Release 1.6
 ===========
 
-Release 1.6 is the commit that adds the rows of run record-1.6: base revision 2 (REVISION
+Release 1.6 is to be the commit that adds the rows of run record-1.6
+(2f4f9ef) or a later one that changes no built view: base revision 2 (REVISION
 0x0000_0200) and the wide-memory layout ``l1pf_w256`` (REVISION
 0x0001_0100), both release 1.5's, and compact revision 2 (REVISION
 0x0002_0200), new, closed at 1.0 GHz and signed off at 900 MHz and 1.0 GHz
 from one layout in revision 1's place. Each layout has a trial metal change
-that is signed off and not shipped.
+that is signed off and not shipped. Its release run has not passed yet: the
+first one stopped when the machine's disk filled up (below).
 
 Schedule
 --------
@@ -115,3 +117,85 @@ A sign-off at 5 cores took 46 to 52 minutes, under the schedule's 57.
      - -
      - -
      - 0, 0, 0, 0; 1
+
+First release run
+-----------------
+
+The commit 2f4f9ef was cloned into an empty folder at 16:19, and one
+``make signoff`` ran there with an empty build folder at the default thread
+counts. The shared builds took 21.2 minutes, one step at a time: release
+1.5's compact layout rebuilt from 0ca29e1 in a clone equalled its digests,
+base revision 2 equalled release 1.3's and the wide layout release 1.4's::
+
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (compact revision 1, release 1.5)
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (base, release 1.3)
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (wide, release 1.4)
+
+The clone's compact revision 2 is the file of run record-1.6 (routed DEF
+sha256 294a1393). The lanes then ran three at once at 5 cores:
+
+.. list-table:: Lanes of the first release run (from the run's log; the summary file was not written)
+   :header-rows: 1
+   :widths: 32 10 12 46
+
+   * - Lane
+     - Exit status
+     - Wall time
+     - Verdict
+   * - ``l1pf``, ``--release``
+     - 0
+     - 63.8 min
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - ``l1pf_1ghz``, ``--release``
+     - 0
+     - 62.8 min
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - ``l1pf_w256``, ``--release``
+     - 0
+     - 61.5 min
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - ``l1pf_compact``, ``--release``
+     - 0
+     - 56.7 min
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - ``l1pf_compact_1ghz``, ``--release``
+     - 0
+     - 52.8 min
+     - SIGNOFF PASS, 29 passed, record 21 of 21
+   * - ``l1pf_metal_trial``
+     - 0
+     - 56.5 min
+     - SIGNOFF PASS, 30 passed
+   * - ``l1pf_w256_metal_trial``
+     - 120
+     - 32.0 min
+     - stopped: no space left on the device
+   * - ``l1pf_compact_metal_trial``
+     - 120
+     - 28.8 min
+     - stopped: no space left on the device
+   * - checks of the base, the wide and the compact layout
+     - 0, 0, 0
+     - 1.5, 1.8, 1.5 min
+     - every own check and the hand-off views passed; the compact's
+       abstract and feed points equal release 1.5's, and the comparison
+       failed on one pin moved
+
+At 19:07 the disk filled up: the release build had reached 25 GB beside
+build folders of earlier sessions on the same disk, and both trial lanes
+stopped on write errors (``OSError: [Errno 28]``), as did the lanes'
+summary. ``make signoff`` exited 2 after 10,134 s (2 hours 49 minutes).
+The two stopped lanes had passed every check that they had reached. This
+run is not a release. The cause lies in the machine, not in the commit, so
+the release commit stays 2f4f9ef's content; ``make signoff`` now first
+asks for 40 GB free under ``build/`` (``make signoff-disk``, commit
+47bef2b), and the stale folders were removed.
+
+The three waves took longer than planned: the first wave's sign-offs took
+61.5 to 63.8 minutes at 5 cores with three side by side, against 46 to 52
+minutes in run record-1.6 and the schedule's 57. With the third wave's two
+trials at about 55 minutes the whole run would have taken about 3 hours
+20 minutes, within the 3 hours 30 minutes. The peak memory was not recorded.
+
+A second, uninterrupted release run of the release commit is still to be
+made.

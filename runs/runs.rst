@@ -396,3 +396,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,154
      - compact-2.rst, release-1.6.rst
+   * - release-1.6-run1
+     - 2f4f9ef
+     - make signoff in a fresh clone: shared builds with three digest comparisons equal, SIGNOFF PASS with release bars at l1pf, l1pf_1ghz, l1pf_w256, l1pf_compact and l1pf_compact_1ghz, at l1pf_metal_trial, every layout's checks passed; the wide and compact trial lanes stopped when the disk filled up, so no release (release record)
+     - +127.8 / 0, +16.8 / 0, +49.2 / 0, +165.1 / 0, +54.1 / 0
+     - +7.3, +8.9, +8.3 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,088, 6,137 and 6,154
+     - release-1.6.rst

@@ -23,15 +23,21 @@ both grades from one layout, in revision 1's outline, pins and feed points.
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.6** candidate. It changes only the compact layout, now revision
+**Release 1.5** (0ca29e1) is the last release. **Release 1.6** is a
+candidate, commit 2f4f9ef: it changes only the compact layout, now revision
 2 (REVISION 0x0002_0200) at both grades; the base and the wide layout are
 release 1.5's and equal their digests. The compact figures below come from
-run record-1.6 (`runs/release-1.6.rst`), a whole `--record` run of the
-three compact levels on this candidate; the release run of the release
-commit is recorded in the same file. The base's and the wide layout's
-figures are those of release 1.5 (run release-1.5), whose layouts are
-unchanged. The trial changes (metal revision bit 0) prove that each layout
-takes a metal-only change and are not shipped. Releases 1.5 (0ca29e1), 1.4
+run record-1.6 (`runs/release-1.6.rst`), a whole `--record` run of the three
+compact levels on the candidate. The first release run of 2f4f9ef in a
+fresh clone gave SIGNOFF PASS with the release bars at `l1pf`, `l1pf_1ghz`,
+`l1pf_w256`, `l1pf_compact` and `l1pf_compact_1ghz`, and at
+`l1pf_metal_trial`, with every own check and hand-off view passed, but the
+lanes of `l1pf_w256_metal_trial` and `l1pf_compact_metal_trial` stopped when
+the machine's disk filled up, so release 1.6 is not signed off until an
+uninterrupted release run passes. The base's and the wide layout's figures
+are those of release 1.5 (run release-1.5), which that run gave again. The
+trial changes (metal revision bit 0) prove that each layout takes a
+metal-only change and are not shipped. Releases 1.5 (0ca29e1), 1.4
 (20200ca), 1.3 (3658704), 1.2 (3e3e937), 1.1 (cc5614f) and 1.0 (468a745)
 stay buildable from their commits. `signoff/pending` is empty.
 
@@ -81,7 +87,7 @@ the accepted range, and no logic was added to reach the estimate.
 
 ## Closed and open
 
-Closed in release 1.6 (records compact-2, release-1.6): compact revision 2,
+Closed for release 1.6 (records compact-2, release-1.6): compact revision 2,
 REVISION 0x0002_0200, synthesized and laid out at 1,000 ps, signs off at
 900 MHz and 1.0 GHz from one layout (T3), keeps at least +7 ps of hold at FF
 (U1) and drops into revision 1's place: its abstract and feed points equal
@@ -95,6 +101,8 @@ threads (T2, U2, U5).
 
 Still open, each listed with its figures in the run records:
 
+- Release 1.6's uninterrupted release run: the first one stopped on a full
+  disk after six levels had passed with their bars (run release-1.6-run1).
 - The specification's first floorplan budget for the compact layout was
   wrong on the tag compare and the read registers, and holding the
   placement to it with fences cost 35 to 80 ps of setup at placement on the
@@ -165,7 +173,8 @@ link to a folder elsewhere.
   `make eco-synth` apply `eco/trial.patch` to a copy of the sources and
   synthesize the reference netlist, and `make connection-nets` holds the
   bound on nets routed again in `signoff/l1pf_metal_trial.toml` to the list.
-- `make signoff` builds everything from a clean checkout. First, one step
+- `make signoff` builds everything from a clean checkout. It starts only
+  with 40 GB free under `build/` (`make signoff-disk`). First, one step
   at a time at 8 threads for synthesis and layout and 4 for the metal
   stages: the platform copy, the tool versions, release 1.1's abstract
   (built from cc5614f in a clone under `build/rel11`), release 1.5's compact
