@@ -1201,7 +1201,7 @@ loads meet, and the read registers of columns 1 to 3 stand by the output
 registers in the west channel, so the read data crosses the array before
 its register rather than after it. Fences that held the data registers
 beside their macro pins and the tag registers in the band (run compact-2)
-brought the data bus wire near the first budget but cost 35 to 80 ps of
+brought the data bus wire near the first budget but cost 42 to 82 ps of
 setup at placement on the tag array's state paths and raised the global
 router's first overflow by half, because this placer keeps every other cell
 out of a fenced box. The compact layout therefore places without guides, and

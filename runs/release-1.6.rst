@@ -199,3 +199,11 @@ trials at about 55 minutes the whole run would have taken about 3 hours
 
 A second, uninterrupted release run of the release commit is still to be
 made.
+
+ci
+--
+
+A fresh-clone ``.ci/run`` of 2bc8c5b, alone on the machine, passed 70 of 70
+steps in 1,108 s (18.5 minutes); its eight sign-off runs side by side, the
+compact's 1.0 GHz level's design and bench checks among them, took the
+machine's used memory to 40.8 GB at most (sampled every 30 s).

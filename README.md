@@ -105,7 +105,7 @@ Still open, each listed with its figures in the run records:
   disk after six levels had passed with their bars (run release-1.6-run1).
 - The specification's first floorplan budget for the compact layout was
   wrong on the tag compare and the read registers, and holding the
-  placement to it with fences cost 35 to 80 ps of setup at placement on the
+  placement to it with fences cost 42 to 82 ps of setup at placement on the
   tag array's state paths (run compact-2, attempts C, D and G). Revision 2
   places without guides, and the budget is corrected to its placement;
   its channels hold about 60% against the first budget's 44% and 49%, and
