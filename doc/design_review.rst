@@ -906,7 +906,8 @@ flow run.
      - Each level is signed off once per release. The compact's changed
        levels are recorded beforehand by ``make signoff-record``, and ``make
        signoff`` runs each release level with the release bars.
-     - the release run's record of lanes and wall times
+     - the release run's lanes and wall times (runs/release-1.6.rst: 2
+       hours 48 minutes from the clone to the last verdict)
    * - T3
      - The compact layout stops at 900 MHz: +66.6 ps at 1.111 ns is
        -44.4 ps at 1.0 ns.
@@ -936,7 +937,8 @@ flow run.
      - medium
      - Three lanes at 5 threads, the layouts' checks only in the last wave;
        the schedule is written with its estimate from release 1.5's times.
-     - the release run's record of lanes, threads and wall times
+     - the release run's lanes, threads and wall times
+       (runs/release-1.6.rst)
    * - U3
      - An RTL change after three failed attempts would change the shared
        RTL and stop the release at the base's and the wide layout's digests.

@@ -1,14 +1,16 @@
 Release 1.6
 ===========
 
-Release 1.6 is to be the commit that adds the rows of run record-1.6
-(2f4f9ef) or a later one that changes no built view: base revision 2 (REVISION
-0x0000_0200) and the wide-memory layout ``l1pf_w256`` (REVISION
-0x0001_0100), both release 1.5's, and compact revision 2 (REVISION
-0x0002_0200), new, closed at 1.0 GHz and signed off at 900 MHz and 1.0 GHz
-from one layout in revision 1's place. Each layout has a trial metal change
-that is signed off and not shipped. Its release run has not passed yet: the
-first one stopped when the machine's disk filled up (below).
+Release 1.6 is commit e8aeef3: base revision 2 (REVISION 0x0000_0200) and
+the wide-memory layout ``l1pf_w256`` (REVISION 0x0001_0100), both release
+1.5's, and compact revision 2 (REVISION 0x0002_0200), new, closed at
+1.0 GHz and signed off at 900 MHz and 1.0 GHz from one layout in revision
+1's place. Each layout has a trial metal change that is signed off and not
+shipped. The commit holds the sources and rows of the release candidate
+2f4f9ef, with ``make signoff-disk`` and the documents added, so it changes
+no built view. Its release run (run release-1.6, below) gave SIGNOFF PASS
+at all eight levels, the release bars at the five release levels, and
+every own check and hand-off view of the three layouts.
 
 Schedule
 --------
@@ -197,8 +199,103 @@ minutes in run record-1.6 and the schedule's 57. With the third wave's two
 trials at about 55 minutes the whole run would have taken about 3 hours
 20 minutes, within the 3 hours 30 minutes. The peak memory was not recorded.
 
-A second, uninterrupted release run of the release commit is still to be
-made.
+Release run
+-----------
+
+The commit e8aeef3 was cloned into an empty folder at 20:06, and one
+``make signoff`` ran there, with its build folder empty, at the default
+thread counts and alone on the machine. The disk check found more than
+40 GB free; the run's build reached 26 GB and left at least 80.7 GB free
+(sampled every 30 s). The shared builds took 18.5 minutes, one step at a
+time at 8 threads for synthesis and layout and 4 for the metal stages, and
+the three digest comparisons were equal::
+
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (compact revision 1, release 1.5)
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (base, release 1.3)
+    digests: synth, final_netlist, def, gds, the 3 tool versions and the thread counts equal the release's   (wide, release 1.4)
+
+Compact revision 2 came out as the layout of run record-1.6 (routed DEF
+sha256 294a1393). The lanes then ran from 20:24 to 22:54, three at once at
+5 threads each, 15 pinned threads at most, with a peak of 29,817 MiB of used
+memory (``build/lanes/lanes.txt``)::
+
+    lane l1pf                         exit 0     53.2 min  SIGNOFF PASS l1pf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane l1pf_1ghz                    exit 0     50.7 min  SIGNOFF PASS l1pf_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane l1pf_w256                    exit 0     46.7 min  SIGNOFF PASS l1pf_w256: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane l1pf_compact                 exit 0     47.0 min  SIGNOFF PASS l1pf_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane l1pf_compact_1ghz            exit 0     47.3 min  SIGNOFF PASS l1pf_compact_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lane l1pf_metal_trial             exit 0     45.7 min  SIGNOFF PASS l1pf_metal_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    lane l1pf_w256_metal_trial        exit 0     52.2 min  SIGNOFF PASS l1pf_w256_metal_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    lane l1pf_compact_metal_trial     exit 0     51.8 min  SIGNOFF PASS l1pf_compact_metal_trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    lane checks_base                  exit 0      1.5 min
+    lane checks_w256                  exit 0      1.3 min
+    lane checks_compact               exit 0      1.3 min
+    11 of 11 lanes passed
+
+Each of the five release levels passed the release bars against its row
+in ``runs/signoff.csv`` (``PASS  record       21 of 21 items passed``).
+The compact layout's checks compared its abstract and feed points with
+release 1.5's compact abstract, built in the run from 0ca29e1::
+
+    feed points: equal to release 1.5's
+    abstract comparison failed on lsu_addr[5] moved, as it must
+
+``make signoff`` exited 0 after 10,099 s, 2 hours 48 minutes from the
+clone to the last verdict, against the schedule's 3 hours 16 minutes and
+the limit of 3 hours 30 minutes. A sign-off at 5 threads took 45.7 to 53.2
+minutes, under the schedule's 57, while the same lanes of the first
+release run took 61.5 to 63.8 minutes; what made that run slower was not
+measured. The figures equal those of runs record-1.6 and release-1.5:
+
+.. list-table:: Main figures of run release-1.6
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - ``l1pf``
+     - ``l1pf_1ghz``
+     - ``l1pf_w256``
+     - ``l1pf_compact``
+     - ``l1pf_compact_1ghz``
+     - trials
+   * - setup slack at SS
+     - +127.8 ps
+     - +16.8 ps
+     - +49.2 ps
+     - +165.1 ps
+     - +54.1 ps
+     - as their layouts
+   * - hold slack at FF
+     - +7.3 ps
+     - +7.3 ps
+     - +8.9 ps
+     - +8.3 ps
+     - +8.3 ps
+     - as their layouts
+   * - drop, worse rail
+     - 1.83%
+     - 2.04%
+     - 1.90%
+     - 1.76%
+     - 1.95%
+     - -
+   * - power on the workload
+     - 106.96 mW
+     - 118.82 mW
+     - 107.09 mW
+     - 107.28 mW
+     - 119.18 mW
+     - -
+   * - trial: cells added, removed, resized, moved; nets routed again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0, 0, 0, 0; 1 at each layout
+
+The record run (51.8 minutes after the compact's builds) and this run
+together took 3 hours 40 minutes of sign-off for release 1.6.
 
 ci
 --

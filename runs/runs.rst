@@ -405,3 +405,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,088, 6,137 and 6,154
      - release-1.6.rst
+   * - release-1.6
+     - e8aeef3
+     - make signoff in a fresh clone, 2 h 48 min: shared builds in 18.5 min with three digest comparisons equal, then eleven lanes three at once at 5 threads, peak 29,817 MiB: SIGNOFF PASS at all eight levels, the release bars at l1pf, l1pf_1ghz, l1pf_w256, l1pf_compact and l1pf_compact_1ghz, every layout's checks and hand-off views passed, the compact abstract and feed points equal to release 1.5's (release record)
+     - +127.8 / 0, +16.8 / 0, +49.2 / 0, +165.1 / 0, +54.1 / 0
+     - +7.3, +8.9, +8.3 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,088, 6,137 and 6,154
+     - release-1.6.rst

@@ -23,23 +23,24 @@ both grades from one layout, in revision 1's outline, pins and feed points.
 
 ![Floorplan of the routed layout, with the spare groups](doc/layout.png)
 
-**Release 1.5** (0ca29e1) is the last release. **Release 1.6** is a
-candidate, commit 2f4f9ef: it changes only the compact layout, now revision
-2 (REVISION 0x0002_0200) at both grades; the base and the wide layout are
-release 1.5's and equal their digests. The compact figures below come from
-run record-1.6 (`runs/release-1.6.rst`), a whole `--record` run of the three
-compact levels on the candidate. The first release run of 2f4f9ef in a
-fresh clone gave SIGNOFF PASS with the release bars at `l1pf`, `l1pf_1ghz`,
-`l1pf_w256`, `l1pf_compact` and `l1pf_compact_1ghz`, and at
-`l1pf_metal_trial`, with every own check and hand-off view passed, but the
-lanes of `l1pf_w256_metal_trial` and `l1pf_compact_metal_trial` stopped when
-the machine's disk filled up, so release 1.6 is not signed off until an
-uninterrupted release run passes. The base's and the wide layout's figures
-are those of release 1.5 (run release-1.5), which that run gave again. The
-trial changes (metal revision bit 0) prove that each layout takes a
-metal-only change and are not shipped. Releases 1.5 (0ca29e1), 1.4
-(20200ca), 1.3 (3658704), 1.2 (3e3e937), 1.1 (cc5614f) and 1.0 (468a745)
-stay buildable from their commits. `signoff/pending` is empty.
+**Release 1.6** is commit e8aeef3. It changes only the compact layout, now
+revision 2 (REVISION 0x0002_0200) at both grades; the base and the wide
+layout are release 1.5's and equal their digests. One `make signoff` of
+e8aeef3 in a fresh clone (run release-1.6, `runs/release-1.6.rst`, 2 hours
+48 minutes) gave SIGNOFF PASS at all eight levels, `l1pf`, `l1pf_1ghz`,
+`l1pf_metal_trial`, `l1pf_w256`, `l1pf_w256_metal_trial`, `l1pf_compact`,
+`l1pf_compact_1ghz` and `l1pf_compact_metal_trial`, with the release bars
+passed at the five release levels and every own check and hand-off view of
+the three layouts passed. The figures below come from that run and equal
+those of run record-1.6 for the compact layout and of run release-1.5 for
+the base and the wide layout, except the macro clock leads (`make
+report-macro-clocks`) and the mutant proofs (`make proofs`), which it does
+not run: they come from the records named in `runs/runs.rst` on the same
+layouts and RTL. The trial changes (metal revision bit 0)
+prove that each layout takes a metal-only change and are not shipped.
+Releases 1.5 (0ca29e1), 1.4 (20200ca), 1.3 (3658704), 1.2 (3e3e937), 1.1
+(cc5614f) and 1.0 (468a745) stay buildable from their commits.
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -51,6 +52,7 @@ the 900 MHz grade only, closed at that period.
 
 | Target | Limit | Base, 900 MHz (`l1pf`) | Base, 1.0 GHz (`l1pf_1ghz`) | Wide, 900 MHz (`l1pf_w256`) | Compact, 900 MHz (`l1pf_compact`) | Compact, 1.0 GHz (`l1pf_compact_1ghz`) | Status |
 |---|---|---|---|---|---|---|---|
+| sign-off run that gave the figures | SIGNOFF PASS | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | met |
 | core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | +165.1 ps, TNS 0 | +54.1 ps, TNS 0 | met |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | +26.7 / +16.5 / +8.3 ps | the same | met |
 | hold kept at FF for the shader core's flat timing | base and wide: at least +5 ps; compact revision 2: +7 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | +8.3 ps | met |
@@ -97,12 +99,11 @@ equals release 1.5's recorded digests, in every `make signoff`. Revision 1's
 data array's gates and to port buffers given a hold master (T1, T4), and the
 tree stage now keeps those gate pairs on one net. Each level is signed off
 once a release, the release levels with their bars, in three lanes at 5
-threads (T2, U2, U5).
+threads (T2, U2, U5): the release run took 2 hours 48 minutes from the
+clone to the last verdict (run release-1.6).
 
 Still open, each listed with its figures in the run records:
 
-- Release 1.6's uninterrupted release run: the first one stopped on a full
-  disk after six levels had passed with their bars (run release-1.6-run1).
 - The specification's first floorplan budget for the compact layout was
   wrong on the tag compare and the read registers, and holding the
   placement to it with fences cost 42 to 82 ps of setup at placement on the
