@@ -304,3 +304,7 @@ A fresh-clone ``.ci/run`` of 2bc8c5b, alone on the machine, passed 70 of 70
 steps in 1,108 s (18.5 minutes); its eight sign-off runs side by side, the
 compact's 1.0 GHz level's design and bench checks among them, took the
 machine's used memory to 40.8 GB at most (sampled every 30 s).
+
+A fresh-clone ``.ci/run`` of 89fdc32, which adds the record of run
+release-1.6 to e8aeef3, passed 70 of 70 steps in 1,154 s (19.2 minutes)
+after the release run, alone on the machine.
