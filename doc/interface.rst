@@ -234,8 +234,10 @@ low. While ``l1_fill_valid`` is low, ``l1_fill_hit``, ``l1_fill_beat`` and
 ``l1_fill_data`` keep the values of the last beat sent, except around a core
 reset. A beat that reaches the output register at the edge k at which the
 reset rises is loaded with ``l1_fill_valid`` low, and the reset clears
-``l1_fill_hit`` and ``l1_fill_beat`` at edge k+1 and leaves ``l1_fill_data``
-as it was. ``l1_fill_data`` is undefined after power-up until the first beat.
+``l1_fill_hit`` and ``l1_fill_beat`` at edge k+1. ``l1_fill_data`` can take
+the payload of one more beat at that edge (the next beat's data, or zeros
+after a miss), and then keeps it. ``l1_fill_data`` is undefined after power-up
+until the first beat.
 The L1 must read the payload only while ``l1_fill_valid`` is high.
 
 
@@ -337,7 +339,8 @@ key, a stride S, the next line to offer, the number of lines ahead of demand
 (0 to 7), a degree (0 to 7), a score (0 to 7), the issued and useful counts of
 the current epoch (0 to 255), and whether it has a candidate in the filter.
 
-An event with key K, address A and stride S is applied as follows.
+An event with key K, address A and stride S is applied as follows. Line
+addresses are added modulo 2\ :sup:`33`.
 
 .. list-table::
    :header-rows: 1
@@ -691,11 +694,13 @@ Configuration transfer
   configuration is sent to it after each write, when the APB reset ends and
   when the APB domain sees the core domain leave reset. The core copy changes
   at one ``core_clk`` edge, all fields at once, no later than 80 ns after the
-  write completes, and from that edge the core uses the new values. STATUS bit 1 is 1 from the write until the transfer that carries it
-  has fully returned. Once it reads 0, the core uses all values written
-  before. Steps taken inside the window may use the old or the new values. The
-  core copy holds the reset values from a core reset until the next transfer
-  reaches it.
+  write completes, and from that edge the core uses the new values. After
+  either reset the configuration reaches the core within 80 ns of that
+  reset's edge r (see Resets). STATUS bit 1 is 1 from the write until the
+  transfer that carries it has fully returned. Once it reads 0, the core uses
+  all values written before. Steps taken inside the window may use the old or
+  the new values. The core copy holds the reset values from a core reset until
+  the next transfer reaches it.
 
 Counter reads
   A counter read takes a snapshot of the counter in the core domain and holds
@@ -704,7 +709,8 @@ Counter reads
   response and its completion. While STATUS bit 0 is 1 (a synchronized copy of
   the core domain's reset), a counter read completes with no wait state,
   ``apb_pslverr`` 1 and read data 0. A counter read that is waiting when that
-  bit rises completes at that edge in the same way.
+  bit rises gets the same response, starting at the first edge at which a
+  STATUS read would return bit 0 as 1.
 
 
 Counters
@@ -757,7 +763,7 @@ event.
    * - 11
      - dropped
      - Invalidates and flushes that changed at least one line from valid to
-       invalid or set a discard flag
+       invalid or set a discard flag that was clear
 
 
 Resets
@@ -875,9 +881,9 @@ Where requests meet
        other fields apply from the switching edge.
    * - Counter read during a core reset
      - Completes at once with ``apb_pslverr`` 1 and read data 0 once STATUS
-       bit 0 is 1. A counter read started in the core reset before that bit
-       rises completes in the same way when it rises. After the reset the
-       counters read from zero.
+       bit 0 is 1. A counter read that is waiting when that bit rises gets the
+       same response, starting at the first edge at which a STATUS read would
+       return bit 0 as 1. After the reset the counters read from zero.
    * - APB access started before the APB internal reset ends
      - No response while in reset. At edge r+1 a response starts if
        ``apb_psel`` is high, in the setup or the access phase, and the

@@ -526,6 +526,37 @@ guarantee with the synchronizer's extra cycle, then clear the domain in one
 edge. One cycle of margin gives a minimum of 4 APB cycles (40 ns). Both clocks
 must run during either reset, since the synchronizers sample the pins.
 
+After either reset the configuration reaches the core within 80 ns of the
+edge r at which that reset ends. The longest case is a core reset that ends
+with a configuration request raised just before edge r. That transfer must
+finish its four phases before the one that the end of the reset asks for can
+start, and the APB domain asks for it within three APB cycles of edge r, well
+inside the steps below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Longest time
+   * - open request seen, word loaded and acknowledge raised
+     - 3 core cycles, 3.3 ns
+   * - acknowledge seen, request withdrawn (capture, two flops, the
+       register)
+     - 3 APB cycles, 30 ns
+   * - acknowledge withdrawn and seen low, release ends (the core's three
+       cycles fall within the first APB cycle)
+     - 3 APB cycles, 30 ns
+   * - new request raised
+     - 1 APB cycle, 10 ns
+   * - request seen and the configuration loaded
+     - 3 core cycles, 3.3 ns
+   * - total
+     - 76.7 ns at 900 MHz, 76 ns at 1.0 GHz
+
+After an APB reset no transfer is open, so the request rises at edge r+1 and
+the configuration is loaded within 3 core cycles of it, 13.3 ns after edge r.
+
 
 Memory release
 --------------
