@@ -12,8 +12,8 @@ release 1.1, rows E1 to E5 from the review of the plan for metal-only
 changes, rows J1 to J5 from a reading of release 1.2 and rows K1 to K5 from
 the review of the plan for base revision 2. Later sections keep the rows of
 later readings and reviews, up to N1 to N5 and P1 to P5 for release 1.5 and
-T1 to T4 and U1 to U5 for release 1.6. Each
-fix is part of the specification.
+T1 to T4 and U1 to U5 for release 1.6, and V1 to V6 from a reading of
+release 1.6. Each fix is part of the specification.
 The bench runs named are those of the testbench.
 
 .. list-table::
@@ -541,7 +541,7 @@ as estimates.
      - low
      - Each stage's margin is set from the measured gap between its
        parasitics and sign-off's extraction, and sign-off keeps at least
-       +5 ps of hold at FF.
+       +7 ps of hold at FF (V6).
      - the gap tables of ``runs/hold-1.2.rst`` and ``runs/base-2.rst``,
        sign-off hold at FF
    * - J4
@@ -598,8 +598,8 @@ as estimates.
        timing at the shader core.
      - medium
      - The gap is measured again per endpoint at FF on the new base's first
-       routed layout, and sign-off keeps at least +5 ps at FF, stated in the
-       integration notes.
+       routed layout, and sign-off keeps at least +7 ps at FF (V6), stated
+       in the integration notes.
      - sign-off hold at FF, the correlation table of ``runs/base-2.rst``
    * - K5
      - With metal revision 1 gone from main, no real metal change is made
@@ -930,7 +930,8 @@ flow run.
      - medium
      - Revision 2 keeps at least +7 ps at FF, with the ECO stage's margin
        set from its first routed layout, and the integration notes say so.
-     - sign-off hold at FF of ``l1pf_compact`` and ``l1pf_compact_1ghz``
+     - the goal on hold at FF at ``l1pf_compact`` and ``l1pf_compact_1ghz``
+       (V6)
    * - U2
      - Four lanes at 4 threads are 16 pinned threads on 15 cores, with the
        layouts' checks beside them.
@@ -962,3 +963,75 @@ flow run.
      - Only the compact's three levels are recorded again; the other rows
        stand from release 1.5, whose layouts equal their digests.
      - the release record
+
+Release 1.6
+-----------
+
+Rows V1 to V6 come from a reading of release 1.6 (the interface
+specification, the integration notes, the README and the layouts' settings)
+against the RTL, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A hit whose beat 0 reaches the output register at the edge k at
+       which the core reset rises leaves beat 1's data on ``l1_fill_data``
+       from edge k+1, where the interface specification said the data stays
+       as it was. The output data register's gate is enabled by the stage
+       before it, loaded at edge k.
+     - low
+     - The text says that ``l1_fill_data`` can take one more beat's payload
+       at edge k+1. The L1 reads the payload only while ``l1_fill_valid`` is
+       high, which is low from edge k.
+     - the testbench's fill-output check, which takes the value after edge
+       k+1 as the one held
+   * - V2
+     - Counter 11 could be read to count a second invalidate of a pending
+       line whose discard flag is already set; the design does not count it.
+     - low
+     - The row says "set a discard flag that was clear".
+     - the model counts the same way, and the testbench's counter steps
+       compare counter 11 with it
+   * - V3
+     - Nothing said what A+S and the next line plus S give past line 0 or
+       line 2\ :sup:`33`-1. The design wraps.
+     - low
+     - Line addresses are added modulo 2\ :sup:`33`.
+     - the model's 33-bit line type; no run reaches the ends of the line
+       space
+   * - V4
+     - No time was given for the configuration to reach the core after a
+       reset, so the integrator could not tell when written values apply
+       again.
+     - low
+     - The bound is 80 ns from the reset's edge r, derived in the
+       specification (Resets): 76.7 ns at 900 MHz for a core reset that ends
+       with a request open, 13.3 ns after an APB reset.
+     - the count in the specification; no test measures it
+   * - V5
+     - A counter read waiting when STATUS bit 0 rises was said to complete
+       at that edge, which registered APB outputs cannot do.
+     - low
+     - Its error response starts at the first edge at which a STATUS read
+       would return bit 0 as 1, and completes one edge later.
+     - the testbench's counter reads, which take an error response with
+       read data 0 in a core reset and do not time its edge
+   * - V6
+     - An internal end at +5.0 ps at FF met the base's and the wide
+       layout's stated margin and reads between +1 and -1 ps in the shader
+       core's flat timing, where hold inside the block reads 4 to 6 ps
+       worse. No level held any layout to a margin above 0 ps, so a later
+       metal change could sign off at +0.1 ps.
+     - medium
+     - One margin, +7 ps at FF, for every layout, held by a goal on the
+       hold slack at FF at all eight levels. The layouts did not change:
+       they keep +7.3, +8.9 and +8.3 ps. The stage settings that aim under
+       +7 ps say so beside them.
+     - the goal at every level in the sign-off run of the release

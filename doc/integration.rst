@@ -181,11 +181,13 @@ carry 4 fF. The resets are asynchronous pins and carry no budget. In shift
 mode ``scan_in`` and ``scan_out`` have 5 ns each way at 10 ns, and every other
 port keeps its functional budget.
 
-Hold inside the block is closed with at least 5 ps of slack at FF beyond the
-8 ps uncertainty, because the block's internal hold paths read 4 to 6 ps
-worse in flat timing of the shader core than in the block alone. Release 1.3
-keeps +7.3 ps at FF in both modes and at both grades, on paths from the
-APB inputs into the configuration registers.
+Hold inside the block is closed with at least 7 ps of slack at FF beyond the
+8 ps uncertainty, in every layout, in both modes and at each grade, because
+the block's internal hold paths read 4 to 6 ps worse in flat timing of the
+shader core than in the block alone. An end at +7 ps therefore keeps between
++1 and +3 ps there. Sign-off holds every level to this margin. The base
+keeps +7.3 ps at FF, on paths from the APB inputs into the configuration
+registers, the wide layout +8.9 ps and the compact layout +8.3 ps.
 
 
 Pins
@@ -385,7 +387,7 @@ floorplan, grid or constraints.
 Equal in both: the ports and their function, the latencies and throughput,
 the outline (187.92 x 125.28 um), every signal pin's name, layer and place,
 the supply pins, the feed points, the boundary timing budgets, the hold kept
-at FF (at least +5 ps), the scan ports and chain count, and the SDC modes.
+at FF (at least +7 ps), the scan ports and chain count, and the SDC modes.
 A project check compares the wide layout's abstract with the base's and
 fails on any difference of outline, signal pin or supply pin.
 
@@ -484,11 +486,6 @@ typical-only macro views, and is an estimate.
 The quiet period after a core reset is the base's 1,152 cycles, so the L2's
 bound on answering old requests is the base's at each grade: 1.28 us at
 900 MHz and 1.15 us at 1.0 GHz after the reset ends.
-
-Hold inside the block reads 4 to 6 ps worse in the shader core's flat timing
-than alone, so the compact layout keeps at least +7 ps of hold at FF at both
-grades (+8.3 ps signed off); an end at +7 ps reads between +1 and
-+3 ps there.
 
 Equal to the base: the ports and their function, the latencies and
 throughput, the boundary timing budgets at each grade, the scan ports, the

@@ -462,15 +462,22 @@ Macro clocks
   needs it, at most 28% of cells.
 
 Hold repair
+  Every layout keeps at least +7 ps of hold at FF above the 8 ps
+  uncertainty, at both grades and in both modes, since hold inside the block
+  reads 4 to 6 ps worse in the shader core's flat timing, and an end at
+  +7 ps then keeps at least 1 ps there. Sign-off holds every level to it
+  with a goal on the hold slack at FF.
+
   The tree stage repairs hold on placement estimates and the route stage on
   global-route estimates, both to 7 ps above the 8 ps uncertainty, and the
   ECO stage repairs the ends under 6 ps on its own extraction to 7 ps. Each
-  figure is the 5 ps that sign-off keeps at FF, which the shader core's flat
-  timing needs, plus the 90th percentile of the amount by which the stage
+  figure is 5 ps plus the 90th percentile of the amount by which the stage
   reads hold above sign-off's extraction at FF over the ends under 30 ps,
   measured on base revision 2's first routed layout: 1.8 ps on placement
   estimates, 1.5 ps on global routes and 1.4 ps on the ECO's extraction.
-  Release 1.2 repaired every stage to 10 ps with no measured reason.
+  The base keeps +7.3 ps with them. They aim under +7 ps, so a later change
+  made with them alone can end below it, and the goal then fails. They stay
+  as they are because the base's layers are compared with their digests.
 
 
 Resets
@@ -1321,11 +1328,10 @@ Clock tree and hold
   fed from the tree net of the first three levels that brings them nearest
   that lead. It was tried on the compact layout's first layout with the 132
   ``lsu_addr`` registers 10 ps ahead, and is not kept, because the hold cells
-  rose (run compact-1). Revision 2 keeps at least +7 ps of hold at FF at
-  both grades, since hold inside the block reads 4 to 6 ps worse in the
-  shader core's flat timing. Its stage hold margins were measured on its
-  first routed layout (run compact-2): the tree and global routes keep the
-  base's 7 ps, and the ECO stage repairs the ends under 8 ps to 9 ps by its
+  rose (run compact-1). Revision 2's stage hold margins serve the +7 ps at
+  FF that every layout keeps (Hold repair), and were measured on its first
+  routed layout (run compact-2): the tree and global routes keep the base's
+  7 ps, and the ECO stage repairs the ends under 8 ps to 9 ps by its
   extraction, which reads at most 0.9 ps above sign-off's at the 90th
   percentile. The tree stage also hangs the data array's read and output
   gates on one tree net, and its north and skid gates on another

@@ -77,11 +77,15 @@ set spare_tie TIELOx1
 set spare_record spares.txt
 
 # hold repair, ps of slack above the 8 ps uncertainty at every corner
-# each stage aims at the 5 ps that sign-off keeps at FF for the shader core,
-# plus the 90th percentile of the amount by which its parasitics read hold
-# above sign-off's extraction at FF, over the ends under 30 ps (run base-2a:
-# tree +1.8 ps, global routes +1.5, the ECO's extraction +1.4). The ECO stage
-# repairs only the ends under its floor
+# the target is the +7 ps at FF that sign-off's goal holds every level to for
+# the shader core's flat timing. Each stage aims at 5 ps plus the 90th
+# percentile of the amount by which its parasitics read hold above
+# sign-off's extraction at FF, over the ends under 30 ps (run base-2a: tree
+# +1.8 ps, global routes +1.5, the ECO's extraction +1.4), and the ECO stage
+# repairs only the ends under its floor. The base kept +7.3 ps with these,
+# but they aim under +7 ps, so a later change can end below it and fail the
+# goal. They stay as they are, since the base's layers are compared with
+# their digests
 set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 6

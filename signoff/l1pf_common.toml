@@ -102,3 +102,14 @@ reason = "no configuration field lies at these bits of any writable register; wr
 what = "unread_input"
 names = ["lsu_pc[0]", "lsu_pc[1]", "lsu_pc[2]", "lsu_pc[3]", "lsu_pc[25]", "lsu_pc[26]", "lsu_pc[27]", "lsu_pc[28]", "lsu_pc[29]", "lsu_pc[30]", "lsu_pc[31]"]
 reason = "the trainers index and tag their entries with PC bits 4 to 24 only, as the interface specification defines; the other bits are not part of any key"
+
+# hold kept at FF for the shader core's flat timing, in both modes: hold inside the block reads
+# 4 to 6 ps worse there than alone, so an end at +7 ps keeps at least 1 ps. The stage settings of
+# the base and the wide layout aim under it, so a later change made with them alone fails here
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.007

@@ -28,13 +28,14 @@ set shared_net_gates {
 }
 
 # hold repair
-# the ECO stage aims at the +7 ps that this layout keeps at FF for the
-# shader core, plus the 90th percentile of the amount by which its
-# extraction reads hold above sign-off's at FF, over the ends under 30 ps,
-# measured on revision 2's first routed layout (run compact-2: +0.9 ps),
-# rounded up; that layout kept +6.4 ps with the base's margins. The tree and
-# route stages keep the base's margins: raised to 8 and 9 ps as well, their
-# hold cells took 37 ps of setup at 1.0 GHz
+# the ECO stage aims at the +7 ps at FF that sign-off's goal holds every
+# level to, plus the 90th percentile of the amount by which its extraction
+# reads hold above sign-off's at FF, over the ends under 30 ps, measured on
+# revision 2's first routed layout (run compact-2: +0.9 ps), rounded up; that
+# layout kept +6.4 ps with the base's margins. An end whose gap is above that
+# percentile can still end under +7 ps in a later change, and the goal then
+# fails. The tree and route stages keep the base's margins: raised to 8 and
+# 9 ps as well, their hold cells took 37 ps of setup at 1.0 GHz
 set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 8

@@ -18,10 +18,14 @@ set data_array_placement $root/flow/w256/data_array.tcl
 set data_macro_grid {fakeram7_256x256 0.312 4.32 5.4 5.4}
 
 # hold repair
-# measured again on this layout's first routed design (run w256-1): the 90th
+# the target is the +7 ps at FF that sign-off's goal holds every level to.
+# Measured again on this layout's first routed design (run w256-1): the 90th
 # percentile of each stage's hold slack above sign-off's at FF, over the ends
 # under 30 ps, is +1.2 ps at the tree, +1.5 ps on global routes and +1.0 ps on
-# the ECO's extraction, so 5 ps plus each gives the base's margins again
+# the ECO's extraction, so 5 ps plus each gives the base's margins again.
+# This layout kept +8.9 ps with them, but they aim under +7 ps, so a later
+# change can end below it and fail the goal. They stay as they are, since
+# this layout is compared with its digests
 set hold_margin_tree 7
 set hold_margin_route 7
 set hold_floor_eco 6

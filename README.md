@@ -55,7 +55,7 @@ the 900 MHz grade only, closed at that period.
 | sign-off run that gave the figures | SIGNOFF PASS | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | met |
 | core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | +165.1 ps, TNS 0 | +54.1 ps, TNS 0 | met |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | +26.7 / +16.5 / +8.3 ps | the same | met |
-| hold kept at FF for the shader core's flat timing | base and wide: at least +5 ps; compact revision 2: +7 ps | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | +8.3 ps | met |
+| hold kept at FF for the shader core's flat timing, both modes | at least +7 ps, every layout (a sign-off goal at every level) | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | +8.3 ps | met |
 | port budgets (LSU and probe 500 ps in, L1 445 ps out, L2 610 ps, APB 5 ns) | as specified | constraint and slack checks pass | the same | the same | the same | the same | met |
 | SLVT share | at most 28% | 3.4% of the routed cells (`make vt-final`) | the same layout | 0.9% | 5.0% | the same layout | met |
 | signal layers M1 to M7, supply on M8 and M9 | as specified | routing check passes | the same | routing check passes | routing check passes | the same | met |
