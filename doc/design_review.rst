@@ -1034,4 +1034,5 @@ against the RTL, with no flow run.
        hold slack at FF at all eight levels. The layouts did not change:
        they keep +7.3, +8.9 and +8.3 ps. The stage settings that aim under
        +7 ps say so beside them.
-     - the goal at every level in the sign-off run of the release
+     - the goal at all eight levels in run signoff-6
+       (runs/signoff-6.rst)

@@ -414,3 +414,12 @@ produce. The records beside this table give the cause and the fix.
      - 0
      - 6,088, 6,137 and 6,154
      - release-1.6.rst
+   * - signoff-6
+     - 4b2cc9e
+     - make signoff in a fresh clone, 3 h 54 min: shared builds in 27.3 min with three digest comparisons equal and the compact's routed DEF equal to release 1.6's, then eleven lanes three at once at 5 threads, peak 30,186 MiB: SIGNOFF PASS at all eight levels with the new goal of +7 ps of hold at FF in both modes, the release bars at l1pf, l1pf_1ghz, l1pf_w256, l1pf_compact and l1pf_compact_1ghz, every layout's checks and hand-off views passed; lock not applicable in the clone, passed in the working checkout
+     - +127.8 / 0, +16.8 / 0, +49.2 / 0, +165.1 / 0, +54.1 / 0
+     - +7.3, +8.9, +8.3 (FF)
+     - 0 at the end of global routing
+     - 0
+     - 6,088, 6,137 and 6,154
+     - signoff-6.rst

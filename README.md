@@ -31,12 +31,20 @@ e8aeef3 in a fresh clone (run release-1.6, `runs/release-1.6.rst`, 2 hours
 `l1pf_metal_trial`, `l1pf_w256`, `l1pf_w256_metal_trial`, `l1pf_compact`,
 `l1pf_compact_1ghz` and `l1pf_compact_metal_trial`, with the release bars
 passed at the five release levels and every own check and hand-off view of
-the three layouts passed. The figures below come from that run and equal
-those of run record-1.6 for the compact layout and of run release-1.5 for
-the base and the wide layout, except the macro clock leads (`make
-report-macro-clocks`) and the mutant proofs (`make proofs`), which it does
-not run: they come from the records named in `runs/runs.rst` on the same
-layouts and RTL. The trial changes (metal revision bit 0)
+the three layouts passed.
+
+Commits 124a3db and 4b2cc9e follow the release and change no layout. The
+first corrects the interface specification in five places (V1 to V5), and
+the second holds every level to +7 ps of hold at FF in both modes with a
+sign-off goal (V6). One `make signoff` of 4b2cc9e in a fresh clone (run
+signoff-6, `runs/signoff-6.rst`) gave SIGNOFF PASS at all eight levels with
+the goal passed, the release bars at the five release levels, the base and
+the wide layout equal to their digests, the compact's routed DEF equal to
+release 1.6's and every own check and hand-off view passed. The figures
+below come from that run and equal those of run release-1.6, except the macro clock leads (`make report-macro-clocks`) and
+the mutant proofs (`make proofs`), which it does not run: they come from
+the records named in `runs/runs.rst` on the same layouts and RTL. The trial
+changes (metal revision bit 0)
 prove that each layout takes a metal-only change and are not shipped.
 Releases 1.5 (0ca29e1), 1.4 (20200ca), 1.3 (3658704), 1.2 (3e3e937), 1.1
 (cc5614f) and 1.0 (468a745) stay buildable from their commits.
@@ -52,7 +60,7 @@ the 900 MHz grade only, closed at that period.
 
 | Target | Limit | Base, 900 MHz (`l1pf`) | Base, 1.0 GHz (`l1pf_1ghz`) | Wide, 900 MHz (`l1pf_w256`) | Compact, 900 MHz (`l1pf_compact`) | Compact, 1.0 GHz (`l1pf_compact_1ghz`) | Status |
 |---|---|---|---|---|---|---|---|
-| sign-off run that gave the figures | SIGNOFF PASS | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | release-1.6, release bars passed | met |
+| sign-off run that gave the figures | SIGNOFF PASS | signoff-6, release bars passed | signoff-6, release bars passed | signoff-6, release bars passed | signoff-6, release bars passed | signoff-6, release bars passed | met |
 | core_clk setup at SS with 5% OCV, 33 ps uncertainty | 1.111 ns and 1.0 ns | +127.8 ps, TNS 0 | +16.8 ps, TNS 0 | +49.2 ps, TNS 0 | +165.1 ps, TNS 0 | +54.1 ps, TNS 0 | met |
 | hold at SS, TT and FF, 8 ps uncertainty | 0 ps | +23.8 / +13.1 / +7.3 ps | the same | +26.8 / +16.5 / +8.9 ps | +26.7 / +16.5 / +8.3 ps | the same | met |
 | hold kept at FF for the shader core's flat timing, both modes | at least +7 ps, every layout (a sign-off goal at every level) | +7.3 ps | +7.3 ps | +8.9 ps | +8.3 ps | +8.3 ps | met |
@@ -102,8 +110,24 @@ once a release, the release levels with their bars, in three lanes at 5
 threads (T2, U2, U5): the release run took 2 hours 48 minutes from the
 clone to the last verdict (run release-1.6).
 
+Closed after release 1.6 (design review V1 to V6, record signoff-6): the
+interface specification states what the design does at edge k+1 of a core
+reset on `l1_fill_data`, for counter 11, at the ends of the line space and
+for a counter read waiting when STATUS bit 0 rises, and gives 80 ns from the
+end of either reset for the configuration to reach the core. Every layout
+keeps at least +7 ps of hold at FF, and a goal holds every level to it.
+
 Still open, each listed with its figures in the run records:
 
+- The stage hold settings of the base and the wide layout aim under the
+  +7 ps at FF (5 ps plus each stage's measured gap) and stay as they are,
+  since both layouts are compared with their digests. A later change made
+  with them alone can end under +7 ps, and the goal then fails it.
+- The 80 ns bound on the configuration after a reset (V4) is derived by a
+  count of the handshake in the specification; no test measures it.
+- Run signoff-6 took 3 hours 54 minutes, past the 3 hours 30 minutes
+  allowed for a release run: its sign-off lanes took 62.8 to 79.3 minutes,
+  against 45.7 to 53.2 in run release-1.6. The cause was not measured.
 - The specification's first floorplan budget for the compact layout was
   wrong on the tag compare and the read registers, and holding the
   placement to it with fences cost 42 to 82 ps of setup at placement on the
