@@ -107,3 +107,11 @@ and 119.18 mW (estimates).
 Not run: the macro clock leads (``make report-macro-clocks``) and the
 mutant proofs (``make proofs``), which ``make signoff`` does not run. No
 flow stage changed.
+
+ci
+--
+
+A fresh-clone ``.ci/run`` of 819a7be, which adds this record, passed 70 of
+70 steps in 1,605 s, past the 20 minutes that CI aims at, against 1,154 s
+for 89fdc32 in release 1.6. Like the sign-off lanes above, it ran slower on
+this machine that day, and the cause was not measured.

@@ -127,7 +127,8 @@ Still open, each listed with its figures in the run records:
   count of the handshake in the specification; no test measures it.
 - Run signoff-6 took 3 hours 54 minutes, past the 3 hours 30 minutes
   allowed for a release run: its sign-off lanes took 62.8 to 79.3 minutes,
-  against 45.7 to 53.2 in run release-1.6. The cause was not measured.
+  against 45.7 to 53.2 in run release-1.6, and a fresh-clone CI run of
+  819a7be took 1,605 s, past its 20 minutes. The cause was not measured.
 - The specification's first floorplan budget for the compact layout was
   wrong on the tag compare and the read registers, and holding the
   placement to it with fences cost 42 to 82 ps of setup at placement on the
